@@ -1,0 +1,1 @@
+"""Behavioural reference model of the lane margining and eye-map engine."""
