@@ -1,0 +1,192 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements from three sides: normal operation,
+limits and errors (including resets and mode changes), and the budgets for area,
+pins, timing, clocks and power. Only faults that a worked case could show are
+listed, and each row gives the fix that the *Alkalurops-LME specification* now
+carries. Rows C1 to C3 are architecture changes made after the plan, each entered
+with the case that called for it.
+
+No test or run named below has been run yet. The column names the test or run
+that covers the row, and the run records will give its result. Bench runs are the
+testbench's +test= runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Lane 5 measures A with a limit of 2. Thirty cycles after A's copy grant, B
+       is started with a dwell of 1,024 and four sweeps. The walk of A takes its
+       limit from B's configuration (128), so A's eye is reported far too wide.
+     - serious
+     - A START latches a descriptor with a tag. The walk uses only that
+       descriptor, and the notice names the tag (now held at the top, see C1).
+     - +test=descriptor
+   * - R2
+     - Lanes 0, 4 and 8 finish together, and 0 and 4 take both buffers. With the
+       walk after the copy, lane 8's results are ready about 1,796 cycles after
+       its last point, over the required 1,500.
+     - serious
+     - The tracer walks a buffer while it fills, so the buffer frees about 10
+       cycles after the copy's last word.
+     - +test=latency
+   * - R3
+     - The stall-free minimum dwell was given as 64 valid words, which take about
+       68 cycles at 16 valid in 17. The requirement counts 64 cycles.
+     - minor
+     - The bound is 512/D core cycles, about 61 valid words at the nominal rate.
+     - +test=workload (dwell of 61 words during copies),
+       +test=saturate (dwell below it)
+   * - R4
+     - A dwell of 32,768 words, 16 sweeps, m = 1 and e = 8 give a limit of
+       65,536. A saturated count of 65,535 is not above it, so a closed eye reads
+       as fully open.
+     - serious
+     - A START whose limit would be 65,535 or more is refused LIMIT.
+     - +test=starts, +test=saturate
+   * - R5
+     - An idle sequencer is clock gated. Reset clears the ungated running flag
+       first, the gate stays closed, and the sequencer keeps its power-up state,
+       so a later start can hang.
+     - serious
+     - Each clock gate enable is ORed with the synchronised reset, and the
+       gate's edges are counted in the minimum reset length.
+     - +test=core_reset, +test=reset_min, four-state reset simulation
+   * - R6
+     - core_rst_n falls just after an edge with cfg_valid and cfg_ready high. The
+       controller counts its next word as taken, but the receiver is in reset and
+       drops it.
+     - minor
+     - Each ready, request and valid output of a handshake is ANDed with the
+       synchronised reset, which falls at once.
+     - +test=core_reset, +test=reset_min
+   * - R7
+     - A core reset right after a request clears the codes while the request is
+       still in the phy_clk synchroniser. The PHY is sent zeros or a mix.
+     - minor
+     - The core-side code registers have no reset and load only while request and
+       completion are low (extended by R14).
+     - +test=core_reset
+   * - R8
+     - A single word 0x0000_0000 with cfg_last divides to a zero remainder from a
+       zero preset, and opcode 0 would run.
+     - minor
+     - The CRC register is preset to 0xFFFF and opcode 0 is malformed.
+     - +test=packets
+   * - R9
+     - The bank read-modify-write path keeps about 609 ps after uncertainty, SRAM
+       clock to output and setup, and its logic and wire take about 424 ps. About
+       five hold buffers on wd_in for the SRAM's 50 ps hold would cost about 150
+       ps and leave about 35 ps (estimates, typical-only SRAM models).
+     - serious
+     - The bank clock pins run about 40 ps early, remaining hold delay goes on
+       the select and clear nets at their registers and never on the merge to
+       wd_in nets, and each bank pair keeps a channel of at least 8 um of rows.
+     - placed and routed run of lme_quad, bank path at SS with hold repair (first
+       full pass)
+   * - R10
+     - The SRAMs draw 73.5 mW over about 0.1 mm2. With one feed point per bump at
+       50 um they take about 1.27% of the top's 1.5% IR share and leave 0.23%
+       for the logic (estimate).
+     - serious
+     - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
+       about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
+       The split stays 1.0% per quad and 1.5% at the top.
+     - ir check at each level (first full pass)
+   * - R11
+     - Turning the top macros rested on wrong aspect figures. With 12 um side
+       channels the block is 191 um wide and upright macros give 1:2.86, and
+       turned macros would put their M4 pins on a horizontal edge.
+     - minor
+     - The top macros stand upright in a strip about 90 um tall.
+     - floorplan check in CI
+   * - R12
+     - At D = 16 a quad holds about 4,450 flops, over the 4,200 that seven chains
+       of 600 can take.
+     - minor
+     - Eight core_clk chains and one phy_clk chain per quad, with lengths fixed
+       from the flop counts once D is set.
+     - scan check in CI and scan shift simulation
+   * - R13
+     - The port table put the quad's core_clk on the west edge, while the
+       floorplan and clock tree bring it in at the middle of the south edge.
+     - minor
+     - The port table was corrected.
+     - floorplan check in CI
+   * - R14
+     - A request for codes A is open and not yet acknowledged when core_rst_n
+       pulses alone. Request and completion are then both low, so a new start
+       loads codes B under the live mrg_req. The PHY's late acknowledge of A
+       completes B, and the counts at A are stored as point B.
+     - serious
+     - The PHY side returns a busy level, high until mrg_req and mrg_ack are both
+       low, which reads busy during a core reset. Codes load and a request rises
+       only when it reads idle.
+     - +test=core_reset
+   * - R15
+     - With round-robin grants, lanes 0 and 4 hold both buffers from cycles 0 and
+       1. Lane 3 asks at cycle 10 with no other request waiting, lanes 8 and 12 at
+       cycle 20, and the search from lane 5 gives both freed buffers to 8 and 12.
+       Lane 3's results come up to about 1,670 cycles after its last point, and
+       each further round adds about 520.
+     - serious
+     - Grants go in order of request age, passing over a lane whose quad is
+       copying. A lane then waits for at most one buffer occupancy, about 1,195
+       cycles in all at D = 8 against a budget of 1,320.
+     - +test=latency
+   * - R16
+     - The next START is allowed once the copy is granted. If it lands in the
+       cycle after the grant, it rewrites the lane's only descriptor while the
+       copy engine still waits for bank 0, and measurement 1's map is walked with
+       measurement 2's tag and a limit ten times too low.
+     - serious
+     - The walk descriptor no longer travels with the copy (C1), and a START is
+       refused BUSY until the top sees the lane IDLE after the grant.
+     - +test=descriptor
+   * - R17
+     - A lane set for 10 sweeps is stopped after 3, and STOP was not defined. If
+       it only halts the sequencer, the next start adds to the old counts. If it
+       ends the measurement, the walk applies a 10-sweep limit to 3 sweeps of
+       counts. Both report a wrong eye without an error.
+     - serious
+     - STOP lets an open handshake finish, discards the queued updates, gives no
+       result, and zeroes the lane's map in its own slots before the lane is IDLE
+       again. CLEAR is defined for any IDLE lane.
+     - +test=starts
+   * - C1
+     - With the descriptor streamed from the quad ahead of the map, it had to
+       survive in the quad from the copy request until the first beat, which
+       lasts up to three slots past the grant. The START of R16 falls in that
+       window.
+     - serious
+     - The walk descriptor (tag, limit, step counts) is latched at the top on
+       START and moved into the map buffer at the grant. The copy bus carries only
+       the 256 map words, and no window remains.
+     - +test=descriptor
+   * - C2
+     - After power-up the banks hold random words, and a lane started without a
+       CLEAR adds its counts to them. A random count near 65,535 saturates, and a
+       good point fails. A core reset in mid-sweep leaves partial counts in the
+       same way.
+     - serious
+     - After a core reset each lane enters CLEAR and zeroes its map, which
+       takes about 520 cycles, and a START is refused BUSY until then.
+     - +test=core_reset, +test=reset_min
+   * - C3
+     - Lane 7's results (tag 5) are being read while rsp_ready is held low, and its
+       next measurement (tag 6) finishes. Its copy is granted, done clears and the
+       tracer rewrites the lane's rows in the result store, so the response
+       carries tag 5's summary with tag 6's rows.
+     - minor
+     - The arbiter passes over a lane whose results are being sent and grants it
+       after the response's last word. At full rate this costs about 20 cycles,
+       inside the latency budget's reserve.
+     - +test=descriptor
