@@ -1,0 +1,93 @@
+{
+  "top": "lme_top",
+  "files": [
+    "rtl/lme_sync.sv",
+    "rtl/lme_reset_sync.sv",
+    "rtl/lme_clock_gate.sv",
+    "rtl/lme_sram_256x128.sv",
+    "rtl/lme_lane_front.sv",
+    "rtl/lme_margin_port.sv",
+    "rtl/lme_sweep_seq.sv",
+    "rtl/lme_update_queue.sv",
+    "rtl/lme_map_bank.sv",
+    "rtl/lme_copy_engine.sv",
+    "rtl/lme_quad_regs.sv",
+    "rtl/lme_quad.sv",
+    "rtl/lme_sram_256x32.sv",
+    "rtl/lme_crc16.sv",
+    "rtl/lme_packet_rx.sv",
+    "rtl/lme_packet_tx.sv",
+    "rtl/lme_command.sv",
+    "rtl/lme_copy_arbiter.sv",
+    "rtl/lme_map_buffer.sv",
+    "rtl/lme_tracer.sv",
+    "rtl/lme_result_store.sv",
+    "rtl/lme_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94117,
+      "target_ns": 0.94117
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 3.7647,
+      "target_ns": 3.7647
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lme_tb",
+    "files": [
+      "tb/lme_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=packets",
+      "+test=starts",
+      "+test=descriptor",
+      "+test=latency",
+      "+test=saturate",
+      "+test=core_reset",
+      "+test=phy_reset",
+      "+test=reset_min"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lme_model/__init__.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "lme_quad"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lme_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
