@@ -6,12 +6,11 @@ The plan was read against the requirements from three sides: normal operation,
 limits and errors (including resets and mode changes), and the budgets for area,
 pins, timing, clocks and power. Only faults that a worked case could show are
 listed, and each row gives the fix that the *Alkalurops-LME specification* now
-carries. Rows C1 to C3 are architecture changes made after the plan, each entered
-with the case that called for it.
+carries, or says that the fault is still open. Rows C1 to C3 are architecture
+changes made after the plan, each entered with the case that called for it.
 
-No test or run named below has been run yet. The column names the test or run
-that covers the row, and the run records will give its result. Bench runs are the
-testbench's +test= runs.
+The last column names the test or run that covers each row, and the run records
+keep the results. Bench runs are the testbench's +test= runs.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +41,12 @@ testbench's +test= runs.
      - The stall-free minimum dwell was given as 64 valid words, which take about
        68 cycles at 16 valid in 17. The requirement counts 64 cycles.
      - minor
-     - The bound is 512/D core cycles, about 61 valid words at the nominal rate.
-     - +test=workload (dwell of 61 words during copies),
-       +test=saturate (dwell below it)
+     - The bound is 512/D core cycles. At D = 16 that is 32 cycles, or 30 valid
+       words at the nominal rate. At D = 16 the margin handshake alone makes a
+       point longer than this, so the stall cannot be reached with the
+       specified clocks.
+     - +test=workload (dwell of 30 words during copies, prints
+       min_dwell_stall_cycles)
    * - R4
      - A dwell of 32,768 words, 16 sweeps, m = 1 and e = 8 give a limit of
        65,536. A saturated count of 65,535 is not above it, so a closed eye reads
@@ -110,10 +112,11 @@ testbench's +test= runs.
      - floorplan check in CI
    * - R12
      - At D = 16 a quad holds about 4,450 flops, over the 4,200 that seven chains
-       of 600 can take.
+       of 600 can take. The fix first chose eight core chains, but the first
+       synthesis gave 4,841 core_clk flops, over the 4,800 that eight hold.
      - minor
-     - Eight core_clk chains and one phy_clk chain per quad, with lengths fixed
-       from the flop counts once D is set.
+     - Nine core_clk chains of about 538 flops and one phy_clk chain of 80 per
+       quad. With ten top chains (R20), lme_top has 50 scan ports each way.
      - scan check in CI and scan shift simulation
    * - R13
      - The port table put the quad's core_clk on the west edge, while the
@@ -139,8 +142,8 @@ testbench's +test= runs.
        each further round adds about 520.
      - serious
      - Grants go in order of request age, passing over a lane whose quad is
-       copying. A lane then waits for at most one buffer occupancy, about 1,195
-       cycles in all at D = 8 against a budget of 1,320.
+       copying. A lane then waits for at most one buffer occupancy, about 1,260
+       cycles in all at D = 16 against a budget of 1,380.
      - +test=latency
    * - R16
      - The next START is allowed once the copy is granted. If it lands in the
@@ -161,6 +164,37 @@ testbench's +test= runs.
        result, and zeroes the lane's map in its own slots before the lane is IDLE
        again. CLEAR is defined for any IDLE lane.
      - +test=starts
+   * - R18
+     - A window has 16 phase steps, and one row passes at steps 5 to 15. Steps 16
+       to 31 were never measured and hold zeros from the last copy, so they
+       pass, and the run becomes 5 to 31 (width 27, not 11). Unmeasured rows of a
+       reduced offset window would add to height and area in the same way, and
+       the centre was not defined for a reduced window.
+     - serious
+     - Already in the design. Points at or above phase_count fail, rows at or
+       above offset_count are closed, and the centre on each axis is
+       floor(count / 2) of the programmed window.
+     - +test=workload (offset windows of 4 to 10 rows), unit tests of the
+       reference model (reduced phase window)
+   * - R19
+     - Point P has been acknowledged and is halfway through its dwell, with no
+       handshake open, when phy_rst_n pulses alone. The PHY's sampler leaves P,
+       the core side keeps counting, and the mixed sum is added to P. One false
+       failing point can cut a row's run and change the width.
+     - serious
+     - The phy_clk domain's synchronised reset is passed into core_clk. The
+       sequencer watches it from the completion of the handshake through settle,
+       dwell, a 3-cycle tail after the last counted word, and the push. If it is
+       seen, the sums are discarded and the point is repeated with the same
+       codes.
+     - +test=phy_reset
+   * - R20
+     - The top's own logic has 5,526 flops at the first synthesis. Its four
+       chains of at most 600 hold 2,400.
+     - minor
+     - Ten top chains of about 553 flops. The top's scan ports are 50 bits
+       wide, bits 49 to 40 serving its own chains.
+     - scan check in CI and scan shift simulation
    * - C1
      - With the descriptor streamed from the quad ahead of the map, it had to
        survive in the quad from the copy request until the first beat, which

@@ -149,21 +149,22 @@ Top ports
      - 0 in func, 1 in shift
    * - scan_in
      - in
-     - 40
+     - 50
      - scan
      - north
-     - [9q+8:9q] to u_quad q, [39:36] the top's own chains
+     - [10q+9:10q] to u_quad q, [49:40] the top's own chains
    * - scan_out
      - out
-     - 40
+     - 50
      - scan
      - north
      - as scan_in
 
 lme_top has no registers on the smp_*, fwd_* and mrg_* paths, only the port
 buffers that the flow adds. The slices of lane l connect to the quad slice of
-quad lane l mod 4. In the RTL, the top's own scan_out[39:36] are tied to 0 and
-the flow stitches the chains.
+quad lane l mod 4. In the RTL every scan_out bit is tied to 0, and the flow
+stitches the chains. In each quad's slice, chains 10q to 10q+8 run on core_clk
+and chain 10q+9 on phy_clk. The top's own chains run on core_clk.
 
 Timing at the top ports, in func mode: smp_* have 380 ps of input delay, fwd_*
 470 ps of output delay, cfg_* and rsp_* 500 ps in both directions, all against
@@ -317,10 +318,10 @@ Quad ports
      -
    * - scan_in, scan_out
      - in, out
-     - 9 each
+     - 10 each
      - scan
      - east
-     - chains 0 to 7 on core_clk, chain 8 on phy_clk, scan_out tied to 0 in the
+     - chains 0 to 8 on core_clk, chain 9 on phy_clk, scan_out tied to 0 in the
        RTL
 
 All quad outputs leave from registers (fwd_*, mrg_*, sts_*, cpy_*), except
@@ -390,7 +391,8 @@ ignored.
 sts_state gives each lane's state: 0 IDLE, 1 MEASURE, 2 COPY (finished and
 waiting for its copy grant), 3 CLEAR (a stop or clear in progress, including the
 automatic clear after reset). sts_stall gives each lane's 16-bit saturating stall
-counter, which is cleared at START.
+counter, which is cleared at START. With a queue depth of 16 and the specified
+clocks the sequencer never stalls, so the counter stays at 0.
 
 Copy bus
 ========
@@ -412,6 +414,8 @@ The copy bus has no back-pressure, so the top must take each beat. cpy_index and
 cpy_data are defined only with cpy_valid. The top must not grant to a quad while
 that quad's copy is in progress (from its grant to its beat 255), and must not
 grant a lane again until it has seen its cpy_req low after the previous grant.
+lme_top keeps a wider margin, because it counts a quad as copying from its grant
+until the walk of the buffer that the copy filled has ended.
 
 A map word carries four points, point k in bits [32k+31:32k], each with its
 error count in [15:0] and its transition count in [31:16]. Word w holds the
@@ -431,8 +435,8 @@ Each lane moves the PHY's shadow sampler with a four-phase handshake at mrg_*:
    synchroniser flops and the state register).
 4. The PHY drops mrg_ack after it sees mrg_req low.
 5. The engine completes the point three or four phy_clk edges after mrg_ack
-   falls. It raises mrg_req again only for a new point, and never while mrg_ack
-   reads high.
+   falls. It raises mrg_req again only for a new point, or for the same point
+   after a PHY reset, and never while mrg_ack reads high.
 
 The codes change only in the cycle in which mrg_req rises and are held until the
 next rise. They are not changed by either reset, and are undefined from power-up
@@ -466,9 +470,11 @@ the CRC word {16'h0000, crc[15:0]}. Word 0 is the header:
      - lane
    * - 15:8
      - tag (used by START, echoed by the response)
-   * - 7:0
-     - index (configuration register for WRITE_CFG and READ_CFG, must be 0 to 3
-       in every command)
+   * - 7:2
+     - must be 0 in every command
+   * - 1:0
+     - index, the configuration register for WRITE_CFG and READ_CFG, ignored by
+       the other commands
 
 CRC rule
 --------
@@ -483,7 +489,9 @@ The receiver runs the same register, preset to 0xFFFF, over the whole packet
 including the full CRC word, 32 bits per word, most significant bit first, and
 accepts the packet only if the remainder is zero. Because of the preset, the
 single all-zero word 0x0000_0000 with cfg_last leaves a remainder of 0x84C0 and is
-refused.
+refused. The upper 16 bits of the CRC word are covered by the CRC but are not
+checked for zero on their own, so a packet whose sender ran the CRC over other
+values there is still accepted.
 
 Examples of complete packets, one word per line in order:
 
@@ -605,13 +613,15 @@ A packet that fails is discarded whole and has no effect.
    * - 2
      - 0x02
      - MALFORMED
-     - opcode 0 or above 7, reserved header bits not zero, index above 3, or a
-       length other than the opcode's (truncated or too long)
+     - opcode 0 or above 7, reserved header bits not zero, header bits [7:2] not
+       zero (in any command), or a length other than the opcode's (truncated or
+       too long)
    * - 3
      - 0x03
      - BUSY
-     - START: the lane's state is not IDLE, or a START, STOP or CLEAR of the lane
-       is still in flight to its quad. CLEAR: the lane's state is not IDLE.
+     - START or CLEAR: the lane's state, as the top last registered it from the
+       quad, is not IDLE (see Flow control for why a command still in flight is
+       always seen)
    * - 4
      - 0x04
      - PARAM
@@ -732,19 +742,27 @@ count is above the limit. The walk is described in the specification.
 Notices
 -------
 
-When a lane's results have been written, its done bit is set and a notice with its
-lane and the measurement's tag is queued. Each lane has one pending notice flag.
-A new notice for a lane whose notice has not been sent yet replaces the tag, so
-only the newest is sent. The done bit is cleared when the lane's next copy is
-granted.
+When a lane's results have been written, its done bit is set and a notice for
+the lane is queued. Each lane has one pending notice flag. The notice takes its
+tag from the lane's result summary (the tag that READ_STATUS and RES0 show) at
+the moment the transmitter starts it. So if the lane finishes again before its
+notice has started, one notice is sent, naming the newer measurement. If the lane
+finishes again while its notice is being sent, the flag is set again, and both
+notices are sent, older first. The done bit is cleared when the lane's next copy
+is granted.
 
 Flow control
 ------------
 
 The engine executes one command at a time. cfg_ready goes low after the last word
-of a packet has been taken and stays low until that packet's response (command
-response or error) has been handed to the transmitter. The controller may leave
-gaps between the words of a packet.
+of a packet has been taken and stays low until that packet's whole response
+(command response or error) has been handed to the transmitter. For a
+READ_RESULT that is when the last row word has been read from the result store.
+After the response to a command that goes on to a quad (every STOP, and a START
+or CLEAR that is not refused), cfg_ready stays low for 8 more cycles. By then the
+top's registered copy of the lane's state shows the command's effect, so the
+busy check of the next packet never misses a command still in flight. The
+controller may leave gaps between the words of a packet.
 
 A response or notice is sent whole. rsp_valid stays high, and rsp_data and
 rsp_last stay stable, until the word is taken, and the controller must accept gaps
@@ -796,9 +814,11 @@ own clock.
      - no new request until the PHY side is idle and a new START reaches the
        lane
    * - registers and results
-     - configuration registers go to 0, done bits and stall counters to 0
-     - lanes show CLEAR for about 520 cycles while their maps are zeroed, then
-       IDLE, and READ_RESULT is refused NOTDONE until new results
+     - configuration registers go to 0, done bits and stall counters to 0, and
+       the top's copy of every lane's state reads CLEAR
+     - lanes show CLEAR until the quads report and for about 520 cycles while
+       their maps are zeroed, then IDLE. START and CLEAR are refused BUSY until
+       then, and READ_RESULT is refused NOTDONE until new results
    * - ctl_*, sts_*, cpy_*
      - a copy in flight is abandoned at both ends and gives no result, and the
        lane's map is cleared
@@ -814,8 +834,9 @@ own clock.
    * - mrg_req
      - falls at once, which may withdraw a request that the PHY has not
        acknowledged
-     - if the lane still waits for completion, the request is raised again with
-       the same codes once mrg_ack reads low
+     - if the lane still waits for completion, or if the reset fell between the
+       completion of a point and its push, the request is raised again with the
+       same codes once mrg_ack reads low
    * - mrg_phase, mrg_offset
      - unchanged
      - change only with the next request
@@ -823,11 +844,15 @@ own clock.
      - not acted on
      - a high level delays the next request until it is seen low
    * - core_clk ports
-     - unaffected, the lane's core side only sees a longer handshake
-     -
+     - unaffected
+     - unaffected, except that a lane whose point was repeated finishes later.
+       The map gets no counts from a dwell that overlapped the reset.
 
-A PHY reset during a lane's settle or dwell, with no handshake open, is not
-reported to the core side. This is an open point of the specification.
+For example, a lane is halfway through the dwell of point (row 3, step 7) when
+phy_rst_n pulses for 10 phy_clk cycles. Its sums for the point are dropped. Once
+the reset has ended and mrg_ack reads low, mrg_req rises again with the codes of
+the same point, and after the handshake, settle and a full dwell the point's
+update is pushed once.
 
 
 Requests that meet on one resource
@@ -840,15 +865,16 @@ Requests that meet on one resource
    * - Requests
      - Outcome
    * - a copy and an update of one lane
-     - The copy starts only after all updates of the measurement has been
+     - The copy starts only after all updates of the measurement have been
        written, so it carries all of them. From its first slot to its last, the
        copy holds all of the lane's slots, and the next measurement's updates
        wait in the queue and reach the zeroed map afterwards. Other lanes keep
        their slots.
    * - a results read and a tracer write
-     - A READ_RESULT of a lane that is done holds off that lane's copy grant until
-       its response has been sent, so the tracer cannot rewrite those rows and
-       the response holds one measurement. If the grant comes first, done is 0
+     - A READ_RESULT holds off a copy grant of its lane from when the command is
+       taken until its last row word has been read from the result store, so
+       the tracer cannot rewrite those rows and the response holds one
+       measurement. If the grant comes first, done is 0
        and the read is refused NOTDONE. When the read and the grant fall in the
        same cycle the order is free, and either outcome holds one measurement.
        Tracer writes of other lanes and the read share the result store port
@@ -868,9 +894,10 @@ Requests that meet on one resource
        grants is free. Two lanes of one quad are granted one after the other,
        since a quad runs one copy at a time.
    * - two copy requests in different cycles
-     - The older request is granted first, unless its quad is copying or its
-       results are being read out, in which case the next oldest eligible
-       request takes the free buffer.
+     - The older request is granted first, unless its quad is copying (from its
+       grant until the walk of its buffer ends) or its results are being read
+       out, in which case the next oldest eligible request takes the free
+       buffer.
    * - a notice and a command response
      - Neither interrupts a packet being sent. Between packets the command
        response goes first.
@@ -888,9 +915,11 @@ Requests that meet on one resource
        granted copy's walk uses the walk descriptor that moved into the buffer
        at the grant, so it keeps the earlier tag and limit, and the new
        measurement's updates wait behind the copy.
-   * - a new notice for a lane whose notice is still pending
+   * - a new notice for a lane whose notice is pending and not yet started
      - The pending notice takes the new tag. One notice is sent, naming the newer
        measurement.
+   * - a new notice for a lane whose notice is being sent
+     - Both notices are sent, older first.
    * - a READ_STATUS while the lane's state changes
      - The order is free. The status word gives the state before or after the
        change.

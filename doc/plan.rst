@@ -18,10 +18,12 @@ The engine is built in ASAP7 at 1.0625 GHz as four hardened lane quads
 and registers is specified in the *Alkalurops-LME interface* document, and the
 review of this plan is kept in the *Design review* document.
 
-The figures in this document are derived by hand from the requirements, the
-kit's macro views and the design below. No run has measured any of them yet, and
-the run records give the measured values as they come. Figures that rest on the
-typical-only SRAM timing models are marked as estimates.
+Cell and flop counts quoted from the first synthesis come from a generic Yosys
+and ABC mapping to ASAP7 LVT cells, counted before buffering. All other figures
+in this document are derived by hand from the requirements, the kit's macro
+views and the RTL, and the run records give the measured values as they come.
+Figures that rest on the typical-only SRAM timing models are marked as
+estimates.
 
 
 Clocks, resets and modes
@@ -142,14 +144,15 @@ margin ports and nothing else:
 
 - mrg_req falls at once and the PHY side returns to idle with its completion
   low. mrg_phase and mrg_offset are not reset and keep the last requested codes.
-- The core side is not told. If it is waiting for a completion, its request is
-  still high, and the PHY side issues the request again with the same codes once
-  the reset has ended and mrg_ack reads low. The core side only sees a longer
-  handshake. If the reset falls after the completion was raised but before the
-  core side saw it, the PHY gets a second request for the same point, which is
-  harmless.
-- If no handshake is open (the lane is settling or in its dwell), the core side
-  keeps counting. This case is listed under open points.
+- If the core side is waiting for a completion, its request is still high, and
+  the PHY side issues the request again with the same codes once the reset has
+  ended and mrg_ack reads low. The core side only sees a longer handshake.
+- If the point's handshake has completed (the lane is settling, in its dwell,
+  in the tail after the dwell or waiting to push), the sequencer sees the reset
+  through a synchroniser, discards the point's sums and measures the point
+  again with the same codes (see Sweep sequencer). If the reset falls after the
+  completion was raised but before the core side saw it, the same happens, and
+  the PHY gets a second request for the same point.
 
 At power-up both resets are asserted together, each for at least its minimum,
 and they may be released in either order.
@@ -169,21 +172,43 @@ Levels and units
    * - lme_quad
      - u_quad0 to u_quad3
      - lanes 4q to 4q+3, four fakeram_256x128 map banks
-     - about 24,000 each
+     - about 24,000 each (16,161 at the first synthesis)
    * - lme_top
      - one
      - packet endpoint, command unit, copy arbiter, two fakeram_256x128 map
        buffers, two tracers, one fakeram7_256x32 result store
-     - about 12,000 of its own
+     - about 12,000 of its own (17,285 at the first synthesis)
 
-The planned total is about 108,000 placed cells and 19 SRAMs. All cell counts are
-estimates until synthesis.
+The planned total is about 108,000 placed cells and 19 SRAMs.
 
-The sizing parameter is the update queue depth D (entries per lane). It is
-planned at 8 and will be set between 4 and 16 after the first synthesis, to bring
-lme_quad nearest 24,000 cells. Each entry holds 42 bits in each of four lanes, so
-one step of D moves a quad by 168 flops and their write and read muxes. The run
-records give the final value.
+The sizing parameter is the update queue depth D (entries per lane), which the
+requirements allow between 4 and 16. Each entry holds 42 bits in each of four
+lanes, so one step of D moves a quad by 168 flops and their write and read
+muxes. The first synthesis gave 13,820 cells for lme_quad at D = 8 and 16,161
+at D = 16. Neither reaches the planned 24,000, so D is set to 16, the accepted
+value nearest to it. At D = 16 the quad holds 4,841 core_clk flops and 80
+phy_clk flops.
+
+The top's own logic came to 17,285 cells (5,526 flops) at the first synthesis,
+well above the planned 12,000 but below the top's cell limit of 24,000. Most of
+it is per-lane state and the multiplexers that select one lane of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Size
+   * - configuration registers, 16 lanes × 89 bits
+     - 1,424 flops
+   * - walk descriptors, 16 lanes × 36 bits (tag, limit, step counts)
+     - 576 flops
+   * - result summaries with done bits, 16 lanes × 48 bits
+     - 768 flops
+   * - input registers for sts_* and cpy_* from the four quads
+     - 852 flops
+   * - lane-select multiplexers on those registers
+     - about 3,000 cells
 
 The units of lme_quad are lme_lane_front, lme_sweep_seq, lme_margin_port and
 lme_update_queue (one of each per lane), lme_map_bank (one per bank),
@@ -249,17 +274,33 @@ For each point the sequencer:
 2. waits settle core cycles (0 means none),
 3. sums the error and transition counts of the next dwell valid words, each sum
    saturating at 65,535,
-4. pushes one update {point index, error sum, transition sum} into the lane's
+4. waits a tail of 3 cycles after the last counted word,
+5. pushes one update {point index, error sum, transition sum} into the lane's
    queue, where the point index is row × 32 + column.
 
 The settle time must cover the PHY's own settling and the two cycles of the
 count pipeline. With settle at 0, the dwell starts with the counts that reach the
 sequencer in the cycle after completion.
 
-If the queue is full at step 4, the sequencer stalls. It holds the point with the
+If the queue is full at step 5, the sequencer stalls. It holds the point with the
 codes unchanged and raises no new request until the push succeeds, and the words
 that arrive meanwhile are not counted. Each stall cycle increments a 16-bit
-saturating stall counter, which is visible in the lane's status.
+saturating stall counter, which is visible in the lane's status. At D = 16 this
+cannot happen with the specified clocks (see Update queue and minimum dwell), but
+the rule stays in the design.
+
+A PHY reset alone can move the shadow sampler away from the point while the
+core side is counting (design review R19). The margin port therefore passes the
+phy_clk domain's synchronised reset through a two-flop synchroniser into
+core_clk, and the sequencer watches that level from the completion of the
+point's handshake through settle, dwell, tail and push. If it is seen asserted
+at any time in that window, the sums are discarded, no update is pushed, and
+the point is measured again from step 1 with the same codes. The tail exists for
+this check. A reset that starts during the last words of a dwell takes two
+core_clk edges to pass the synchroniser, and the counts lag the sample port by
+two stages, so the push waits until such a reset would have been seen. A PHY
+reset during step 1 needs no repeat, because the margin port issues the request
+again after the reset.
 
 After the last point of the last sweep has been pushed, the lane waits until its
 queue is empty and no update of the lane is left in the bank pipeline, then
@@ -422,43 +463,27 @@ reset and sit behind a clock gate per entry.
 
 Within any four consecutive slots a lane owns each bank once, so a queue head
 waits at most four slots (8 cycles) and a full queue drains in at most 8 × D
-cycles (64 at D = 8).
+cycles, 128 at D = 16.
 
 A lane's next measurement may start as soon as its copy has been granted. Its
 updates then wait behind the copy job, which holds all of the lane's slots for
-512 cycles, so the queue must take all updates made in 512 cycles. One point
-yields one update and lasts at least its dwell, hence the stall-free minimum
-dwell is 512 / D core cycles. The handshake and the settle time only lengthen a
-point and add margin.
+up to 8 + 512 = 520 cycles, so the queue must take all updates made in that
+time. One point yields one update and lasts at least its dwell, which gives the
+requirement's stall-free minimum dwell of 512 / D core cycles. At D = 16 that is
+32 core cycles, or 30 valid words at the nominal 16 valid words in 17 cycles.
+The workload run of the testbench uses a dwell of 30 words.
 
-The requirement states this bound in core cycles, and so does this specification.
-In valid words it depends on the valid rate:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - D
-     - minimum dwell (core cycles)
-     - valid words at 16 in 17 cycles
-     - valid words with smp_valid always high
-   * - 4
-     - 128
-     - 121
-     - 128
-   * - 8
-     - 64
-     - 61
-     - 64
-   * - 16
-     - 32
-     - 31
-     - 32
-
-For example, at D = 8 any 64 consecutive cycles of the nominal valid pattern hold
-60 or 61 valid words, so a dwell of 61 words always spans at least 64 cycles. A
-shorter dwell is allowed and only stalls the sequencer while a copy of the same
-lane runs. The stall counter shows how long.
+At D = 16 the dwell is no longer what bounds a point. Every point starts with a
+margin handshake. Even with a PHY that acknowledges at once, the request, the
+rise and fall of mrg_ack and the completion each pass a two-flop synchroniser,
+three of them on phy_clk, and the next request waits until the PHY side reads
+idle again. Counted from the RTL, one request to the next takes about 44 to 47
+core cycles, and the 3-cycle tail comes on top. So at
+most about 12 updates (520 / 44) can arrive while a copy holds the lane's slots,
+and the queue of 16 never fills. The stall rule and the stall counter stay in
+the specification and the RTL, but with the specified clocks the stall cannot be
+reached at D = 16, and the stall counter of every lane stays at 0. These figures
+are derived, not measured.
 
 
 Lane states, copy and clear jobs
@@ -564,7 +589,12 @@ saturated count always fails (design review R4). For example, m = 1, e = 10, a
 dwell of 64 words and one sweep give 2048 >> 10 = 2 errors.
 
 The command unit then sends START with the sequencing descriptor to the quad on
-ctl_*. The walk descriptor stays in lme_top and moves into the map buffer at the
+ctl_*. The busy check reads the top's registered copy of sts_state, which lags
+the quad by a few cycles. To keep a command in flight from being missed, the
+command unit holds cfg_ready low for 8 more cycles after the response to any
+START, STOP or CLEAR that it sends to a quad, so that the next packet sees the
+lane's new state. From a core reset until the quads first report, this copy
+reads CLEAR for every lane. The walk descriptor stays in lme_top and moves into the map buffer at the
 copy grant, so a later START of the same lane cannot reach the walk of the
 earlier measurement (design review R1, R16 and C1).
 
@@ -573,8 +603,10 @@ Copy arbiter
 
 lme_copy_arbiter sees the 16 registered cpy_req bits and grants in order of
 request age, oldest first. Requests that arrive in the same cycle are ordered by
-lowest lane number. The arbiter passes over a lane whose quad is already copying
-and a lane whose results are being sent by a READ_RESULT (design review C3). A
+lowest lane number. The arbiter passes over a lane whose quad is already copying,
+which counts from its grant until the walk of its buffer ends, and a lane whose
+results are being read by a READ_RESULT, from when the command is taken until
+its last row word has been read from the result store (design review C3). A
 grant needs one of the two map buffers to be free. It is a one-cycle cpy_grant
 pulse with cpy_lane to the lane's quad, and ties the buffer to that quad until the
 walk of the buffer ends. The arbiter never grants a lane again until it has seen
@@ -603,7 +635,7 @@ centre step c = phase_count >> 1 and the centre row r = offset_count >> 1:
 
 1. A point fails when its error count exceeds the limit, and passes when it is at
    or below it. Steps at or above phase_count were never measured and count as
-   failing.
+   failing (design review R18).
 2. A row fails as a whole (closed) when its point c fails. Otherwise its left edge
    is the lowest step i ≤ c with all steps from i to c passing, and its right
    edge the highest step j ≥ c with all steps from c to j passing.
@@ -631,9 +663,12 @@ Row entries go to lme_result_store (one fakeram7_256x32), 16 words per lane at
 address lane × 16 + k, where word k holds rows 2k+1 (upper half) and 2k (lower
 half). Height, width, area, centre_trans and the tag are kept in summary registers
 for each lane. When the last row word of a lane is written, its done bit is set,
-the summary loads, and a notice for the lane and tag is queued on the response
-stream. The done bit is cleared when the lane's next copy is granted, because the
-result store rows then belong to the walk in progress.
+the summary loads, and a notice for the lane is queued on the response stream.
+The notice takes its tag from the lane's summary when it is sent, so a notice
+that is still waiting names the newest measurement. If the lane finishes again
+while its notice is already being sent, a second notice is queued, and both are
+sent, older first. The done bit is cleared when the lane's next copy is granted,
+because the result store rows then belong to the walk in progress.
 
 Result latency
 --------------
@@ -644,51 +679,43 @@ not exempt the lane. The time from the last point breaks down as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 70 30
 
    * - Step
-     - D = 8
-     - D = 16
+     - Core cycles at D = 16
    * - queue drain, at most 8 × D
-     - 64
      - 128
    * - cpy_req register, top register, age arbiter, grant register, quad
        register
      - about 10
-     - about 10
    * - wait for the lane's bank 0 slot
-     - up to 8
      - up to 8
    * - copy, 256 slots
      - 512
-     - 512
    * - last beat into the buffer, walk of the last row
-     - about 15
      - about 15
    * - result store, summary and notice
      - about 40
-     - about 40
    * - with a free buffer
-     - about 650
      - about 715
    * - wait for a buffer granted in the cycle before the request (10 + 8 +
        512 + 15)
      - about 545
-     - about 545
    * - worst case, both buffers just granted
-     - about 1,195
      - about 1,260
 
-We carry 1,320 cycles at D = 8 and 1,380 at D = 16 as the budget. That keeps
-about 120 cycles for registers that the RTL may add on the request, copy and
-result paths, and for a READ_RESULT of the same lane that holds off its grant (20
-cycles when rsp_ready stays high). Both figures are below the required 1,500.
+We carry 1,380 cycles as the budget. That keeps about 120 cycles for registers
+that the RTL may add on the request, copy and result paths, and for a
+READ_RESULT of the same lane that holds off its grant (about 20 cycles when
+rsp_ready stays high). The budget is below the required 1,500. Before D was set,
+the same sum gave about 1,195 cycles at D = 8.
 
 The worst case costs only one buffer's occupancy because of the age order. When
 the lane requests, it is the oldest waiting request, so it takes the first buffer
 that frees. If that buffer frees while the lane's own quad is still copying, the
-lane is passed over, but the quad's copy ends before its own buffer frees about
-10 cycles later, and the lane, still the oldest, takes that buffer.
+lane is passed over. Its quad counts as copying only until the walk of the
+quad's own buffer ends, and that frees the buffer, which the lane, still the
+oldest, then takes.
 
 The failing case of design review R15 now stays within the budget. Lanes 0 (quad
 0) and 4 (quad 1) are granted at cycles 0 and 1. Lane 3 (quad 0) requests at
@@ -697,7 +724,7 @@ Lane 0's buffer frees at about cycle 545, after quad 0 has finished copying, so
 lane 3, the oldest, takes it. Lane 8 takes the other buffer at about 546, ahead of
 lane 12 because of its lower number. Lane 3's results are ready at about cycle
 545 + 8 + 512 + 15 + 40 = 1,120, that is about 1,110 cycles after its request and
-at most about 1,175 after its last point. Lanes 8 and 12 requested while lane 3
+at most about 1,240 after its last point with the queue drain at D = 16. Lanes 8 and 12 requested while lane 3
 was waiting, so the bound does not apply to them.
 
 Packet endpoint
@@ -723,8 +750,8 @@ Error cases
      - Outcome
    * - packet fails the CRC check
      - discarded whole, answered with error CRC
-   * - unknown opcode or opcode 0, wrong length, index above 3, nonzero reserved
-       header bits
+   * - unknown opcode or opcode 0, wrong length, nonzero index bits [7:2] in any
+       command, nonzero reserved header bits
      - discarded, answered MALFORMED
    * - START on a lane that is not IDLE, or with a command of the lane in flight
      - refused BUSY, no change
@@ -741,13 +768,16 @@ Error cases
    * - STOP on a lane that is not measuring
      - acknowledged, no effect
    * - queue full at a point's push
-     - the sequencer stalls, the stall counter counts, no counts are lost
+     - the sequencer stalls, the stall counter counts, no counts are lost (not
+       reachable at D = 16 with the specified clocks)
    * - error or transition sum over 65,535
      - saturates at 65,535, and the point fails the walk
    * - response stream held off by rsp_ready
      - the response waits whole, cfg_ready stays low, and notices wait
-   * - a new notice for a lane whose notice is still pending
-     - the pending notice takes the newer tag, and one notice is sent
+   * - a new notice for a lane whose notice is waiting and not yet being sent
+     - the waiting notice takes the newer tag, and one notice is sent
+   * - a lane that finishes again while its notice is being sent
+     - a second notice is queued, and both are sent, older first
    * - reserved ctl_op 3 on ctl_*
      - ignored by the quad
    * - PHY that never acknowledges
@@ -760,6 +790,10 @@ Error cases
      - abandoned without result or response, lanes clear their maps
    * - PHY reset during a handshake
      - the request is issued again with the same codes after the reset
+   * - PHY reset from a point's completion to its push (settle, dwell, tail,
+       push)
+     - the point's sums are discarded, and the point is measured again with
+       the same codes
 
 
 Timing budget at SS
@@ -934,8 +968,8 @@ Pins are placed by side:
      - 318
      - 105 um
    * - east
-     - fwd_* (132), scan_en, test_mode, scan_in, scan_out (20)
-     - 152
+     - fwd_* (132), scan_en, test_mode, scan_in, scan_out (22)
+     - 154
      - 105 um
    * - south
      - core_clk and core_rst_n at the middle, ctl_* (81), sts_* (72), cpy_*
@@ -1010,9 +1044,12 @@ as its share needs. SRAM power for the analysis is 4.0 mW for each 256x128 and 1
 mW for the 256x32, which makes 73.5 mW for the 19 macros over about 0.10 mm2 of
 block.
 
-The bumps are assumed on a 50 um pitch, which gives about 4 × 11 sites over the
-block, alternating VDD and VSS. Each bump is given to the analysis as a set of
-feed points on M9 across the pad's width, not as a single point. With one point
+Each rail's bumps are assumed on its own 50 um grid, centred on the block, with
+the VSS grid half a pitch off the VDD grid in both directions. On the 192.672 ×
+546.48 um outline that gives 3 × 10 sites per rail, 60 in all. Each bump is
+given to the analysis as a set of feed points on M9 across its 16 um pad, on
+every strap of its rail under the pad, not as a single point. The
+*Alkalurops-LME integration notes* list the sites. With one point
 per bump the SRAMs alone would use about 1.27% of the top's 1.5%, while the
 pad-wide feed brings them to about 1.0% (estimates scaled by current density,
 design review R10). The ir check at each level gives the measured drop.
@@ -1045,15 +1082,38 @@ Scan and test
 =============
 
 The design uses full scan with chains of at most 600 flops. Each chain stays in
-one clock domain, so no chain needs a lockup latch. The plan is nine chains per
-quad (chains 0 to 7 on core_clk, chain 8 on phy_clk) and four core_clk chains at
-the top, 40 chains at the top ports. At D = 16 a quad holds about 4,450 flops,
-which needs eight core chains, since seven hold only 4,200. Four top chains hold
-up to 2,400 flops. The final counts and chain lengths are fixed from the
-synthesized flop counts once D is set.
+one clock domain, so no chain needs a lockup latch. The chain counts follow from
+the flop counts of the first synthesis at D = 16:
 
-Scan ports stand in the RTL. lme_top's scan_in[9q+8:9q] and scan_out[9q+8:9q]
-pass straight to u_quad q, and bits 39 to 36 serve the top's own chains. The flow
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Level
+     - Flops
+     - Chains
+     - Length
+   * - lme_quad, core_clk
+     - 4,841
+     - 9 (chains 0 to 8)
+     - about 538
+   * - lme_quad, phy_clk
+     - 80
+     - 1 (chain 9)
+     - 80
+   * - lme_top, own logic
+     - 5,526
+     - 10
+     - about 553
+
+Eight core chains, as first planned, would hold only 4,800 flops, so each quad
+has nine (design review R12). The top's own 5,526 flops take ten chains (design
+review R20). With four quads of ten chains and ten of its own, lme_top has 50
+chains. Its scan_in[10q+9:10q] and scan_out[10q+9:10q] pass straight to u_quad
+q, and bits 49 to 40 serve the top's own chains. Shift
+mode runs both clock ports at 5.0 ns (200 MHz).
+
+Scan ports stand in the RTL, and the RTL ties every scan_out bit to 0. The flow
 swaps the flops to SDFH cells and stitches the chains by location with a project
 OpenDB script, since OpenROAD's scan insertion does not serve ASAP7. Clock gates
 are ICG cells behind lme_clock_gate with their test enable on scan_en. The reset
@@ -1064,14 +1124,7 @@ ends on the first stage of a synchroniser.
 Open points
 ===========
 
-- D is planned at 8 and is set after the first synthesis. The minimum dwell, the
-  queue drain term of the result latency, the quad outline and the scan chain
-  lengths follow from it.
-- A PHY reset alone while no handshake is open (during a settle or a dwell) is not
-  reported to the core side. mrg_phase and mrg_offset keep the point's codes, but
-  if the PHY's own margining state resets with phy_rst_n, the rest of the dwell
-  is counted at whatever point the PHY then samples, and the sum is stored as the
-  current point. Until the design handles this case, the controller must restart
-  a measurement that overlapped a PHY reset.
+- With D = 16 the stall rule of the sweep sequencer cannot be reached with the
+  specified clocks, so no test at those clocks can show a stall.
 - The bank read-modify-write margin, the SRAM hold figure and the IR share of the
   SRAMs rest on the typical-only SRAM models and are estimates.

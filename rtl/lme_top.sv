@@ -35,9 +35,9 @@ module lme_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [43:0]  scan_in,
+  input  logic [49:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [43:0]  scan_out
+  output logic [49:0]  scan_out
 );
 
   logic         rst_n;
@@ -117,7 +117,7 @@ module lme_top (
   logic [3:0]   notice_lane;
 
   // The strip's own chains are stitched in the netlist
-  assign scan_out[43:40] = 4'd0;
+  assign scan_out[49:40] = 10'd0;
 
   lme_reset_sync u_core_reset (
     .clk        (core_clk),
