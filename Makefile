@@ -132,3 +132,4 @@ ci:
 	NUM_THREADS=$(NUM_THREADS) bash checks/ci.sh
 
 -include flow/pnr.mk
+-include flow/route.mk

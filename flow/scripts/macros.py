@@ -1,0 +1,190 @@
+"""Macro placement, keep-outs and placement blockages of both levels."""
+import math
+import re
+
+import odb
+
+BANK = "fakeram_256x128"
+RESULT_STORE = "fakeram7_256x32"
+QUAD = "lme_quad"
+
+# Keep-out around every macro, in sites on each side
+HALO_SITES = 20
+# Rows between the two macros of a facing pair, after both keep-outs
+PAIR_CHANNEL_ROWS_UM = 8.1
+# Channels between quads, and the south channel, at the top
+TOP_CHANNEL_UM = 10.8
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def find_macros(block, master_name):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
+    return sorted(found, key=lambda inst: natural_key(inst.getName()))
+
+
+def site_width(block):
+    return block.getRows()[0].getSite().getWidth()
+
+
+def halo_width(block):
+    return HALO_SITES * site_width(block)
+
+
+def pin_center(master, layer_name):
+    """Centre (x, y) of the first signal pin shape of master on layer_name."""
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() and box.getTechLayer().getName() == layer_name:
+                    return box.xMin() + box.getDX() // 2, box.yMin() + box.getDY() // 2
+    raise RuntimeError(f"{master.getName()}: no signal pin on {layer_name}")
+
+
+def track_pattern(block, layer_name):
+    layer = block.getTech().findLayer(layer_name)
+    grid = block.findTrackGrid(layer)
+    if layer.getDirection() == "HORIZONTAL":
+        origin, _, pitch = grid.getGridPatternY(0)
+    else:
+        origin, _, pitch = grid.getGridPatternX(0)
+    return origin, pitch
+
+
+def snap_down(block, layer_name, position, pin_offset):
+    """Highest edge at or below position that puts a pin at pin_offset on a track."""
+    origin, pitch = track_pattern(block, layer_name)
+    return position - (position + pin_offset - origin) % pitch
+
+
+def snap_up(block, layer_name, position, pin_offset):
+    origin, pitch = track_pattern(block, layer_name)
+    return position + (origin - position - pin_offset) % pitch
+
+
+def place(inst, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+
+
+def set_halo(block, inst):
+    halo = halo_width(block)
+    if inst.getHalo() is None:
+        odb.dbBox_create(inst, halo, halo, halo, halo)
+
+
+def pair_channel_width(block):
+    return 2 * halo_width(block) + round(PAIR_CHANNEL_ROWS_UM * block.getDbUnitsPerMicron())
+
+
+def place_quad(block):
+    """Four banks upright in the east half, in two pairs that face a channel.
+
+    Each pair is a mirrored bank (pins east) and a plain one (pins west)
+    around a channel of rows for the read-modify-write logic. The pairs stand
+    back to back, flush with the north and east edges, so that the south
+    corridor below them stays free of macros.
+    """
+    banks = find_macros(block, BANK)
+    if len(banks) != 4:
+        raise RuntimeError(f"lme_quad: expected 4 {BANK}, found {len(banks)}")
+    die = block.getDieArea()
+    site = site_width(block)
+    master = banks[0].getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    channel = pair_channel_width(block)
+
+    _, pin_y = pin_center(master, "M4")
+    y = snap_down(block, "M4", die.yMax() - height, pin_y)
+
+    # East to west: plain bank, channel, mirrored bank, then the next pair
+    east = die.xMax()
+    slots = []
+    for pair in range(2):
+        plain_x = (east - width) // site * site
+        mirrored_x = (plain_x - channel - width) // site * site
+        slots += [(mirrored_x, "MY"), (plain_x, "R0")]
+        east = mirrored_x
+    slots.sort()
+    for bank, (x, orient) in zip(banks, slots):
+        place(bank, x, y, orient)
+        set_halo(block, bank)
+    return banks
+
+
+def place_top(block):
+    """Quads stacked north to south around the top strip and its macros.
+
+    u_quad0 and u_quad1 sit north of the strip as drawn, u_quad2 and u_quad3
+    south of it mirrored about the x axis, so that the south-edge ports of
+    every quad face the strip. The quads are centred west to east, which sets
+    the two side channels. The map buffers face each other across a channel
+    in the middle of the strip, and the result store stands west of them with
+    its pins towards them.
+    """
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    site = site_width(block)
+    quads = find_macros(block, QUAD)
+    if len(quads) != 4:
+        raise RuntimeError(f"lme_top: expected 4 {QUAD}, found {len(quads)}")
+    master = quads[0].getMaster()
+    quad_width, quad_height = master.getWidth(), master.getHeight()
+    channel = round(TOP_CHANNEL_UM * dbu)
+
+    # Quad pins on M4 (west, east) and M5 (south) must land on the top's tracks
+    _, pin_y = pin_center(master, "M4")
+    _, m5_pitch = track_pattern(block, "M5")
+    step = math.lcm(site, m5_pitch)
+    x = (die.xMax() - quad_width) // 2 // step * step
+    quad0_y = snap_down(block, "M4", die.yMax() - quad_height, pin_y)
+    quad1_y = snap_down(block, "M4", quad0_y - channel - quad_height, pin_y)
+    quad3_y = snap_up(block, "M4", die.yMin() + channel, quad_height - pin_y)
+    quad2_y = snap_up(block, "M4", quad3_y + quad_height + channel, quad_height - pin_y)
+    for quad, y, orient in zip(quads, (quad0_y, quad1_y, quad2_y, quad3_y),
+                               ("R0", "R0", "MX", "MX")):
+        place(quad, x, y, orient)
+        set_halo(block, quad)
+
+    buffers = find_macros(block, BANK)
+    stores = find_macros(block, RESULT_STORE)
+    if len(buffers) != 2 or len(stores) != 1:
+        raise RuntimeError(f"lme_top: expected 2 {BANK} and 1 {RESULT_STORE}")
+    strip_bottom = quads[2].getBBox().yMax()
+    strip_top = quads[1].getBBox().yMin()
+    pair_channel = pair_channel_width(block)
+
+    # Map buffers around a channel at the middle of the strip
+    buffer_master = buffers[0].getMaster()
+    _, pin_y = pin_center(buffer_master, "M4")
+    y = snap_down(block, "M4", (strip_bottom + strip_top - buffer_master.getHeight()) // 2, pin_y)
+    middle = (die.xMin() + die.xMax()) // 2
+    west_x = (middle - pair_channel // 2 - buffer_master.getWidth()) // site * site
+    east_x = -(-(middle + pair_channel // 2) // site) * site
+    place(buffers[0], west_x, y, "MY")
+    place(buffers[1], east_x, y, "R0")
+
+    # Result store west of the buffers, pins east
+    store = stores[0]
+    store_master = store.getMaster()
+    _, pin_y = pin_center(store_master, "M4")
+    y = snap_down(block, "M4", (strip_bottom + strip_top - store_master.getHeight()) // 2, pin_y)
+    store_x = (west_x - pair_channel - store_master.getWidth()) // site * site
+    place(store, store_x, y, "MY")
+    for inst in buffers + stores:
+        set_halo(block, inst)
+
+    # Channels between quads and the south channel are kept for repeaters
+    for south, north in ((quads[1], quads[0]), (quads[3], quads[2])):
+        blockage = odb.dbBlockage_create(block, x, south.getBBox().yMax(), x + quad_width,
+                                         north.getBBox().yMin())
+        blockage.setSoft()
+    blockage = odb.dbBlockage_create(block, x, die.yMin(), x + quad_width,
+                                     quads[3].getBBox().yMin())
+    blockage.setSoft()
+    return quads + buffers + stores
