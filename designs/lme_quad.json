@@ -51,6 +51,7 @@
       "rtl/lme_map_buffer.sv",
       "rtl/lme_tracer.sv",
       "rtl/lme_result_store.sv",
+      "rtl/lme_stream_slice.sv",
       "rtl/lme_top.sv",
       "tb/lme_tb.sv"
     ],
@@ -58,6 +59,7 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_quad0",
     "plusargs": [

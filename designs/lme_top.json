@@ -22,6 +22,7 @@
     "rtl/lme_map_buffer.sv",
     "rtl/lme_tracer.sv",
     "rtl/lme_result_store.sv",
+    "rtl/lme_stream_slice.sv",
     "rtl/lme_top.sv"
   ],
   "inc": [],
@@ -58,6 +59,7 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
