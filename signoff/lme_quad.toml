@@ -9,6 +9,10 @@ gds = "build/lme_quad/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's result store, which the testbench around the quad needs
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lme_quad.sdc"]
