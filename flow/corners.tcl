@@ -1,0 +1,209 @@
+# Corners, constraints and reports shared by the stages after placement
+
+source flow/common.tcl
+set trunk_layers(lme_quad) {M5 M6}
+set trunk_layers(lme_top) {M6 M7}
+
+# Timing views of each role, standard cells first because the first Liberty
+# file read sets the units of the SDC
+proc read_corners {roles} {
+  define_corners {*}$roles
+  foreach role $roles {
+    foreach file $::env([string toupper $role]_LIBS) {
+      read_liberty -corner $role $file
+    }
+  }
+}
+
+# Constraints in func mode. Sign-off reads one corner a session, each with its
+# own derates, while the flow keeps both corners loaded and can hold only one
+# set. It keeps the slow role's, whose late derate on the capture clock makes
+# hold at the fast corner slightly pessimistic, never optimistic.
+proc read_constraints {} {
+  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_ROLE) slow
+  read_sdc $::env(SDC)
+}
+
+# Nets of each bank's read-modify-write, from the SRAM's rd_out through the
+# adders and the merge to its wd_in. A hold buffer on any of them would sit
+# on the one-cycle path, so hold repair is kept off them.
+proc bank_merge_nets {} {
+  set block [ord::get_db_block]
+  set forward [dict create]
+  set backward [dict create]
+  set sources {}
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[string match rd_out* $pin]} {
+        lappend sources $net
+      } elseif {[string match wd_in* $pin]} {
+        lappend sinks $net
+      }
+    }
+  }
+  while {[llength $sources]} {
+    set net [lindex $sources end]
+    set sources [lrange $sources 0 end-1]
+    if {[dict exists $forward $net]} continue
+    dict set forward $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![combinational [$iterm getInst]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sources [$output getNet]
+        }
+      }
+    }
+  }
+  while {[llength $sinks]} {
+    set net [lindex $sinks end]
+    set sinks [lrange $sinks 0 end-1]
+    if {[dict exists $backward $net]} continue
+    dict set backward $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![combinational [$driver getInst]]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend sinks [$input getNet]
+      }
+    }
+  }
+  set nets {}
+  foreach net [dict keys $backward] {
+    if {[dict exists $forward $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL"}]
+}
+
+proc set_nets_dont_touch {nets value} {
+  foreach net $nets {
+    $net setDoNotTouch $value
+  }
+}
+
+# Largest transition at any pin of a clock network, over the corners
+proc clock_slew_max {} {
+  set worst 0
+  set worst_pin ""
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Bank clock lead
+#
+# Clock arrivals are read at the slow corner.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# Registers that drive a pin of the SRAM, through buffers
+proc operand_clock_pins {sram} {
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        lappend pins $clock_pin
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Lead of each SRAM clock pin over the mean of its operand registers
+proc report_bank_leads {file} {
+  sta::set_cmd_scene [sta::find_scene slow]
+  set report [open $file a]
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeram_256x128"} continue
+    set registers [operand_clock_pins $sram]
+    set register_arrival [mean_arrival $registers]
+    set sram_arrival [pin_arrival [$sram findITerm clk]]
+    puts $report [format "bank_lead_ps        %.1f at %s (registers %.1f, SRAM %.1f)" \
+      [expr {$register_arrival - $sram_arrival}] [$sram getName] $register_arrival $sram_arrival]
+  }
+  close $report
+}
+
+# Standard cells other than taps and fill
+proc count_cells {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] && ![string match TAPCELL* $master] && ![string match FILLER* $master]
+        && ![string match DECAP* $master]} {
+      incr cells
+    }
+  }
+  return $cells
+}
+
+# Slack, skew, latency and transition at both corners
+proc report_stage {stage started cells_before} {
+  global build_dir level
+  set cells [count_cells]
+  set summary [open $build_dir/$stage.rpt w]
+  puts $summary "level               $level"
+  puts $summary "stage               $stage"
+  puts $summary "cells               $cells"
+  puts $summary "cells_added         [expr {$cells - $cells_before}]"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-19s %.1f" setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-19s %.1f" setup_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts $summary [format "%-19s %.1f" hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts $summary [format "%-19s %.1f" hold_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $summary
+  report_clock_skew -setup -digits 1 >> $build_dir/$stage.rpt
+  report_clock_latency -digits 1 > $build_dir/${stage}_latency.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > $build_dir/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > $build_dir/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_electrical.rpt
+  set summary [open $build_dir/$stage.rpt a]
+  lassign [clock_slew_max] slew pin
+  puts $summary [format "%-19s %.1f at %s" clock_slew_ps $slew $pin]
+  puts $summary "runtime_s           [expr {[clock seconds] - $started}]"
+  close $summary
+  exec cat $build_dir/$stage.rpt >@ stdout
+}

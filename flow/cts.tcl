@@ -1,0 +1,174 @@
+# Clock tree, bank clock taps and repair at the slow and fast corners
+
+source flow/corners.tcl
+set started [clock seconds]
+read_corners {slow fast}
+read_db $build_dir/4_1_scan.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set cells_before [count_cells]
+
+# Chains were stitched on the placed rows, so legalise once more
+detailed_placement
+
+# Clock wires are estimated on the trunk layers, where most of their length
+# will lie, not at the platform's 51 ohm/um
+foreach corner {slow fast} {
+  set_wire_rc -clock -layers $trunk_layers($level) -corner $corner
+}
+
+# SRAM clock pins
+#
+# The tree builder would give the SRAMs a macro tree of their own and clock
+# them well away from their operand registers. Their pins leave the tree here
+# and are tapped from the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm clk]
+    if {[$clock_pin getNet] ne "NULL"} {
+      lappend srams $inst [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+    }
+  }
+}
+
+# Tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+estimate_parasitics -placement
+
+# Root buffers at the clock ports
+#
+# The tree builder leaves a long wire on each port, which the port's weak
+# driver cannot bring under the clock transition limit. A buffer right at
+# the pin takes that wire over and delays every branch alike.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {core_clk phy_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location $location -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+estimate_parasitics -placement
+
+# Bank clock taps
+#
+# Each SRAM clock pin gets its own buffer on the branch of the register tree
+# that reaches its operand registers, on the level whose arrival lies nearest
+# 40 ps ahead of theirs. The register-to-SRAM paths then get that much hold
+# margin, and the bank's read-modify-write path, which starts and ends at the
+# SRAM's own pin, keeps all of its setup time.
+set bank_lead 40
+set_propagated_clock [all_clocks]
+sta::set_cmd_scene [sta::find_scene slow]
+
+# The tap must sit above every clock gate, since the SRAM is clocked in
+# every cycle while its operand registers load only at the end of a slot
+proc ungated_branch {clock_pin} {
+  set branch {}
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set branch {}
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    lappend branch $net
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $branch
+}
+
+set taps 0
+foreach {sram original_net} $srams {
+  set registers [operand_clock_pins $sram]
+  if {![llength $registers]} {
+    error "cts: no operand registers found for [$sram getName]"
+  }
+  set clock_pin [$sram findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set location [list [expr {[$pin_box xMin] / double($dbu) - 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+
+  # Climb one level of the tree at a time until the pin leads by 30 ps or more
+  set branch [ungated_branch [lindex $registers 0]]
+  set tap ""
+  foreach net $branch {
+    if {$tap eq ""} {
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set name bank_clock_tap[incr taps]
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$clock_pin getName]] \
+        -location $location -buffer_name $name -net_name ${name}_net
+      set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+    } else {
+      [$tap findITerm A] connect $net
+    }
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $registers] - [pin_arrival $clock_pin]}]
+    if {$lead >= $bank_lead - 10} break
+  }
+
+  # Then back off by a buffer at a time while it leads by over 52 ps
+  for {set extra 0} {$extra < 3 && $lead > $bank_lead + 12} {incr extra} {
+    set delay bank_clock_tap[incr taps]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$clock_pin getName]] \
+      -location $location -buffer_name $delay -net_name ${delay}_net
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $registers] - [pin_arrival $clock_pin]}]
+  }
+  puts [format "cts: %s leads its registers by %.1f ps" [$sram getName] $lead]
+}
+
+# Trunk rule
+#
+# Nets that drive only tree buffers form the trunk, and they get double
+# spacing. They keep the minimum width: a double width is not legal on the
+# trunk layers (the deck rejects even multiples of the minimum and the width
+# table skips them), and the table's next width, five times the minimum,
+# left rectangle-only markers on M5 where it met the clock port's pin.
+set ndr_widths {}
+set ndr_spacings {}
+foreach name $trunk_layers($level) {
+  set layer [[ord::get_db_tech] findLayer $name]
+  lappend ndr_widths $name [expr {[$layer getWidth] / 1000.0}]
+  lappend ndr_spacings $name [expr {2 * [$layer getSpacing] / 1000.0}]
+}
+create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [sta::find_all_clk_nets] {
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && [$net getITermCount] > 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets trunk nets on rule clock_trunk"
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+report_stage 4_2_tree $started $cells_before
+report_bank_leads $build_dir/4_2_tree.rpt
+
+detailed_placement
+check_placement
+write_db $build_dir/4_2_tree.odb
