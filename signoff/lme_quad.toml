@@ -131,3 +131,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# A window count is 1 to 32, and the sequencer keeps count - 1 in five bits,
+# in which 32 and 0 alike give 31, so the count's top bit carries nothing
+[[allow]]
+what = "unread_input"
+names = ["ctl_desc[17]", "ctl_desc[35]"]
+reason = "top bit of the phase and offset step counts, which count - 1 in five bits does not need"
