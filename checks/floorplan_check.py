@@ -267,6 +267,14 @@ else:
         buffers = [inst for inst in strip_macros if inst.getMaster().getName() == "fakeram_256x128"]
         facing_pairs(buffers, "map buffer")
 
+        # Packet slices below the south quad
+        slices = [inst for inst in block.getInsts() if re.fullmatch(r"u_(cfg|rsp)_slice\..*", inst.getName())]
+        south_edge = quads[3].getBBox().yMin()
+        outside = [inst.getName() for inst in slices if inst.getBBox().yMax() > south_edge]
+        report(bool(slices) and not outside, "packet slices",
+               f"{len(slices)} registers, {len(outside)} north of the south channel"
+               + (f", first {outside[0]}" if outside else ""))
+
 # Ports by interface and edge
 pins_seen = 0
 misplaced = []

@@ -21,15 +21,93 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# Asynchronous input ports
+#
+# A port that the SDC bounds with set_max_delay and frees of hold checks is
+# asynchronous and has no input delay on purpose. The list is read back from
+# the constraints that STA holds, so a port counts only if both commands
+# really reached it.
+proc ports_from {sdc_file command} {
+  set file [open $sdc_file]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![string match "$command *" $line]} continue
+    if {![regexp -- {-from (.*?)(?: -to | -through |$)} $line -> from]} continue
+    foreach {- name} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
+      lappend found $name
+    }
+  }
+  return $found
+}
+set written_sdc $build_dir/3_place_written.sdc
+write_sdc -no_timestamp $written_sdc
+set bounded [ports_from $written_sdc set_max_delay]
+set no_hold [ports_from $written_sdc "set_false_path -hold"]
+set asynchronous {}
+foreach name [lsort -unique $bounded] {
+  if {$name in $no_hold} {
+    lappend asynchronous $name
+  }
+}
+file delete $written_sdc
+
 # Unconstrained endpoints, unclocked registers, missing port delays, loops
+#
+# Two warnings are accepted item by item: a missing input delay on an
+# asynchronous port, and an unconstrained endpoint whose every startpoint is
+# such a port. Every other item, and every other warning, fails.
 utl::redirectFileBegin $build_dir/3_check_setup.rpt
 check_setup -verbose
 utl::redirectFileEnd
 set report [open $build_dir/3_check_setup.rpt]
-foreach line [split [read $report] "\n"] {
+set check_lines [split [read $report] "\n"]
+close $report
+set accepted {}
+set warning ""
+foreach line $check_lines {
   if {[string match "Warning:*" $line]} {
-    lappend failures "check_setup: $line"
+    set warning $line
+    if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoints*" $line]} {
+      lappend failures "check_setup: $line"
+    }
+    continue
   }
+  set item [string trim $line]
+  if {$item eq "" || $warning eq ""} continue
+  if {[string match "*missing set_input_delay*" $warning]} {
+    if {$item in $asynchronous} {
+      lappend accepted "asynchronous input $item has no input delay"
+    } else {
+      lappend failures "check_setup: input $item has no input delay"
+    }
+  } elseif {[string match "*unconstrained endpoints*" $warning]} {
+    set endpoint [get_pins -quiet $item]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports -quiet $item]
+    }
+    set starts {}
+    set others 0
+    foreach start [get_fanin -to $endpoint -startpoints_only] {
+      set name [get_full_name $start]
+      lappend starts $name
+      if {$name ni $asynchronous} {
+        incr others
+      }
+    }
+    if {[llength $starts] && !$others} {
+      lappend accepted "endpoint $item is unconstrained, its data comes from [join [lsort -unique $starts] {, }]"
+    } else {
+      lappend failures "check_setup: endpoint $item is unconstrained"
+    }
+  }
+}
+set report [open $build_dir/3_check_setup.rpt a]
+puts $report "\nAccepted asynchronous items:"
+foreach item $accepted {
+  puts $report "  $item"
+  puts "accepted $item"
 }
 close $report
 
@@ -114,6 +192,101 @@ buffer_ports
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+
+# Packet slices into their region
+#
+# The slices' registers, the port buffers of the packet ports, and every
+# combinational cell whose loads all lie among these are moved into the region
+# that the floorplan left in the south channel, and legalized there below.
+# Global placement spreads them along the way to the strip, which would put a
+# long wire between a packet port and its register.
+set region [$block findRegion packet_slices]
+if {$region ne "NULL"} {
+  set packet_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(cfg|rsp)_} [$bterm getName]]} {
+      lappend packet_ports [$bterm getName]
+    }
+  }
+  set south [dict create]
+  set work {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_(cfg|rsp)_slice\.} [$inst getName]]} {
+      dict set south [$inst getName] $inst
+      lappend work $inst
+    }
+  }
+  foreach name $packet_ports {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $south [$inst getName]]} {
+        dict set south [$inst getName] $inst
+        lappend work $inst
+      }
+    }
+  }
+  while {[llength $work]} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set candidate [$driver getInst]
+      set master [$candidate getMaster]
+      if {[dict exists $south [$candidate getName]] || [$master isBlock] || [$master isSequential]
+          || [$candidate isFixed]} continue
+      set private 1
+      foreach output [$candidate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {$load ne $output && ![dict exists $south [[$load getInst] getName]]} {
+            set private 0
+          }
+        }
+        foreach bterm [[$output getNet] getBTerms] {
+          if {[$bterm getName] ni $packet_ports} {
+            set private 0
+          }
+        }
+      }
+      if {$private} {
+        dict set south [$candidate getName] $candidate
+        lappend work $candidate
+      }
+    }
+  }
+
+  # Repeaters on these nets were placed for the old positions, so they go,
+  # and repair below buffers the nets again from the region
+  set repeaters {}
+  dict for {name inst} $south {
+    set master [$inst getMaster]
+    if {[regexp {^BUFx} [$master getName]] && ![regexp {^(input|output)\d+$} $name]} {
+      lappend repeaters $name
+      dict unset south $name
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+  }
+
+  set box [lindex [$region getBoundaries] 0]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set rows [expr {([$box yMax] - $core_bottom) / $row_height - 1}]
+  set moved 0
+  dict for {name inst} $south {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= $core_bottom && $y < [$box yMax] - $row_height} continue
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set y [expr {$core_bottom + ($moved % $rows) * $row_height}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "packet slices: [dict size $south] cells in their region, $moved of them moved there,\
+    [llength $repeaters] repeaters removed"
+}
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout repair, then legal rows

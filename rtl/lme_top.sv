@@ -79,6 +79,16 @@ module lme_top (
   logic         response_end;
   logic         response_pop;
 
+  // Packet streams between the south slices and the strip
+  logic [31:0]  cfg_strip_data;
+  logic         cfg_strip_valid;
+  logic         cfg_strip_last;
+  logic         cfg_strip_ready;
+  logic [31:0]  rsp_strip_data;
+  logic         rsp_strip_valid;
+  logic         rsp_strip_last;
+  logic         rsp_strip_ready;
+
   // Copies and walks
   logic         hold_valid;
   logic [3:0]   hold_lane;
@@ -274,14 +284,43 @@ module lme_top (
     cpy_data_reg <= cpy_data;
   end
 
+  // Packet port slices
+  // They are placed in the south channel beside the ports, so the long run
+  // across u_quad3 and u_quad2 to the strip is register to register.
+  lme_stream_slice #(
+    .WIDTH (33)
+  ) u_cfg_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({cfg_last, cfg_data}),
+    .in_valid  (cfg_valid),
+    .in_ready  (cfg_ready),
+    .out_data  ({cfg_strip_last, cfg_strip_data}),
+    .out_valid (cfg_strip_valid),
+    .out_ready (cfg_strip_ready)
+  );
+
+  lme_stream_slice #(
+    .WIDTH (33)
+  ) u_rsp_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({rsp_strip_last, rsp_strip_data}),
+    .in_valid  (rsp_strip_valid),
+    .in_ready  (rsp_strip_ready),
+    .out_data  ({rsp_last, rsp_data}),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready)
+  );
+
   // Packet endpoint
   lme_packet_rx u_packet_rx (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .cfg_data       (cfg_data),
-    .cfg_valid      (cfg_valid),
-    .cfg_last       (cfg_last),
-    .cfg_ready      (cfg_ready),
+    .cfg_data       (cfg_strip_data),
+    .cfg_valid      (cfg_strip_valid),
+    .cfg_last       (cfg_strip_last),
+    .cfg_ready      (cfg_strip_ready),
     .command_valid  (command_valid),
     .command_error  (command_error),
     .command_opcode (command_opcode),
@@ -303,10 +342,10 @@ module lme_top (
     .notice_set     (notice_set),
     .notice_lane    (notice_lane),
     .result_tag     (result_tag),
-    .rsp_data       (rsp_data),
-    .rsp_valid      (rsp_valid),
-    .rsp_last       (rsp_last),
-    .rsp_ready      (rsp_ready)
+    .rsp_data       (rsp_strip_data),
+    .rsp_valid      (rsp_strip_valid),
+    .rsp_last       (rsp_strip_last),
+    .rsp_ready      (rsp_strip_ready)
   );
 
   lme_command u_command (

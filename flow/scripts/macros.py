@@ -14,6 +14,9 @@ HALO_SITES = 20
 PAIR_CHANNEL_ROWS_UM = 8.1
 # Channels between quads, and the south channel, at the top
 TOP_CHANNEL_UM = 10.8
+# Packet port slices, and the width of their region in the south channel
+PACKET_SLICES = re.compile(r"u_(cfg|rsp)_slice\..*")
+PACKET_REGION_UM = 40.0
 
 
 def natural_key(name):
@@ -179,12 +182,43 @@ def place_top(block):
     for inst in buffers + stores:
         set_halo(block, inst)
 
-    # Channels between quads and the south channel are kept for repeaters
+    # Channels between quads and the south channel are kept for repeaters,
+    # apart from the packet region in the middle of the south channel
     for south, north in ((quads[1], quads[0]), (quads[3], quads[2])):
         blockage = odb.dbBlockage_create(block, x, south.getBBox().yMax(), x + quad_width,
                                          north.getBBox().yMin())
         blockage.setSoft()
-    blockage = odb.dbBlockage_create(block, x, die.yMin(), x + quad_width,
-                                     quads[3].getBBox().yMin())
-    blockage.setSoft()
+    region_west, region_east = place_packet_region(block, quads[3])
+    for west, east in ((x, region_west), (region_east, x + quad_width)):
+        blockage = odb.dbBlockage_create(block, west, die.yMin(), east, quads[3].getBBox().yMin())
+        blockage.setSoft()
     return quads + buffers + stores
+
+
+def place_packet_region(block, south_quad):
+    """Guide region for the packet port slices, under the packet ports.
+
+    The slices register both streams next to their ports, so that the run
+    across the two south quads to the strip has a whole cycle. The region
+    spans the south channel from the die edge to the quad's keep-out.
+
+    The region carries no instance group. Global placement diverges and the
+    resizer aborts (RSZ-2008) on a grouped region in this OpenROAD build, so
+    placement moves the registers into the region itself, after global
+    placement. The region's name and box are what it reads.
+    """
+    die = block.getDieArea()
+    site = site_width(block)
+    half = round(PACKET_REGION_UM * block.getDbUnitsPerMicron()) // 2
+    middle = (die.xMin() + die.xMax()) // 2
+    west = (middle - half) // site * site
+    east = -(-(middle + half) // site) * site
+    top = south_quad.getBBox().yMin() - halo_width(block)
+    members = [inst for inst in block.getInsts() if PACKET_SLICES.fullmatch(inst.getName())]
+    if not members:
+        raise RuntimeError("lme_top: no packet slice registers found")
+    region = odb.dbRegion_create(block, "packet_slices")
+    odb.dbBox_create(region, west, die.yMin(), east, top)
+    region.setRegionType("SUGGESTED")
+    print(f"region packet_slices: {len(members)} instances")
+    return west, east
