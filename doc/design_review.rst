@@ -6,7 +6,7 @@ The plan was read against the requirements from three sides: normal operation,
 limits and errors (including resets and mode changes), and the budgets for area,
 pins, timing, clocks and power. Only faults that a worked case could show are
 listed, and each row gives the fix that the *Alkalurops-LME specification* now
-carries, or says that the fault is still open. Rows C1 to C3 are architecture
+carries, or says that the fault is still open. Rows C1 to C4 are architecture
 changes made after the plan, each entered with the case that called for it.
 
 The last column names the test or run that covers each row, and the run records
@@ -224,3 +224,16 @@ keep the results. Bench runs are the testbench's +test= runs.
        after the response's last word. At full rate this costs about 20 cycles,
        inside the latency budget's reserve.
      - +test=descriptor
+   * - C4
+     - rsp_data leaves a register in the strip and must reach the south edge,
+       about 230 um away across u_quad2, a channel and u_quad3, in the 413 ps that
+       the 500 ps budget leaves. No repair buffer can stand over the quads, and the
+       first placement of lme_top missed by 264 ps on this and the other packet
+       port paths.
+     - serious
+     - A two-entry register slice on each packet stream, placed in a region of
+       the south channel under the ports. The slice-to-strip nets get a whole
+       cycle. Each stream gains one cycle of latency and keeps one word per cycle.
+       The reset that gates cfg_ready and rsp_valid still crosses the same
+       distance, and placement left -85 ps on it (still open).
+     - placed lme_top, runs/02_placement.rst; +test=packets

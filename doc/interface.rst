@@ -754,9 +754,13 @@ is granted.
 Flow control
 ------------
 
-The engine executes one command at a time. cfg_ready goes low after the last word
-of a packet has been taken and stays low until that packet's whole response
-(command response or error) has been handed to the transmitter. For a
+Both streams pass through a two-entry register slice at the ports, which adds one
+cycle of latency in each direction and keeps one word per cycle. The engine
+executes one command at a time. The receiver stops taking words after the last
+word of a packet and takes none until that packet's whole response (command
+response or error) has been handed to the transmitter. Because of the slice,
+cfg_ready falls up to two words later than that, and those words wait in the
+slice. For a
 READ_RESULT that is when the last row word has been read from the result store.
 After the response to a command that goes on to a quad (every STOP, and a START
 or CLEAR that is not refused), cfg_ready stays low for 8 more cycles. By then the
@@ -792,11 +796,14 @@ own clock.
      - After core reset
    * - cfg_*
      - cfg_ready falls at once, so a word is taken only if cfg_ready was high at
-       the edge. A packet partly received is discarded without a response.
+       the edge. A packet partly received is discarded without a response, and
+       so are the up to two words held in the port slice, which can be a whole
+       short packet that then gets no response.
      - cfg_ready is high from the first cycle after the reset, and a packet may
        start in that cycle
    * - rsp_*
      - rsp_valid falls at once. A response or notice partly sent is abandoned,
+       including the up to two words held in the port slice,
        and the controller must drop a response that had no last word. Pending
        notices are cleared.
      - nothing is sent until a command arrives

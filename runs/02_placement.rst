@@ -69,5 +69,39 @@ A one-off global route of each placed database showed no overflow (18.9% and
 clock tree, so its figures are estimates. Not checked at this stage: hold,
 shift mode, IR drop and DRC.
 
+Register slices at the packet ports
+-----------------------------------
+
+Each packet stream now passes through a two-entry register slice, placed in a
+region of the south channel under the ports (design review C4). The first try
+with a fence region stopped the resizer (RSZ-2008) and a guide region crashed
+the tool, so the placement stage moves the slice cells into the region after
+global placement and lets detailed placement legalize them. The first version
+of the slice also looped from the slice to the strip and back in one cycle
+(-144 ps); its own state now uses only local signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lme_top after placement
+     - Before
+     - After
+   * - WNS / TNS
+     - -264.3 / -13,008 ps
+     - -84.9 / -282.2 ps
+   * - Slew violations
+     - 180 (up to 999 ps)
+     - 250 (up to 392 ps)
+   * - Cells / utilization
+     - 31,748 / 75.8%
+     - 32,796 / 75.9%
+
+The worst paths are now the synchronised reset, launched in the strip, into the
+gating of cfg_ready (-84.9 ps) and rsp_valid (-82.3 ps). Most slew violations are
+segments that cross one quad from a channel to the strip (about 108 um), which the
+placement estimate prices at the kit's average wire RC although only M7 with about
+2.6 times lower resistance is open over the quads. Neither is fixed yet, and the
+top has not been routed.
+
 .. image:: lme_quad_place.png
    :width: 600
