@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Landing checks: every step runs, the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        tail -n 30 "$log_dir/$name.log"
+    fi
+}
+
+# tools
+step tools bash checks/tools.sh
+
+# reference model
+step model_tests python3 -m unittest discover -s tests/model -t .
+step workload_case python3 tests/cases/gen_workload.py --check
+
+# lock, design and bench at both levels, then mutants
+for level in lme_top lme_quad; do
+    step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
+done
+
+# four-state reset simulation
+step xcheck bash tb/xcheck/run.sh
+
+# flow through global placement of the main partition
+step place_quad make ci-place NUM_THREADS=$threads
+step floorplan_quad python3 checks/floorplan_check.py lme_quad build/lme_quad/3_place.odb
+step synth_top make synth LEVEL=lme_top NUM_THREADS=$threads
+
+# constraints and taps at both levels
+step early_quad bash -c "signoff run signoff/lme_quad.toml -j $threads --early build/lme_quad/3_place.odb --out build/ci/early_lme_quad | tee build/ci/early_lme_quad.txt; tail -n 1 build/ci/early_lme_quad.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
+step early_top bash -c "signoff run signoff/lme_top.toml -j $threads --early build/lme_top/synth/lme_top.synth.v --out build/ci/early_lme_top | tee build/ci/early_lme_top.txt; tail -n 1 build/ci/early_lme_top.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
+
+echo
+for name in "${failed_steps[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
