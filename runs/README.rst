@@ -1,0 +1,96 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at the slow
+corner with the aging derate in func mode unless a column says otherwise. Until
+routing, parasitics are the placer's estimates and clocks are ideal, so those
+figures are estimates. Hold is given where the run had a clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 12 8 7 12 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth, D = 16
+     - lme_quad
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,900 (21,784 cells)
+     - Queue depth
+   * - synth
+     - lme_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,048 cells
+     - Queue depth
+   * - place, no repair
+     - lme_quad
+     - placement
+     - -88
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - First placement
+   * - place
+     - lme_quad
+     - placement
+     - +12.2
+     - 0
+     - n/a
+     - 0 (one-off)
+     - n/a
+     - 3,876
+     - First placement
+   * - place
+     - lme_top
+     - placement
+     - -264.3
+     - -13,008
+     - n/a
+     - 0 (one-off)
+     - n/a
+     - 4,799
+     - First placement
+   * - place, port slices
+     - lme_top
+     - placement
+     - -84.9
+     - -282.2
+     - n/a
+     - not run
+     - n/a
+     - 5,074
+     - First placement
+   * - first full pass
+     - lme_quad
+     - sign-off
+     - -84 (sign-off)
+     - not kept
+     - -48 / -65 (sign-off)
+     - 0
+     - 3
+     - 4,136
+     - First full pass
+
+The last column names the run record in this folder by the start of its title
+(Queue depth from the first synthesis, First placement of both levels, First full
+pass of lme_quad).

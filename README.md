@@ -12,28 +12,36 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 ![lme_quad after placement](runs/lme_quad_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size.
-Clock trees, routing, GDS and the sign-off runs are the next work, and every
-target that no run has measured yet says so below.
+lme_quad has been through clock tree, routing, GDS and one whole sign-off run,
+which failed on slack, clocks, electrical and routing (signoff/pending lists
+each miss with its figure). lme_top has not been routed. Every target that no
+run has measured yet says so below.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures name their run record in runs/ by title. "Placed" figures use the
+placer's wire estimates and ideal clocks.
+
+| Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, aging derate | 941.17 ps | lme_quad WNS +12 ps, lme_top -264 ps, placed, estimated parasitics | runs/02_placement.rst |
-| Lane latency, port to port | at most 4 cycles, equal on all lanes | see the testbench row | bench workload |
-| Result latency | at most 1,500 cycles | see the testbench row | bench workload |
-| Partition utilization | 52% | 53.6% placed | runs/02_placement.rst |
-| Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | runs/02_placement.rst |
-| Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | runs/02_placement.rst |
-| Top channels | at most 12 um | 10.8 to 11.7 um | runs/02_placement.rst |
-| SLVT cells | at most 35% | 0.1% (quad), 7.6% (top), placed | runs/02_placement.rst |
-| Cells | about 24,000 a quad, 12,000 top | 21,784 a quad, 21,048 top (synthesized) | runs/01_queue_depth.rst |
-| Setup and hold, both modes, SS and FF | no violation | not run | |
-| Core skew across the hierarchy | 100 ps | not run | |
-| Clock transition / data transition | 50 ps / 80 ps | not run | |
-| Trunk wire on trunk layers | at least 95% | not run | |
-| Static IR drop | 1.0% a quad, 1.5% top | not run | |
-| DRC, LVS | clean | not run | |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup -84 ps (sign-off, routed); lme_top -85 ps (placed) | First full pass of lme_quad; First placement |
+| Hold, SS and FF | no violation | lme_quad -48 ps SS, -65 ps FF (scan input paths) | First full pass of lme_quad |
+| Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
+| Result latency | at most 1,500 cycles | 570 (workload), 989 (both buffers taken) | bench, workload and latency runs |
+| Stall at the minimum dwell | none | 0 cycles | bench, workload run |
+| Accepted words | every word | ratio 1.0 | bench, workload run |
+| Partition utilization | 52% | 53.6% placed, 55.4% routed | First placement; First full pass |
+| Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | First placement |
+| Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | First placement |
+| Top channels | at most 12 um | 10.8 to 11.7 um | First placement |
+| SLVT cells | at most 35% | 0.1% quad, 11.9% top (placed) | First placement |
+| Clock transition | 50 ps | 74.6 ps at TT under one gate (quad) | First full pass of lme_quad |
+| Data transition | 80 ps | 555 pins over in the quad | First full pass of lme_quad |
+| Static IR drop | 1.0% a quad, 1.5% top | 0.94% quad; top not run | First full pass of lme_quad |
+| DRC, LVS | clean | quad clean; top not run | First full pass of lme_quad |
+| Core skew across the hierarchy | 100 ps | quad alone 101 ps; flat not run | First full pass of lme_quad |
+| Trunk wire on trunk layers | at least 95% | about 84% (one-off, quad) | First full pass of lme_quad |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.1%; 27 of 30, 14 of 20 | First full pass of lme_quad |
 
 ## Layout of the repository
 
