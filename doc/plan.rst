@@ -213,8 +213,8 @@ it is per-lane state and the multiplexers that select one lane of it:
 The units of lme_quad are lme_lane_front, lme_sweep_seq, lme_margin_port and
 lme_update_queue (one of each per lane), lme_map_bank (one per bank),
 lme_copy_engine and lme_quad_regs. The units of lme_top are lme_packet_rx,
-lme_packet_tx, lme_command, lme_copy_arbiter, lme_map_buffer, lme_tracer and
-lme_result_store. SRAMs, clock gates and synchronisers sit behind the wrappers
+lme_packet_tx, lme_command, lme_copy_arbiter, lme_map_buffer, lme_tracer,
+lme_result_store and lme_stream_slice (one on each packet stream). SRAMs, clock gates and synchronisers sit behind the wrappers
 lme_sram_256x128, lme_sram_256x32, lme_clock_gate, lme_sync and lme_reset_sync.
 
 The kit's behavioural SRAM model ORs the write data into the old word, so our
@@ -738,6 +738,14 @@ review R8). lme_command executes one command at a time, and lme_packet_tx sends
 the responses and notices with their CRC. Formats, checks and flow control
 are specified in the *Alkalurops-LME interface* document.
 
+Both packet streams pass through a two-entry register slice (lme_stream_slice)
+placed in the south channel right behind the ports. The ports are about 230 um
+from the strip across u_quad2, a channel and u_quad3, where no repeater can
+stand, and the first placement of lme_top missed the 500 ps port budget by
+264 ps on them (design review C4). With the slice, the port paths are short and
+the slice-to-strip nets get a whole cycle. Each stream gains one cycle of
+latency and still moves one word per cycle.
+
 
 Error cases
 ===========
@@ -825,8 +833,8 @@ at build time and only tightens what the kit gives.
      - 470 ps outside, from the quad's stage 4 register through the top port
        buffer and wire (about 60 ps)
    * - packets
-     - 500 ps outside in and out, about 230 um on M7 between the south edge and
-       the top strip, repeated in the channels
+     - 500 ps outside in and out, to and from the register slices in the south
+       channel, then a whole cycle over about 230 um on M7 to the strip
    * - copy bus and ctl
      - one cycle from a register in one level to a register in the other, at most
        one quad and one channel apart, split at half a period at the quad pins
