@@ -3,7 +3,7 @@
 // request arrives (same-cycle arrivals rank by lane number). A lane is passed
 // over while its quad holds a buffer or while its results are being read out.
 // Eligibility is registered to keep the age search within a cycle, so the
-// cycle after a grant makes no decision.
+// cycle after a grant or a buffer release makes no decision.
 module lme_copy_arbiter (
   input  logic        clk,
   input  logic        rst_n,
@@ -132,7 +132,10 @@ module lme_copy_arbiter (
       buffer_start <= 2'b00;
       buffer_busy <= 2'b00;
     end else begin
-      cooldown <= grant_now;
+      // A freed buffer reaches the registered eligibility one cycle late, and
+      // deciding in that cycle would pass over an older request of the quad
+      // whose buffer just freed
+      cooldown <= grant_now || (walk_done != 2'b00);
       grant_reg <= 4'd0;
       buffer_start <= 2'b00;
       if (grant_now) begin

@@ -249,6 +249,20 @@ module lme_tb;
   int dwell_left[LANES];
   int dwell_tag[LANES];
 
+  // Dwell after each completion
+  // The completion follows the fall of mrg_ack, so the lane's next request must
+  // come at least settle cycles and dwell valid words after that fall. A reset
+  // from the rise of mrg_req to the next request lifts the check, since the
+  // point may then be asked for again at once, or the request left open by a
+  // core reset may complete a point of the next measurement.
+  int reset_count = 0;
+  int fall_dwell[LANES];
+  int fall_settle[LANES];
+  int fall_stamp[LANES];
+  int request_stamp[LANES];
+  longint fall_cycle[LANES];
+  longint fall_words[LANES];
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) mrg_ack[lane] = ack_bit[lane];
   end
@@ -316,6 +330,14 @@ module lme_tb;
         #(delay_ns);
         ack_bit[lane] = 1'b0;
         last_ack_fall[lane] = cycle;
+        fall_dwell[lane] = -1;
+        if (request_stamp[lane] == reset_count && hs_target[lane] > 0) begin
+          fall_dwell[lane] = lane_dwell[lane];
+          fall_settle[lane] = lane_settle[lane];
+          fall_stamp[lane] = reset_count;
+          fall_cycle[lane] = cycle;
+          fall_words[lane] = 0;
+        end
         if (hs_target[lane] > 0 && handshakes[lane] == hs_target[lane]) begin
           dwell_from[lane] = cycle + lane_settle[lane];
           dwell_left[lane] = lane_dwell[lane];
@@ -340,12 +362,35 @@ module lme_tb;
       if (phy_armed && ack_bit[lane] !== 1'b0) begin
         fail($sformatf("lane %0d: mrg_req rose while mrg_ack was still high", lane));
       end
+      if (fall_dwell[lane] >= 0 && fall_stamp[lane] == reset_count) begin
+        if (fall_words[lane] < fall_dwell[lane] || cycle - fall_cycle[lane] < fall_settle[lane] + fall_dwell[lane]) begin
+          fail($sformatf("lane %0d: request %0d cycles and %0d valid words after the last fall of mrg_ack, dwell %0d, settle %0d",
+                         lane, cycle - fall_cycle[lane], fall_words[lane], fall_dwell[lane], fall_settle[lane]));
+        end
+      end
+      fall_dwell[lane] = -1;
+      request_stamp[lane] = reset_count;
     end
 
     always @(negedge mrg_req[lane]) begin
       if (phy_armed && ack_bit[lane] !== 1'b1 && phy_rst_n === 1'b1) begin
         fail($sformatf("lane %0d: mrg_req fell before mrg_ack rose, outside a phy reset", lane));
       end
+    end
+  end
+
+  // The phy_clk side leaves reset after the second edge, so its first request
+  // can rise at the third
+  int phy_high_edges = 100;
+
+  always @(posedge phy_clk) begin
+    if (!phy_rst_n) phy_high_edges = 0;
+    else if (phy_high_edges < 100) phy_high_edges++;
+  end
+
+  always @(posedge mrg_req) begin
+    if (phy_armed && !test_mode && phy_high_edges < 3) begin
+      fail($sformatf("mrg_req %04h rose %0d phy_clk edges after phy_rst_n rose", mrg_req, phy_high_edges));
     end
   end
 
@@ -389,6 +434,7 @@ module lme_tb;
   logic [31:0] hist_data[LANES][16];
   bit hist_valid[LANES][16];
   bit hist_window[LANES][16];
+  bit hist_early[LANES][16];
   bit count_window = 1'b0;
   longint offered_words = 0;
   longint forwarded_words = 0;
@@ -414,6 +460,7 @@ module lme_tb;
       valid = lane_valid_now(lane);
       pick = $urandom;
       if (valid) begin
+        fall_words[lane]++;
         data = data_table[lane][pick[7:0]];
         shadow = data ^ mask_table[eye_errors(lane, cur_phase[lane], cur_offset[lane])][pick[13:8]];
         if (dwell_left[lane] > 0 && cycle + 1 >= dwell_from[lane]) begin
@@ -430,6 +477,7 @@ module lme_tb;
       hist_data[lane][slot] = data;
       hist_valid[lane][slot] = valid;
       hist_window[lane][slot] = count_window;
+      hist_early[lane][slot] = !test_mode && (!core_rst_n || core_high_run < 2);
       if (count_window && valid) offered_words++;
     end
   end
@@ -445,6 +493,9 @@ module lme_tb;
       core_high_run = 0;
     end
 
+    if (armed && !test_mode && core_high_run > 0 && core_high_run <= 2 && cfg_ready !== 1'b0) begin
+      fail($sformatf("cfg_ready high at edge %0d after core_rst_n rose", core_high_run));
+    end
     if (armed && core_low_run > 0) begin
       if (cfg_ready !== 1'b0) fail("cfg_ready high during core reset");
       if (rsp_valid !== 1'b0) fail("rsp_valid high during core reset");
@@ -466,7 +517,9 @@ module lme_tb;
         end else if (core_low_run >= 2) begin
           if (got_valid !== 1'b0) fail($sformatf("lane %0d: fwd_valid high during core reset", lane));
         end else if (got_valid === 1'b1) begin
-          if (!hist_valid[lane][slot] || got_data !== hist_data[lane][slot]) begin
+          if (hist_early[lane][slot]) begin
+            fail($sformatf("lane %0d: fwd_valid for a word sampled before the core reset ended", lane));
+          end else if (!hist_valid[lane][slot] || got_data !== hist_data[lane][slot]) begin
             fail($sformatf("lane %0d: fwd_valid after core reset without a matching word", lane));
           end
         end
@@ -965,6 +1018,7 @@ module lme_tb;
             exp_dead[lane_tag[call_lane]] = 1'b1;
           end
           hs_target[call_lane] = 0;
+          fall_dwell[call_lane] = -1;
         end
         OP_CLEAR: begin
           if (call_code == 0) expect_reply(header(8'h85, call_lane, tag, 0), 2, $sformatf("CLEAR lane %0d", call_lane));
@@ -1138,6 +1192,7 @@ module lme_tb;
     @(posedge core_clk);
     #(after_edge_ns);
     core_rst_n = 1'b0;
+    reset_count++;
     #0.01;
     if (armed && cfg_ready !== 1'b0) fail("cfg_ready did not fall at once with core_rst_n");
     if (armed && rsp_valid !== 1'b0) fail("rsp_valid did not fall at once with core_rst_n");
@@ -1152,6 +1207,7 @@ module lme_tb;
     @(posedge phy_clk);
     #(after_edge_ns);
     phy_rst_n = 1'b0;
+    reset_count++;
     #0.01;
     if (phy_armed && mrg_req !== 16'h0) fail($sformatf("mrg_req %04h did not fall at once with phy_rst_n", mrg_req));
     #(cycles * phy_period - 0.01);
@@ -1202,6 +1258,8 @@ module lme_tb;
       request_count[lane] = 0;
       record_requests[lane] = 1'b0;
       request_rose[lane] = 1'b0;
+      fall_dwell[lane] = -1;
+      fall_words[lane] = 0;
       hs_target[lane] = 0;
       dwell_left[lane] = 0;
       dwell_from[lane] = 0;
@@ -1458,6 +1516,41 @@ module lme_tb;
       end
     end
 
+    // Mixed packets back to back while their responses are held
+    cfg_gap_percent = 0;
+    rsp_ready_percent = 0;
+    packet = '{header(1, 7, 81, 1), 32'h0023_0405};
+    append_crc(packet);
+    fork
+      begin
+        send_packet(packet);
+        packet = '{header(2, 7, 82, 1)};
+        append_crc(packet);
+        send_packet(packet);
+        packet = '{header(6, 13, 83, 0)};
+        append_crc(packet);
+        send_packet(packet);
+        packet = '{header(2, 2, 84, 3)};
+        append_crc(packet);
+        send_packet(packet);
+      end
+      begin
+        wait_cycles(40);
+        rsp_ready_percent = 70;
+      end
+    join
+    cfg_mirror[7][1] = 32'h0023_0405;
+    get_reply();
+    expect_reply(header(8'h81, 7, 81, 0), 2, "WRITE_CFG back to back");
+    get_reply();
+    expect_reply(header(8'h82, 7, 82, 0), 3, "READ_CFG back to back");
+    if (reply.size() == 3 && reply[1] !== cfg_mirror[7][1]) fail($sformatf("READ_CFG back to back read %08h", reply[1]));
+    get_reply();
+    expect_reply(header(8'h86, 13, 83, 0), 3, "READ_STATUS back to back");
+    get_reply();
+    expect_reply(header(8'h82, 2, 84, 0), 3, "second READ_CFG back to back");
+    if (reply.size() == 3 && reply[1] !== cfg_mirror[2][3]) fail($sformatf("READ_CFG lane 2 back to back read %08h", reply[1]));
+
     // Notice and results under back-pressure
     set_eye(6, 11, 11, 0, 0);
     rsp_ready_percent = 35;
@@ -1532,6 +1625,13 @@ module lme_tb;
       window_case(6 + 4 * axis, axis, 1, 2, 32, 0);
       window_case(7 + 4 * axis, axis, 63, 63, 1, 0);
       window_case(13 + axis, axis, 0, 21, 4, 0);
+
+      // Spans of 64, 155, 256, 512 and 1085 codes, each over the limit by one high bit
+      window_case(2, axis, 0, 32, 3, 5);
+      window_case(2, axis, 0, 5, 32, 5);
+      window_case(2, axis, 0, 32, 9, 5);
+      window_case(2, axis, 0, 32, 17, 5);
+      window_case(2, axis, 0, 35, 32, 5);
     end
 
     // Parameter checks, and their order against the window and limit checks
@@ -1646,6 +1746,62 @@ module lme_tb;
     set_eye(11, 21, 21, 0, 0);
     measure(11, new_tag());
     cfg_gap_percent = 0;
+
+    stop_one_per_quad();
+  endtask
+
+  // Every lane measures while one lane of each quad is stopped, at a different
+  // quad position in each quad. The other lanes must finish with their results.
+  task automatic stop_one_per_quad();
+    int tags[LANES];
+    int stopped[4];
+    bit halted[LANES];
+    longint deadline;
+
+    stopped = '{1, 6, 11, 12};
+    for (int lane = 0; lane < lane_count; lane++) halted[lane] = 1'b0;
+    for (int quad = 0; quad < 4; quad++) halted[stopped[quad]] = 1'b1;
+    wait_all_idle();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_eye(lane, 20, 20, 3, 3);
+      configure(lane, 17, 1, 6, 18, 1, 4, 0, 8, 1, 4, 1);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      tags[lane] = new_tag();
+      start(lane, tags[lane], 0);
+    end
+
+    deadline = cycle + 5000;
+    for (int quad = 0; quad < 4; quad++) begin
+      while (handshakes[stopped[quad]] < 3 && cycle < deadline) @(posedge core_clk);
+    end
+    for (int quad = 0; quad < 4; quad++) stop(stopped[quad]);
+    for (int quad = 0; quad < 4; quad++) begin
+      if (!exp_dead[tags[stopped[quad]]]) fail($sformatf("lane %0d had finished before its STOP", stopped[quad]));
+    end
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (!halted[lane]) begin
+        wait_notice(tags[lane], 20000);
+        check_result(lane, tags[lane]);
+      end
+    end
+
+    // The stopped lanes give no results and start again from a clear map
+    for (int quad = 0; quad < 4; quad++) begin
+      read_status(stopped[quad]);
+      if (status_word[2] && status_word[15:8] == tags[stopped[quad]][7:0]) begin
+        fail($sformatf("lane %0d shows results of its stopped measurement (%08h)", stopped[quad], status_word));
+      end
+      wait_idle(stopped[quad], 3000);
+      set_eye(stopped[quad], 19, 21, 2, 2);
+      tags[stopped[quad]] = new_tag();
+      start(stopped[quad], tags[stopped[quad]], 0);
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      wait_notice(tags[stopped[quad]], 20000);
+      check_result(stopped[quad], tags[stopped[quad]]);
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1788,6 +1944,109 @@ module lme_tb;
       fail($sformatf("lane 3 results came after a lane that requested its copy later (notice order %p)", notice_order));
     end
     $display("FIGURE result_latency_cycles %0d", worst_bounded_latency);
+
+    // Copy requests from every lane in a known order, both ways round
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_phy_delays(lane, 3.0, 3.0, 3.0, 3.0);
+      set_eye(lane, 30, 30, 4, 4);
+      configure(lane, 30, 1, 1, 30, 1, 1, 0, 100, 1, 5, 1);
+    end
+    copy_order('{15, 3, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 2, 1, 0});
+    copy_order('{0, 12, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15});
+  endtask
+
+  // Grant order under the age rule, for requests in the given order where the
+  // first two find both buffers free and the rest arrive while both are taken.
+  // A freed buffer goes to the oldest request whose quad is not copying, and
+  // buffers free in the order in which they were granted.
+  function automatic void age_order(input int order[16], output int grants[16]);
+    int holder[2];
+    bit waiting[16];
+    int freed[$];
+    int count;
+    int arrivals;
+
+    holder[0] = -1;
+    holder[1] = -1;
+    for (int lane = 0; lane < 16; lane++) waiting[lane] = 1'b0;
+    count = 0;
+    arrivals = 0;
+    while (count < 16) begin
+      if (arrivals < 16) begin
+        waiting[order[arrivals]] = 1'b1;
+        arrivals++;
+      end else begin
+        holder[freed.pop_front()] = -1;
+      end
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (holder[buffer] < 0) begin
+          for (int age = 0; age < 16 && holder[buffer] < 0; age++) begin
+            int lane;
+            lane = order[age];
+            if (waiting[lane] && (holder[1 - buffer] < 0 || holder[1 - buffer] / 4 != lane / 4)) begin
+              holder[buffer] = lane;
+              waiting[lane] = 1'b0;
+              grants[count] = lane;
+              count++;
+              freed.push_back(buffer);
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // One-point measurements whose dwells are set so that the copy requests come
+  // in the given order: the second 200 cycles after the first, the rest 22
+  // cycles apart, all before the first copy ends.
+  task automatic copy_order(input int order[16]);
+    int tags[LANES];
+    int grants[16];
+    int finish;
+    int dwell;
+    int seen;
+    longint begin_cycle;
+    longint previous_end;
+
+    for (int rank = 0; rank < 16; rank++) begin
+      finish = (rank == 0) ? 0 : 200 + 22 * (rank - 1);
+      dwell = ((1060 + finish - 60 * rank - 60) * 16) / 17;
+      write_cfg(order[rank], 2, {16'd0, dwell[15:0]});
+    end
+    notice_order.delete();
+    begin_cycle = cycle + 10;
+    for (int rank = 0; rank < 16; rank++) begin
+      if (cycle > begin_cycle + 60 * rank) fail($sformatf("copy order: START of lane %0d late", order[rank]));
+      while (cycle < begin_cycle + 60 * rank) @(posedge core_clk);
+      tags[order[rank]] = new_tag();
+      start(order[rank], tags[order[rank]], 0);
+    end
+    for (int rank = 0; rank < 16; rank++) wait_notice(tags[order[rank]], 20000);
+
+    // The dwells must end in the planned order, or the check below means nothing
+    previous_end = 0;
+    for (int rank = 0; rank < 16; rank++) begin
+      longint dwell_last;
+      dwell_last = dwell_end[tags[order[rank]]];
+      if (rank > 0 && dwell_last < previous_end + 12) begin
+        fail($sformatf("copy order: lane %0d ended its dwell %0d cycles after lane %0d", order[rank],
+                       dwell_last - previous_end, order[rank - 1]));
+      end
+      previous_end = dwell_last;
+    end
+
+    age_order(order, grants);
+    seen = 0;
+    foreach (notice_order[i]) begin
+      if (seen < 16 && exp_lane[notice_order[i]] == grants[seen] && notice_order[i] == tags[grants[seen]]) begin
+        seen++;
+      end else begin
+        fail($sformatf("copy order: notice %0d is lane %0d, expected lane %0d (requests %p, grants %p)", i,
+                       exp_lane[notice_order[i]], grants[seen], order, grants));
+        break;
+      end
+    end
+    for (int rank = 0; rank < 16; rank++) check_result(order[rank], tags[order[rank]]);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1879,6 +2138,27 @@ module lme_tb;
     for (int i = 0; i < 2; i++) begin
       wait_notice(tags[i], 200000);
       check_result(i, tags[i]);
+    end
+
+    large_sums();
+  endtask
+
+  // One point on every lane whose error and transition sums climb through every
+  // bit to about 60,000 without saturating, against a limit of 16,800
+  task automatic large_sums();
+    int tags[LANES];
+
+    wait_all_idle();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_lane_data(lane, 28, lane[0]);
+      set_eye(lane, 40, 40, 0, 0);
+      configure(lane, 10, 1, 1, 38, 1, 1, 0, 2100, 1, 2, 1);
+      tags[lane] = new_tag();
+      start(lane, tags[lane], 0);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      wait_notice(tags[lane], 40000);
+      check_result(lane, tags[lane]);
     end
   endtask
 
@@ -2027,6 +2307,55 @@ module lme_tb;
     set_eye(7, 33, 33, 2, 2);
     configure(7, 31, 1, 4, 31, 1, 4, 0, 20, 1, 4, 1);
     measure(7, new_tag());
+
+    core_reset_every_lane();
+  endtask
+
+  // Every lane waits for a slow acknowledge at a point inside its eye when the
+  // core reset falls. The next measurement is started before those acknowledges
+  // come, so its first point, far outside the eye, must wait for them and get a
+  // request of its own. Its window is one column of 16 failing rows: the first
+  // 16 updates after the reset go through the 16 queue entries in turn, and each
+  // shows in its own row entry. The acknowledges fall slowly, which gives the
+  // dwell check after each fall of mrg_ack something to catch.
+  task automatic core_reset_every_lane();
+    int tags[LANES];
+    longint deadline;
+    longint reset_end;
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_eye(lane, 40, 20, 2, 2);
+      configure(lane, 40, 1, 1, 20, 1, 1, 0, 8, 1, 4, 1);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      next_rise[lane] = 3500.0;
+      start(lane, new_tag(), 0);
+    end
+    deadline = cycle + 2000;
+    while (mrg_req !== 16'hFFFF && cycle < deadline) @(posedge core_clk);
+    if (mrg_req !== 16'hFFFF) fail($sformatf("open requests before the core reset: mrg_req %04h", mrg_req));
+    core_reset(10, random_ns(0.05, core_period - 0.05));
+    forget_core_state();
+    reset_end = cycle;
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_phy_delays(lane, 1.0, 12.0, 40.0, 80.0);
+      configure(lane, 10, 0, 1, 10, 1, 16, 0, 30, 1, 8, 1);
+    end
+    wait_all_idle();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      tags[lane] = new_tag();
+      start(lane, tags[lane], 0);
+    end
+    if (ack_bit[0] !== 1'b0 || mrg_req[0] !== 1'b1) begin
+      fail($sformatf("lane 0: request before the reset answered within %0d cycles, too early for this test",
+                     cycle - reset_end));
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      wait_notice(tags[lane], 40000);
+      check_result(lane, tags[lane]);
+      set_phy_delays(lane, 1.0, 12.0, 1.0, 12.0);
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -2093,6 +2422,32 @@ module lme_tb;
 
     for (int lane = 4; lane < 8; lane++) begin
       wait_notice(tags[lane], 200000);
+      check_result(lane, tags[lane]);
+    end
+
+    phy_reset_every_lane(16);
+  endtask
+
+  // Phy resets at random times while every lane measures, so that each lane
+  // meets them in every step of its handshakes and dwells
+  task automatic phy_reset_every_lane(input int resets);
+    int tags[LANES];
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_phy_delays(lane, 0.5, 15.0, 0.5, 15.0);
+      set_eye(lane, 30, 30, 2, 1);
+      configure(lane, 28, 1, 4, 29, 1, 3, $urandom_range(3), 12, 1, 4, 1);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      tags[lane] = new_tag();
+      start(lane, tags[lane], 0);
+    end
+    repeat (resets) begin
+      wait_cycles($urandom_range(20, 120));
+      phy_reset(8 + $urandom_range(4), random_ns(0.02, phy_period - 0.02));
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      wait_notice(tags[lane], 40000);
       check_result(lane, tags[lane]);
     end
   endtask
@@ -2218,6 +2573,53 @@ module lme_tb;
     wait_all_idle();
     quick_measure(lane);
     quick_measure(2);
+
+    // Each kind of reset once more with every lane measuring, each at its own phase
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int other = 0; other < lane_count; other++) begin
+        set_phy_delays(other, 0.5, 15.0, 0.5, 15.0);
+        set_eye(other, 20, 20, 1, 1);
+        configure(other, 19, 1, 3, 19, 1, 3, $urandom_range(2), 6, 1, 3, 1);
+      end
+      for (int other = 0; other < lane_count; other++) start(other, new_tag(), 0);
+      wait_cycles($urandom_range(10, 60));
+      reset_kind(kind, 8, 8);
+      if (kind != 2) wait_all_idle();
+      else finish_running();
+    end
+
+    scan_bypass();
+  endtask
+
+  // test_mode with scan_en low: the reset synchronisers pass the ports straight
+  // through, so the design must take packets as soon as the ports are high
+  task automatic scan_bypass();
+    int lanes[4];
+    int tags[4];
+
+    lanes = '{0, 5, 10, 15};
+    test_mode = 1'b1;
+    fork
+      core_reset(8, random_ns(0.02, core_period - 0.02));
+      phy_reset(8, random_ns(0.02, phy_period - 0.02));
+    join
+    forget_core_state();
+    if (cfg_ready !== 1'b1) fail("test_mode: cfg_ready low with core_rst_n high");
+    read_cfg_check(9, 3);
+    read_status(lanes[0]);
+    if (status_word[2:0] != 3'b011) fail($sformatf("test_mode: lane 0 status after reset %08h, expected clearing", status_word));
+    wait_all_idle();
+    for (int i = 0; i < 4; i++) begin
+      set_phy_delays(lanes[i], 1.0, 12.0, 1.0, 12.0);
+      set_eye(lanes[i], 20 + i, 20, 2, 2);
+      configure(lanes[i], 18, 1, 4, 18, 1, 3, 0, 10, 1, 4, 1);
+      tags[i] = new_tag();
+      start(lanes[i], tags[i], 0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_notice(tags[i], 20000);
+      check_result(lanes[i], tags[i]);
+    end
   endtask
 
   // ---------------------------------------------------------------------
