@@ -1136,3 +1136,17 @@ Open points
   specified clocks, so no test at those clocks can show a stall.
 - The bank read-modify-write margin, the SRAM hold figure and the IR share of the
   SRAMs rest on the typical-only SRAM models and are estimates.
+- A result can come about 1,500 cycles after the last point in one corner case:
+  a very short measurement started while the lane's own previous copy still
+  runs waits up to about 520 cycles behind that copy, and then up to about 520
+  more for a buffer if both were just granted. The 8 x D drain term does not
+  cover the first wait. No test builds this case yet.
+- Mutants that the testbench cannot catch, from two draws of the sign-off
+  mutant run: the stall counter's phy reset term and the top bit of the queue
+  count, which only a full queue reaches (see above); an age cell of the copy
+  arbiter between lanes 3 and 13, which shows only when those two wait together
+  ahead of every other request, and which the order tests do not arrange; and
+  the queue count with a push and a pop in the same cycle on one lane, which the
+  tests reach only by chance. Three more were shown equivalent by reasoning: the
+  margin port's code load condition, the queue's in-flight flag held at 1, and
+  the receiver's header capture without its state term.
