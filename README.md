@@ -41,7 +41,7 @@ placer's wire estimates and ideal clocks.
 | DRC, LVS | clean | quad clean; top not run | First full pass of lme_quad |
 | Core skew across the hierarchy | 100 ps | quad alone 101 ps; flat not run | First full pass of lme_quad |
 | Trunk wire on trunk layers | at least 95% | about 84% (one-off, quad) | First full pass of lme_quad |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.1%; 27 of 30, 14 of 20 | First full pass of lme_quad |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.1% (quad run); mutants 30 of 30 and 17 of 20 at lme_top after the bench was strengthened, 27 of 30 and 14 of 20 at lme_quad before | First full pass of lme_quad; signoff --only mutants on lme_top |
 
 ## Layout of the repository
 
