@@ -9,7 +9,7 @@ area. It is built in the ASAP7 kit at 1.0625 GHz at the slow corner with an agin
 derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 19 SRAM macros.
 
-![lme_quad after placement](runs/lme_quad_place.png)
+![lme_quad after routing](runs/lme_quad_route.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size.
 lme_quad has been through clock tree, routing, GDS and one whole sign-off run,
