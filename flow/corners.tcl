@@ -7,6 +7,7 @@ set trunk_layers(lme_top) {M6 M7}
 # Timing views of each role, standard cells first because the first Liberty
 # file read sets the units of the SDC
 proc read_corners {roles} {
+  set ::flow_corners $roles
   define_corners {*}$roles
   foreach role $roles {
     foreach file $::env([string toupper $role]_LIBS) {
@@ -185,7 +186,7 @@ proc report_stage {stage started cells_before} {
   puts $summary "stage               $stage"
   puts $summary "cells               $cells"
   puts $summary "cells_added         [expr {$cells - $cells_before}]"
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     set scene [sta::find_scene $corner]
     puts $summary [format "%-19s %.1f" setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
     puts $summary [format "%-19s %.1f" setup_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]

@@ -36,9 +36,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+#
+# Leaf clusters span at most 30 um. At the default of 50 um, a leaf under a
+# bank's operand clock gate ran along the pin edge and its pins reached
+# 75 ps of transition. A fixed cluster size is not given, because it split
+# every queue entry's gated branch and crowded their roots into one spot.
 set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 estimate_parasitics -placement
 
 # Root buffers at the clock ports
@@ -132,11 +138,32 @@ foreach {sram original_net} $srams {
 
 # Trunk rule
 #
-# Nets that drive only tree buffers form the trunk, and they get double
-# spacing. They keep the minimum width: a double width is not legal on the
+# Nets above the clock gates that drive only tree buffers form the trunk,
+# and they get double spacing. The roots of the gated branches stay on the
+# default rule, because the queue's 64 gated branches meet in a small area,
+# where their spaced roots overflowed global routing. They keep the minimum width: a double width is not legal on the
 # trunk layers (the deck rejects even multiples of the minimum and the width
 # table skips them), and the table's next width, five times the minimum,
 # left rectangle-only markers on M5 where it met the clock port's pin.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set ndr_widths {}
 set ndr_spacings {}
 foreach name $trunk_layers($level) {
@@ -148,7 +175,7 @@ create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [sta::find_all_clk_nets] {
-  set trunk 1
+  set trunk [expr {![behind_gate $net]}]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set trunk 0

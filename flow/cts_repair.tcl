@@ -12,10 +12,41 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set cells_before [count_cells]
 
+# Scan input buffers
+#
+# The RTL leaves scan_in unread, so placement buffered none of them, and
+# stitching then hung each chain's first flop right on its port. Each port
+# gets its buffer here, at the pin, and hold repair below delays the path
+# behind it.
+set dbu [$block getDbUnitsPerMicron]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 0} continue
+  set pin_box [$bterm getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+    -buffer_name scan_input$chain -net_name scan_input${chain}_net
+  incr scan_buffers
+}
+puts "cts: $scan_buffers scan input buffers"
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+
+# Slew and capacitance on the stitched chains
+#
+# The scan wires from each flop to the next one's SI and to the scan_out
+# buffers are new since placement, and some reached 590 ps of transition.
+# The test ports are freed for it as at placement.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 
 # Setup, then hold
 #

@@ -1,12 +1,10 @@
 # Fill, final database, netlist, DEF, parasitics and constraints
 
 source flow/corners.tcl
-set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/5_route.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-set cells_before [count_cells]
 
 # Fill every row gap, the taps stay where they are. Decap cells go first,
 # and the plain fillers take what is left. Each threshold needs its own
@@ -27,12 +25,10 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
-# Parasitics and the hand-off constraints
+# Parasitics and the hand-off constraints. Timing is reported from a session
+# for each corner (final_report.tcl).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 write_sdc $build_dir/6_final.sdc
-
-report_stage 6_final $started $cells_before
-report_bank_leads $build_dir/6_final.rpt

@@ -33,27 +33,40 @@ global_route -congestion_iterations 50 -critical_nets_percentage 20 \
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair $started $cells_before
 
-# Repair what the routes broke, away from the bank merge nets as before
-set repair 0
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-    set repair 1
+# Repair on the global routes
+#
+# Slew and capacitance first, because the routed nets run longer than the
+# placement estimate. Then setup, and hold away from the bank merge nets as
+# after the tree. The test ports are freed as at placement, so that their
+# nets get buffered too.
+# The trunk's non-default rule comes off for the incremental routes, which
+# otherwise stopped with an edge usage of 65535 (GRT-0228). It goes back on
+# before the database is written, for the detailed route.
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
   }
 }
-if {$repair} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  set merge_nets [bank_merge_nets]
-  set_nets_dont_touch $merge_nets 1
-  set scan_enable [get_ports scan_en]
-  unset_case_analysis $scan_enable
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-  set_case_analysis 0 $scan_enable
-  set_nets_dont_touch $merge_nets 0
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
+global_route -start_incremental
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set merge_nets [bank_merge_nets]
+set_nets_dont_touch $merge_nets 1
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_case_analysis 0 $scan_enable
+set_nets_dont_touch $merge_nets 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach {net rule} $trunk_nets {
+  $net setNonDefaultRule $rule
 }
 check_placement
 global_connect

@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 # Project checks that make signoff runs after the sign-off command, each an
 # executable run from the checkout's root
-OWN_CHECKS :=
+OWN_CHECKS := checks/clock_slew.tcl checks/trunk_layers.py checks/flat_timing.tcl checks/scan_shift.sh checks/targets.py
 
 # Timing views of the three corner roles
 corner_views = $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
@@ -99,6 +99,18 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.sha256 $(BUILD)/$(1)/5_route.odb 
 	@echo "final $(1): log in $$(@D)/6_final.log"
 	@$$(call pnr_run,$$(@D)/6_final.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
+# Timing at each corner, each extracted and reported in a session of its own
+$(BUILD)/$(1)/report.sha256: FORCE
+	@$$(STAMP) $$@ $$(ROUTE_COMMON) flow/final_report.tcl $$(PNR_SDC_$(1))
+
+$(BUILD)/$(1)/6_final_reports: $(BUILD)/$(1)/report.sha256 $(BUILD)/$(1)/6_final.odb | $$(ALL_ROLE_LIBS)
+	@for role in slow typical fast; do \
+		echo "final report $(1) $$$$role: log in $$(@D)/6_report_$$$$role.log"; \
+		$$(call pnr_run,$$(@D)/6_report_$$$$role.log,$$(call route_env,$(1)) REPORT_ROLE=$$$$role \
+			$$(OPENROAD) -no_init -no_splash -exit flow/final_report.tcl) || exit 1; \
+	done
+	@touch $$@
+
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $$(LAYOUT_GDS_$(1))
 	@echo "gds $(1): log in $$(@D)/6_gds.log"
 	@$$(call pnr_run,$$(@D)/6_gds.log,$$(KLAYOUT) -b -zz -r flow/scripts/stream.py \
@@ -113,7 +125,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 $(BUILD)/lme_quad/views.sha256: FORCE
 	@$(STAMP) $@ $(ROUTE_COMMON) flow/views.tcl $(PNR_SDC_lme_quad)
 
-$(QUAD_VIEWS) &: $(BUILD)/lme_quad/views.sha256 $(BUILD)/lme_quad/6_final.odb | $(ALL_ROLE_LIBS)
+$(QUAD_VIEWS) &: $(BUILD)/lme_quad/views.sha256 $(BUILD)/lme_quad/6_final_reports | $(ALL_ROLE_LIBS)
 	@mkdir -p $(QUAD_VIEWS_DIR)
 	@for role in slow typical fast; do \
 		echo "views lme_quad $$role: log in $(QUAD_VIEWS_DIR)/views_$$role.log"; \
@@ -126,7 +138,7 @@ scan: $(BUILD)/$(LEVEL)/4_1_scan.odb
 cts: $(BUILD)/$(LEVEL)/4_cts.odb
 global-route: $(BUILD)/$(LEVEL)/5_1_grt.odb
 route: $(BUILD)/$(LEVEL)/5_route.odb
-final: $(BUILD)/$(LEVEL)/6_final.gds
+final: $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final_reports
 ifeq ($(LEVEL),lme_quad)
 views: $(QUAD_VIEWS)
 else

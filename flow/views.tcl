@@ -5,7 +5,7 @@ set role $::env(VIEW_ROLE)
 set views_dir $build_dir/views
 read_corners [list $role]
 read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final_$role.spef
 
 # The model is characterised without the port driving cell, which would
 # otherwise be counted into every arc and hide hold at the top

@@ -50,6 +50,25 @@ def clock_root(iterm):
     return None
 
 
+def gated(inst):
+    """True when a clock gate lies between the flop and its clock port."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(16):
+        if net is None or net.getBTermCount():
+            return False
+        driver = net.getFirstOutput()
+        if driver is None:
+            return False
+        source = driver.getInst()
+        if source.getMaster().getName().startswith("ICG"):
+            return True
+        term = source.findITerm("A")
+        if term is None:
+            return False
+        net = term.getNet()
+    return False
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
@@ -126,12 +145,19 @@ for clock, ports in CHAINS[level].items():
     for port, band in zip(ports, bands):
         chain = order_band(band)
 
-        # A synchroniser's first stage may not end a chain, because scan_out
-        # would then sample a metastable node
-        for position in range(len(chain) - 1, -1, -1):
-            if FIRST_STAGE not in chain[position].getName():
-                chain.append(chain.pop(position))
+        # Both ends of a chain are port registers and must be clocked with
+        # the other port registers, so neither may sit behind a clock gate,
+        # whose branch arrives up to 70 ps late. A synchroniser's first stage
+        # may not end a chain either, because scan_out would then sample a
+        # metastable node.
+        for position, inst in enumerate(chain):
+            if not gated(inst):
+                chain.insert(0, chain.pop(position))
                 break
+        ends = [position for position in range(len(chain) - 1, 0, -1) if FIRST_STAGE not in chain[position].getName()]
+        free_ends = [position for position in ends if not gated(chain[position])]
+        if free_ends or ends:
+            chain.append(chain.pop((free_ends or ends)[0]))
         chains[port] = (clock, chain)
 
 # Stitch
@@ -184,6 +210,9 @@ for port, (clock, chain) in sorted(chains.items()):
         failures.append(f"chain {port} holds {len(chain)} flops, over {args.max_length}")
     if FIRST_STAGE in chain[-1].getName():
         failures.append(f"chain {port} ends on the synchroniser stage {chain[-1].getName()}")
+    gated_ends = [inst.getName() for inst in (chain[0], chain[-1]) if gated(inst)]
+    if gated_ends:
+        print(f"scan: chain {port} has a gated end at {gated_ends[0]}")
     foreign = [inst.getName() for inst in chain if clock_root(inst.findITerm("CLK")) != clock]
     if foreign:
         failures.append(f"chain {port} mixes clocks at {foreign[0]}")
