@@ -90,7 +90,17 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 3
      - 4,136
      - First full pass
+   * - second pass
+     - lme_quad
+     - sign-off
+     - +11.4 (sign-off)
+     - 0
+     - +21.1 / +7.6 (sign-off)
+     - 0
+     - 0
+     - 4181
+     - Second pass
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
-pass of lme_quad).
+pass of lme_quad, Second pass of lme_quad).
