@@ -92,8 +92,9 @@ keep the results. Bench runs are the testbench's +test= runs.
      - The bank clock pins run about 40 ps early, remaining hold delay goes on
        the select and clear nets at their registers and never on the merge to
        wd_in nets, and each bank pair keeps a channel of at least 8 um of rows.
-     - placed and routed run of lme_quad, bank path at SS with hold repair (first
-       full pass)
+     - routed lme_quad with hold repair off the merge nets: the bank path holds
+       +11.4 ps at SS and the SRAM clock pins lead by 42 to 51 ps at SS (run record
+       Second pass of lme_quad)
    * - R10
      - The SRAMs draw 73.5 mW over about 0.1 mm2. With one feed point per bump at
        50 um they take about 1.27% of the top's 1.5% IR share and leave 0.23%
@@ -102,7 +103,8 @@ keep the results. Bench runs are the testbench's +test= runs.
      - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
        about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
        The split stays 1.0% per quad and 1.5% at the top.
-     - ir check at each level (first full pass)
+     - ir check at each level: lme_quad 1.007% against its 1.0% share, still
+       open (run record Second pass of lme_quad); lme_top not routed yet
    * - R11
      - Turning the top macros rested on wrong aspect figures. With 12 um side
        channels the block is 191 um wide and upright macros give 1:2.86, and
