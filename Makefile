@@ -133,3 +133,4 @@ ci:
 
 -include flow/pnr.mk
 -include flow/route.mk
+-include flow/handoff.mk

@@ -16,12 +16,12 @@ protocols are given in the *Alkalurops-LME interface*.
 Hand-off views
 ==============
 
-The hand-off target of the Makefile writes the views of each level into
-build/handoff/LEVEL/, where LEVEL is lme_top or lme_quad:
+``make handoff LEVEL=lme_quad`` (or lme_top) copies the views of a routed level
+into build/handoff/LEVEL/ and writes its abstract and constraints:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 22 34 44
 
    * - View
      - File
@@ -33,14 +33,15 @@ build/handoff/LEVEL/, where LEVEL is lme_top or lme_quad:
      - LEVEL.lef
      - outline, pins and routing blockages
    * - timing model
-     - LEVEL_ss.lib, LEVEL_ff.lib
-     - one Liberty model for each sign-off corner, in func mode
+     - lme_quad_slow.lib, lme_quad_typical.lib, lme_quad_fast.lib
+     - one Liberty model of the quad for each corner, in func mode, with no
+       derate of its own (the level above derates it)
    * - netlist
      - LEVEL.v
      - final gate-level netlist with the scan chains stitched
    * - parasitics
-     - LEVEL.spef
-     - extracted from the routed layout
+     - LEVEL_slow.spef, LEVEL_typical.spef, LEVEL_fast.spef
+     - extracted from the routed layout, one file a corner
    * - constraints
      - LEVEL_func.sdc, LEVEL_shift.sdc
      - one file for each mode, written out with the grade settings resolved
@@ -223,6 +224,7 @@ analysed again with the chip's sites.
 Status
 ======
 
-Sign-off has not been run at any level, so none of the figures above is signed
-off and no hand-off view has been built. The README keeps the current state of
-the flow and of every sign-off check.
+Neither level is signed off. lme_quad has been through two whole sign-off runs
+and its hand-off views can be built; lme_top is placed but not routed, so its
+views cannot be built yet. The README keeps the current state of the flow and
+of every sign-off check.

@@ -68,6 +68,8 @@ project's sign-off command, which judges what the flow builds.
     make synth LEVEL=lme_quad        # also lme_top
     make place LEVEL=lme_quad        # floorplan, power grid, placement
     make ci                          # the landing checks (the test command)
+    make final views LEVEL=lme_quad  # clock tree, routing, GDS and the quad's views
+    make handoff LEVEL=lme_quad      # GDS, LEF, Liberty, netlist, SPEF and SDC for integration
     make signoff                     # every level to GDS, then signoff and the own checks
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
