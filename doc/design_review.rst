@@ -238,4 +238,4 @@ keep the results. Bench runs are the testbench's +test= runs.
        cycle. Each stream gains one cycle of latency and keeps one word per cycle.
        The reset that gates cfg_ready and rsp_valid still crosses the same
        distance, and placement left -85 ps on it (still open).
-     - placed lme_top, runs/02_placement.rst; +test=packets
+     - placed lme_top (run record First placement of both levels); +test=packets
