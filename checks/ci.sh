@@ -35,7 +35,7 @@ step workload_case python3 tests/cases/gen_workload.py --check
 
 # lock, design and bench at both levels, then mutants
 for level in lme_top lme_quad; do
-    step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
+    step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
 done
 
 # four-state reset simulation

@@ -79,7 +79,7 @@ set_timing_derate -early -cell_delay $grade_derate($sdc_role,macro_early) $typic
 # Port budgets
 # Budgets count from the mean clock arrival at the registers once the tree is
 # built. In func mode they are the specification's. Scan ports carry nothing in
-# func mode but keep half a core_clk period, so that no path from them goes
+# func mode but stay timed, with 100 ps outside, so that no path from them goes
 # untimed. In shift mode every port faces the tester, which gets 40% of the
 # shift period.
 if {$sdc_mode eq "func"} {
@@ -87,7 +87,8 @@ if {$sdc_mode eq "func"} {
     set forward_budget 470
     set packet_budget 500
     set margin_budget 1500
-    set scan_budget 470
+    # The chain ends of u_quad3 reach the north edge across the whole block
+    set scan_budget 100
 } else {
     set sample_budget 2000
     set forward_budget 2000

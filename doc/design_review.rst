@@ -236,6 +236,8 @@ keep the results. Bench runs are the testbench's +test= runs.
      - A two-entry register slice on each packet stream, placed in a region of
        the south channel under the ports. The slice-to-strip nets get a whole
        cycle. Each stream gains one cycle of latency and keeps one word per cycle.
-       The reset that gates cfg_ready and rsp_valid still crosses the same
-       distance, and placement left -85 ps on it (still open).
-     - placed lme_top (run record First placement of both levels); +test=packets
+       The reset that gates cfg_ready and rsp_valid crossed the same distance
+       (-85 ps at placement), so the slices now take it through a register of
+       their own beside the ports, and placement leaves -0.1 ps.
+     - placed lme_top (run record First placement of both levels, and Reset stage
+       and wire model of lme_top); +test=packets

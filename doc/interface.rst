@@ -799,8 +799,9 @@ own clock.
        the edge. A packet partly received is discarded without a response, and
        so are the up to two words held in the port slice, which can be a whole
        short packet that then gets no response.
-     - cfg_ready is high from the first cycle after the reset, and a packet may
-       start in that cycle
+     - the strip leaves reset at the second core_clk edge after core_rst_n
+       rises and the port slices one edge later, so cfg_ready is high from the
+       fourth edge, and a packet may start in that cycle
    * - rsp_*
      - rsp_valid falls at once. A response or notice partly sent is abandoned,
        including the up to two words held in the port slice,

@@ -87,6 +87,15 @@ synchronous scheme safe:
 - Each clock gate enable is ORed with the inverted rst_n_sync, so registers
   behind a closed gate still see reset edges.
 
+The packet slices in the south channel of lme_top (see Packet endpoint) are
+230 um from the strip, and the strip's rst_n_sync cannot reach their port gates
+in the 413 ps of the port budget. The slices therefore take the reset through
+one more register of their own, placed with them. It clears at once with
+core_rst_n and releases one edge after rst_n_sync, so the slices leave reset
+one cycle after the strip, whose ready and valid are still low then. A second
+lme_reset_sync would not serve, because synthesis merges equal synchronisers
+into one.
+
 Minimum reset length
 --------------------
 

@@ -19,3 +19,26 @@ proc read_slow_corner {} {
     read_liberty build/lme_quad/lme_quad.lib
   }
 }
+
+# Wire parasitics before extraction
+#
+# The platform's per-layer values, and its signal estimate, an average that
+# suits a block whose nets run on M2 to M5. At lme_top the nets that matter run
+# from the strip across a quad, where the quad's abstract leaves only M7, or
+# along the channels on M6, so their estimate takes those two layers. With the
+# platform's average a 230 um run got a buffer every few microns, which the
+# legaliser could only put in the side columns.
+proc set_level_wire_rc {{corners {}}} {
+  global level platform
+  source $platform/setRC.tcl
+  if {$level ne "lme_top"} {
+    return
+  }
+  if {[llength $corners]} {
+    foreach corner $corners {
+      set_wire_rc -signal -layers {M6 M7} -corner $corner
+    }
+  } else {
+    set_wire_rc -signal -layers {M6 M7}
+  }
+}

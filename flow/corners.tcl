@@ -208,3 +208,98 @@ proc report_stage {stage started cells_before} {
   close $summary
   exec cat $build_dir/$stage.rpt >@ stdout
 }
+
+# Clock nets whose transition at the slow corner is over the target, split in
+# two halves behind a new buffer each (see flow/cts.tcl). Each buffer stands
+# halfway between the driver and the middle of its half, so that it also
+# shortens the wire from the driver. Clocks must be propagated and the slow
+# scene current.
+# STA's name of a pin of the database, whose escapes STA does not take
+proc sta_name {iterm} {
+  return [string map {\\ {}} [$iterm getName]]
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins [sta_name $iterm]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set ::clock_splits 0
+proc split_slow_clock_nets {target buffer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach net [sta::find_all_clk_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {![llength $loads]} continue
+      if {[net_worst_slew $net] > $target} {
+        lappend slow $net $loads
+      }
+    }
+    if {![llength $slow]} break
+    foreach {net loads} $slow {
+      lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
+
+      # A lone load gets a repeater halfway
+      if {[llength $loads] == 1} {
+        lassign [[lindex $loads 0] getAvgXY] - x y
+        set name clock_split[incr ::clock_splits]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [sta_name [lindex $loads 0]]] \
+          -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+          -buffer_name $name -net_name ${name}_net
+        incr count
+        continue
+      }
+
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set keyed {}
+      foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $x $y [sta_name $iterm]]
+      }
+      set keyed [lsort -real -index 0 $keyed]
+      set half [expr {[llength $keyed] / 2}]
+      foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach item $group {
+          lassign $item - x y name
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins $name
+        }
+        set location [list [expr {($sum_x / [llength $group] + $driver_x) / 2.0 / $dbu}] \
+          [expr {($sum_y / [llength $group] + $driver_y) / 2.0 / $dbu}]]
+        incr count
+        set name clock_split[incr ::clock_splits]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] \
+          -location $location -buffer_name $name -net_name ${name}_net
+      }
+    }
+    puts "cts: round $round split [expr {[llength $slow] / 2}] clock nets over $target ps"
+  }
+  return $count
+}

@@ -4,7 +4,7 @@ source flow/corners.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_1_scan.odb
-source $platform/setRC.tcl
+set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -63,6 +63,21 @@ foreach port {core_clk phy_clk} {
 }
 estimate_parasitics -placement
 
+# Slow clock nets split in two
+#
+# The tree builder gives each level one BUFx12f, and in the quad each of the
+# four drivers above the leaves took 17 leaf buffers across a 40 um quadrant:
+# 92 ps of transition by this estimate, 78.7 ps routed. A net whose
+# transition is over the target at the slow corner gets two new buffers, each
+# at the middle of one half of its loads, so that every load under it gains
+# the same buffer delay. The halves are cut across the net's longer side.
+# The target lies below the 50 ps limit, since wires to the leaves run on
+# lower layers than the trunk estimate assumes.
+set_propagated_clock [all_clocks]
+sta::set_cmd_scene [sta::find_scene slow]
+split_slow_clock_nets 42 $clock_buffer
+estimate_parasitics -placement
+
 # Bank clock taps
 #
 # Each SRAM clock pin gets its own buffer on the branch of the register tree
@@ -104,7 +119,17 @@ foreach {sram original_net} $srams {
   }
   set clock_pin [$sram findITerm clk]
   set pin_box [$clock_pin getBBox]
-  set location [list [expr {[$pin_box xMin] / double($dbu) - 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+  # The taps stand 2 um west of the pin and, one above the other, 2.16 um
+  # and more toward the middle of the quad's height. Side by side in the two
+  # rows at the north edge, the taps of bank 3 drew the largest drop of the
+  # quad, 1.007% of the supply.
+  set core_box [$block getCoreArea]
+  set toward [expr {[$pin_box yMin] > ([$core_box yMin] + [$core_box yMax]) / 2 ? -1.0 : 1.0}]
+  proc tap_location {pin_box dbu toward step} {
+    return [list [expr {[$pin_box xMin] / double($dbu) - 2.0}] \
+      [expr {[$pin_box yMin] / double($dbu) + $toward * 1.08 * (2 + $step)}]]
+  }
+  set location [tap_location $pin_box $dbu $toward 0]
 
   # Climb one level of the tree at a time until the pin leads by 30 ps or more
   set branch [ungated_branch [lindex $registers 0]]
@@ -129,11 +154,20 @@ foreach {sram original_net} $srams {
   for {set extra 0} {$extra < 3 && $lead > $bank_lead + 12} {incr extra} {
     set delay bank_clock_tap[incr taps]
     insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$clock_pin getName]] \
-      -location $location -buffer_name $delay -net_name ${delay}_net
+      -location [tap_location $pin_box $dbu $toward [expr {$extra + 1}]] -buffer_name $delay -net_name ${delay}_net
     estimate_parasitics -placement
     set lead [expr {[mean_arrival $registers] - [pin_arrival $clock_pin]}]
   }
   puts [format "cts: %s leads its registers by %.1f ps" [$sram getName] $lead]
+}
+
+# A tap hangs on a net high in the tree, often far from that net's other
+# loads, so the nets are split once more. A split puts a buffer ahead of
+# the tap and of the registers alike, and the lead stays.
+split_slow_clock_nets 42 $clock_buffer
+foreach {sram original_net} $srams {
+  set lead [expr {[mean_arrival [operand_clock_pins $sram]] - [pin_arrival [$sram findITerm clk]]}]
+  puts [format "cts: %s leads its registers by %.1f ps after the split" [$sram getName] $lead]
 }
 
 # Trunk rule

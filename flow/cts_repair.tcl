@@ -4,7 +4,7 @@ source flow/corners.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_3_scan.odb
-source $platform/setRC.tcl
+set_level_wire_rc {slow fast}
 foreach corner {slow fast} {
   set_wire_rc -clock -layers $trunk_layers($level) -corner $corner
 }

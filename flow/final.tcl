@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_corners {slow fast}
 read_db $build_dir/5_route.odb
-source $platform/setRC.tcl
+set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 
 # Fill every row gap, the taps stay where they are. Decap cells go first,

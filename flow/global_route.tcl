@@ -4,7 +4,7 @@ source flow/corners.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_cts.odb
-source $platform/setRC.tcl
+set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set cells_before [count_cells]
@@ -52,7 +52,9 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired with a 20% margin: at 10%, detailed routing lengthened one
+# repair tree of the quad past the limit on 16 pins (102.5 ps against 80).
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set merge_nets [bank_merge_nets]

@@ -4,7 +4,7 @@ source flow/common.tcl
 set started [clock seconds]
 read_slow_corner
 read_db $build_dir/2_pdn.odb
-source $platform/setRC.tcl
+set_level_wire_rc
 set block [ord::get_db_block]
 set failures {}
 
@@ -96,8 +96,17 @@ foreach line $check_lines {
         incr others
       }
     }
+    set quad_scan_out ""
+    if {$level eq "lme_top" && [regexp {^scan_out\[(\d+)\]$} $item -> bit] && $bit < 40} {
+      set quad_scan_out [get_pins -quiet u_quad[expr {$bit / 10}]/scan_out\[[expr {$bit % 10}]\]]
+    }
     if {[llength $starts] && !$others} {
       lappend accepted "endpoint $item is unconstrained, its data comes from [join [lsort -unique $starts] {, }]"
+    } elseif {$quad_scan_out ne "" && [llength [get_fanin -to $endpoint -startpoints_only]] <= 1} {
+      # The quad's placement view has no scan arcs, since its chains are
+      # stitched after placement. The routed view that the later stages read
+      # times them.
+      lappend accepted "endpoint $item is unconstrained, it comes straight from [get_full_name $quad_scan_out], which the placement view of the quad does not time"
     } else {
       lappend failures "check_setup: endpoint $item is unconstrained"
     }
@@ -257,15 +266,54 @@ if {$region ne "NULL"} {
   }
 
   # Repeaters on these nets were placed for the old positions, so they go,
-  # and repair below buffers the nets again from the region
-  set repeaters {}
+  # and repair below buffers the nets again from the region. That is every
+  # buffer tree that timing-driven placement left on a net into or out of
+  # the region, followed through to its far end, since a tree built for the
+  # old positions can hang a load beside the slice behind a buffer in the
+  # strip.
+  proc repeater {inst} {
+    return [expr {[regexp {^BUFx} [[$inst getMaster] getName]]
+                  && ![regexp {^(input|output)\d+$} [$inst getName]]}]
+  }
+  set repeaters [dict create]
+  set nets {}
   dict for {name inst} $south {
-    set master [$inst getMaster]
-    if {[regexp {^BUFx} [$master getName]] && ![regexp {^(input|output)\d+$} $name]} {
-      lappend repeaters $name
+    if {[repeater $inst]} {
+      dict set repeaters $name 1
       dict unset south $name
     }
   }
+  dict for {name inst} $south {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  dict for {name -} $repeaters {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $repeaters [$inst getName]] || ![repeater $inst]} continue
+      dict set repeaters [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  set repeaters [dict keys $repeaters]
   if {[llength $repeaters]} {
     remove_buffers {*}$repeaters
   }

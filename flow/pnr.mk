@@ -19,9 +19,12 @@ PNR_SDC_lme_top ?= constraints/lme_top.sdc
 PNR_PDN_lme_quad := flow/pdn_quad.tcl
 PNR_PDN_lme_top := flow/pdn_top.tcl
 
-# Bump feed points for the top's drop analysis, in build/lme_top/bumps.txt
+# Bump feed points for the top's drop analysis, in build/lme_top/bumps.txt.
+# The sign-off configuration keeps a copy as its power sources, which must
+# match the grid.
 PNR_BUMPS_lme_quad :=
 PNR_BUMPS_lme_top := flow/scripts/bumps.py
+PNR_BUMPS_TOML := signoff/lme_top.bumps.toml
 
 # lme_top places the quad from the abstract and timing model that its placement writes
 PNR_VIEWS_lme_quad :=
@@ -49,15 +52,17 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sha256 $(BUILD)/$(1)/synt
 	@grep -E '^(scan|macro|pins)' $$(@D)/1_2_floorplan.log
 
 $(BUILD)/$(1)/pdn.sha256: FORCE
-	@$$(STAMP) $$@ flow/common.tcl $$(PNR_PDN_$(1)) $$(PNR_BUMPS_$(1))
+	@$$(STAMP) $$@ flow/common.tcl $$(PNR_PDN_$(1)) $$(PNR_BUMPS_$(1)) $$(if $$(PNR_BUMPS_$(1)),$$(PNR_BUMPS_TOML))
 
 $(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/pdn.sha256 $(BUILD)/$(1)/1_floorplan.odb
 	@echo "pdn $(1): log in $$(@D)/2_pdn.log"
 	@$$(call pnr_run,$$(@D)/2_pdn.log,LEVEL=$(1) NUM_THREADS=$$(NUM_THREADS) \
 		$$(OPENROAD) -no_init -no_splash -exit $$(PNR_PDN_$(1)))
 	$$(if $$(PNR_BUMPS_$(1)),@$$(OPENROAD) -python -no_splash -exit $$(PNR_BUMPS_$(1)) $$@ $$(@D)/bumps.txt \
-		> $$(@D)/2_bumps.log 2>&1 || { cat $$(@D)/2_bumps.log; exit 1; })
+		$$(@D)/bumps.toml > $$(@D)/2_bumps.log 2>&1 || { cat $$(@D)/2_bumps.log; exit 1; })
 	$$(if $$(PNR_BUMPS_$(1)),@grep '^bumps:' $$(@D)/2_bumps.log)
+	$$(if $$(PNR_BUMPS_$(1)),@cmp -s $$(@D)/bumps.toml $$(PNR_BUMPS_TOML) || { \
+		echo "pdn: $$(PNR_BUMPS_TOML) does not match the grid in $$(@D)/bumps.toml"; rm -f $$@; exit 1; })
 
 $(BUILD)/$(1)/place.sha256: FORCE
 	@$$(STAMP) $$@ --var 'DENSITY=$$(PNR_DENSITY_$(1))' --var 'DONT_USE=$$(DONT_USE_CELLS)' --var 'CHECKS=$$(PLACE_CHECKS)' \

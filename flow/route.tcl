@@ -4,7 +4,7 @@ source flow/corners.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/5_1_grt.odb
-source $platform/setRC.tcl
+set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
 set ::clock_tree_built 1

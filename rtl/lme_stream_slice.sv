@@ -4,11 +4,20 @@
 // the word already on its way is caught in a skid register and ready drops in
 // the next cycle. Neither side's handshake reaches the other combinationally,
 // and a stream that is never stalled moves one word in every cycle.
+//
+// The slice takes the core reset through one more register of its own, placed
+// with it beside the ports, so that the reset gating of in_ready and
+// out_valid is a short path. The register clears at once with the port and
+// releases one cycle after the synchronised core reset. The slice therefore
+// leaves reset one cycle after the logic on the other side, which holds its
+// own ready and valid low until then.
 module lme_stream_slice #(
   parameter int WIDTH = 33
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             port_rst_n,
+  input  logic             sync_rst_n,
+  input  logic             test_mode,
 
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
@@ -25,6 +34,21 @@ module lme_stream_slice #(
   logic [WIDTH-1:0] skid_data;
   logic             take;
   logic             main_free;
+  logic             rst_n;
+  logic             reset_stage;
+
+  // Reset stage
+  // Synthesis would merge a second synchroniser with the core's, so the
+  // stage follows the core's synchronised reset instead.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      reset_stage <= 1'b0;
+    end else begin
+      reset_stage <= sync_rst_n;
+    end
+  end
+
+  assign rst_n = test_mode ? port_rst_n : reset_stage;
 
   assign in_ready = !skid_valid & rst_n;
   assign out_valid = main_valid & rst_n;

@@ -286,31 +286,36 @@ module lme_top (
 
   // Packet port slices
   // They are placed in the south channel beside the ports, so the long run
-  // across u_quad3 and u_quad2 to the strip is register to register.
+  // across u_quad3 and u_quad2 to the strip is register to register. Each
+  // takes the core reset through a register of its own there.
   lme_stream_slice #(
     .WIDTH (33)
   ) u_cfg_slice (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .in_data   ({cfg_last, cfg_data}),
-    .in_valid  (cfg_valid),
-    .in_ready  (cfg_ready),
-    .out_data  ({cfg_strip_last, cfg_strip_data}),
-    .out_valid (cfg_strip_valid),
-    .out_ready (cfg_strip_ready)
+    .clk        (core_clk),
+    .port_rst_n (core_rst_n),
+    .sync_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .in_data    ({cfg_last, cfg_data}),
+    .in_valid   (cfg_valid),
+    .in_ready   (cfg_ready),
+    .out_data   ({cfg_strip_last, cfg_strip_data}),
+    .out_valid  (cfg_strip_valid),
+    .out_ready  (cfg_strip_ready)
   );
 
   lme_stream_slice #(
     .WIDTH (33)
   ) u_rsp_slice (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .in_data   ({rsp_strip_last, rsp_strip_data}),
-    .in_valid  (rsp_strip_valid),
-    .in_ready  (rsp_strip_ready),
-    .out_data  ({rsp_last, rsp_data}),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_ready)
+    .clk        (core_clk),
+    .port_rst_n (core_rst_n),
+    .sync_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .in_data    ({rsp_strip_last, rsp_strip_data}),
+    .in_valid   (rsp_strip_valid),
+    .in_ready   (rsp_strip_ready),
+    .out_data   ({rsp_last, rsp_data}),
+    .out_valid  (rsp_valid),
+    .out_ready  (rsp_ready)
   );
 
   // Packet endpoint

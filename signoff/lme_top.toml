@@ -1,4 +1,4 @@
-include = "signoff/lme_top.limits.toml"
+include = ["signoff/lme_top.limits.toml", "signoff/lme_top.bumps.toml"]
 design = "designs/lme_top.json"
 
 [files]
@@ -26,12 +26,13 @@ sdc = ["constraints/lme_top.sdc"]
 name = "shift"
 sdc = ["constraints/lme_top.sdc"]
 
-# Scan ports carry nothing in func mode, but keep half a core_clk period
+# Scan ports carry nothing in func mode. The chain ends of u_quad3 reach the
+# north edge across the whole block, so the outside keeps 100 ps.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

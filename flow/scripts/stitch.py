@@ -34,7 +34,7 @@ block = design.getBlock()
 def clock_root(iterm):
     """Port at the root of a clock pin, through clock gates and buffers."""
     net = iterm.getNet()
-    for _ in range(16):
+    for _ in range(64):
         if net is None:
             return None
         if net.getBTermCount():
@@ -53,7 +53,7 @@ def clock_root(iterm):
 def gated(inst):
     """True when a clock gate lies between the flop and its clock port."""
     net = inst.findITerm("CLK").getNet()
-    for _ in range(16):
+    for _ in range(64):
         if net is None or net.getBTermCount():
             return False
         driver = net.getFirstOutput()
