@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 read_corners {slow fast}
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 

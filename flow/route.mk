@@ -91,11 +91,20 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sha256 $(BUILD)/$(1)/5_1_grt.odb 
 	@echo "route $(1): log in $$(@D)/5_route.log"
 	@$$(call pnr_run,$$(@D)/5_route.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
 
+# Repair on the extracted routing, and an incremental route
+$(BUILD)/$(1)/eco.sha256: FORCE
+	@$$(STAMP) $$@ --var 'SIGNAL=$$(PNR_SIGNAL_LAYERS_$(1))' $$(ROUTE_COMMON) flow/eco.tcl $$(PNR_SDC_$(1))
+
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_route.odb | $$(ALL_ROLE_LIBS)
+	@echo "eco $(1): log in $$(@D)/5_2_eco.log"
+	@$$(call pnr_run,$$(@D)/5_2_eco.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	@grep -E '^(cells_added|nets_rerouted|data_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_2_eco.rpt
+
 # Fill, final database, netlist, DEF and parasitics, then the GDS
 $(BUILD)/$(1)/final.sha256: FORCE
 	@$$(STAMP) $$@ $$(ROUTE_COMMON) flow/final.tcl flow/scripts/stream.py $$(LAYOUT_LEFS_$(1)) $$(LAYOUT_GDS_$(1))
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.sha256 $(BUILD)/$(1)/5_route.odb | $$(ALL_ROLE_LIBS)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.sha256 $(BUILD)/$(1)/5_2_eco.odb | $$(ALL_ROLE_LIBS)
 	@echo "final $(1): log in $$(@D)/6_final.log"
 	@$$(call pnr_run,$$(@D)/6_final.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
@@ -133,11 +142,12 @@ $(QUAD_VIEWS) &: $(BUILD)/lme_quad/views.sha256 $(BUILD)/lme_quad/6_final_report
 			$(OPENROAD) -no_init -no_splash -exit flow/views.tcl) || exit 1; \
 	done
 
-.PHONY: scan cts global-route route final gds views signoff
+.PHONY: scan cts global-route route eco final gds views signoff
 scan: $(BUILD)/$(LEVEL)/4_1_scan.odb
 cts: $(BUILD)/$(LEVEL)/4_cts.odb
 global-route: $(BUILD)/$(LEVEL)/5_1_grt.odb
 route: $(BUILD)/$(LEVEL)/5_route.odb
+eco: $(BUILD)/$(LEVEL)/5_2_eco.odb
 final: $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final_reports
 ifeq ($(LEVEL),lme_quad)
 views: $(QUAD_VIEWS)
