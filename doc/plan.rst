@@ -1145,17 +1145,27 @@ Open points
   specified clocks, so no test at those clocks can show a stall.
 - The bank read-modify-write margin, the SRAM hold figure and the IR share of the
   SRAMs rest on the typical-only SRAM models and are estimates.
-- A result can come about 1,500 cycles after the last point in one corner case:
-  a very short measurement started while the lane's own previous copy still
-  runs waits up to about 520 cycles behind that copy, and then up to about 520
-  more for a buffer if both were just granted. The 8 x D drain term does not
-  cover the first wait. No test builds this case yet.
-- Mutants that the testbench cannot catch, from two draws of the sign-off
-  mutant run: the stall counter's phy reset term and the top bit of the queue
-  count, which only a full queue reaches (see above); an age cell of the copy
-  arbiter between lanes 3 and 13, which shows only when those two wait together
-  ahead of every other request, and which the order tests do not arrange; and
-  the queue count with a push and a pop in the same cycle on one lane, which the
-  tests reach only by chance. Three more were shown equivalent by reasoning: the
-  margin port's code load condition, the queue's in-flight flag held at 1, and
-  the receiver's header capture without its state term.
+- A result can come close to the 1,500-cycle limit in one corner case: a very
+  short measurement started while the lane's own previous copy still runs
+  waits behind that copy, and then for a buffer if both were just granted. The
+  8 x D drain term does not cover the first wait. The latency run builds this
+  case (lane 1 behind lanes 11 and 6) and measures 1,405 cycles, 1,403 to
+  1,406 over seeds 1 to 7. We estimate the extreme, with the slowest PHY and
+  the last word at the earliest point, at about 1,450 cycles.
+- Mutants that the testbench cannot catch, with the reason, from the sign-off
+  mutant draws: the stall counter and the top bit of the queue count, which
+  only a full queue reaches (see above); an entry of the update queue loading
+  the push data early, which overwrites a live entry only when the queue is
+  full; the bank's write enable stuck at 1, whose stray write goes to the
+  address that the slot's write cycle then rewrites; the queue flush outside
+  the HALT step, where the queue is always empty; the margin port's code load
+  condition and its reset term in the acceptance, whose extra loads are
+  overwritten before the PHY side can sample them; and the queue's in-flight
+  flag held at 1, which changes the idle flag only in cycles where the drain
+  step does not read it. The receiver's header capture without its state term
+  was proved equivalent by the mutant run.
+- The copy arbiter's age order between lanes in different quads (3 and 13,
+  in either order and in the same cycle) and a queue push and pop in the same
+  cycle are built by the latency and saturate runs. Both rest on the slot
+  phase that the testbench derives from the reset release, which it cannot
+  observe at the ports.

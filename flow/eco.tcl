@@ -24,6 +24,11 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+if {$level eq "lme_top"} {
+  # As at global route, M8 at no capacity keeps M7 free over the quads
+  set_routing_layers -signal M2-M8 -clock [join $trunk_layers($level) -]
+  set_global_routing_layer_adjustment M8 1.0
+}
 set ::clock_tree_built 1
 read_constraints
 set cells_before [count_cells]
@@ -205,6 +210,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congest
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
 }
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
 
 # Detailed route
 #

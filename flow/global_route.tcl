@@ -18,6 +18,30 @@ set trunk_range [join $trunk_layers($level) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $trunk_range
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
+# With M7 as its highest layer, FastRoute gave M7 no capacity over the quads
+# of lme_top, and put the nets that cross a quad on M3 over it, where the
+# quad's abstract leaves nothing (43,152 overflowing edges, 3% of M7 in use).
+# M8 joins the range at no capacity, so M7 is free over the quads and no
+# guide goes above it.
+#
+# The strip's SRAMs fill 84 of its 88 um of height, so every net between its
+# two halves crosses them on M6. Nothing there needs pin access, and the
+# reserve on M6 and M7 over them is dropped.
+if {$level eq "lme_top"} {
+  set_routing_layers -signal M2-M8 -clock $trunk_range
+  set_global_routing_layer_adjustment M8 1.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    foreach layer {M6 M7} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
+    }
+  }
+}
+
 # The router finds the clock nets through the constraints
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -48,8 +48,8 @@ module lme_tb;
   logic         rsp_ready = 1'b1;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [39:0]  scan_in = '0;
-  wire  [39:0]  scan_out;
+  logic [49:0]  scan_in = '0;
+  wire  [49:0]  scan_out;
 
   lme_top dut (
     .core_clk   (core_clk),
@@ -125,6 +125,7 @@ module lme_tb;
   // ---------------------------------------------------------------------
 
   longint cycle = 0;
+  longint release_cycle = 0;
   longint accept_cycle = 0;
   bit rsp_started = 1'b0;
   longint dwell_end[256];
@@ -249,6 +250,12 @@ module lme_tb;
   int dwell_left[LANES];
   int dwell_tag[LANES];
 
+  // Words held back at a lane's last point until a chosen cycle
+  bit hold_last[LANES];
+  longint held_from[LANES];
+  longint valid_from[LANES];
+  int release_gap[LANES];
+
   // Dwell after each completion
   // The completion follows the fall of mrg_ack, so the lane's next request must
   // come at least settle cycles and dwell valid words after that fall. A reset
@@ -342,6 +349,10 @@ module lme_tb;
           dwell_from[lane] = cycle + lane_settle[lane];
           dwell_left[lane] = lane_dwell[lane];
           dwell_tag[lane] = lane_tag[lane];
+          if (hold_last[lane]) begin
+            held_from[lane] = cycle;
+            if (release_gap[lane] > 0) valid_from[lane] = cycle + release_gap[lane];
+          end
         end
       end
     end
@@ -441,10 +452,12 @@ module lme_tb;
   int latency_hits[LANES][16];
 
   function automatic bit lane_valid_now(input int lane);
+    if (hold_last[lane] && held_from[lane] > 0 && cycle + 1 < valid_from[lane]) return 1'b0;
     case (valid_mode[lane])
       0: return 1'b0;
       1: return ((cycle + 1 + valid_phase[lane]) % 17) != 0;
       2: return 1'b1;
+      4: return ((cycle + 1 - release_cycle) % 8) == valid_phase[lane];
       default: return $urandom_range(99) < 75;
     endcase
   endfunction
@@ -488,13 +501,19 @@ module lme_tb;
     if (core_rst_n) begin
       core_high_run++;
       core_low_run = 0;
+      if (core_high_run == 1) release_cycle = cycle;
     end else begin
       core_low_run++;
       core_high_run = 0;
     end
 
-    if (armed && !test_mode && core_high_run > 0 && core_high_run <= 2 && cfg_ready !== 1'b0) begin
+    // The strip leaves reset at the second edge after core_rst_n rises and the
+    // port slices one edge later, so cfg_ready is high from the fourth edge
+    if (armed && !test_mode && core_high_run > 0 && core_high_run <= 3 && cfg_ready !== 1'b0) begin
       fail($sformatf("cfg_ready high at edge %0d after core_rst_n rose", core_high_run));
+    end
+    if (armed && !test_mode && core_high_run == 4 && cfg_ready !== 1'b1) begin
+      fail("cfg_ready low at the fourth edge after core_rst_n rose");
     end
     if (armed && core_low_run > 0) begin
       if (cfg_ready !== 1'b0) fail("cfg_ready high during core reset");
@@ -1252,6 +1271,10 @@ module lme_tb;
       keep_withdrawn[lane] = $urandom_range(1);
       valid_mode[lane] = 1;
       valid_phase[lane] = $urandom_range(16);
+      hold_last[lane] = 1'b0;
+      held_from[lane] = 0;
+      valid_from[lane] = 0;
+      release_gap[lane] = 0;
       cur_phase[lane] = 0;
       cur_offset[lane] = 0;
       handshakes[lane] = 0;
@@ -1362,6 +1385,37 @@ module lme_tb;
   endtask
 
 
+  // Holds back the words of a lane's last point from the fall of its mrg_ack,
+  // for gap cycles, or with gap 0 until release_lane lets them through
+  task automatic hold_last_point(input int lane, input int gap);
+    hold_last[lane] = 1'b1;
+    held_from[lane] = 0;
+    valid_from[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    release_gap[lane] = gap;
+  endtask
+
+  task automatic wait_held(input int lane, input int timeout_cycles);
+    longint deadline;
+    deadline = cycle + timeout_cycles;
+    while (held_from[lane] == 0 && cycle < deadline) @(posedge core_clk);
+    if (held_from[lane] == 0) fail($sformatf("lane %0d: last point not reached within %0d cycles", lane,
+                                             timeout_cycles));
+  endtask
+
+  // The point completes at most four phy_clk edges and a synchroniser after
+  // mrg_ack falls, so a word let through 24 cycles after the fall is counted.
+  task automatic release_lane(input int lane, input longint at);
+    if (held_from[lane] == 0 || at < held_from[lane] + 24 || at <= cycle + 1) begin
+      fail($sformatf("bench: lane %0d released at cycle %0d, its mrg_ack fell at %0d", lane, at, held_from[lane]));
+    end
+    valid_from[lane] = at;
+  endtask
+
+  // First cycle from the given one that starts a round of four slots after the last core reset
+  function automatic longint slot_round(input longint from);
+    return from + (8 - (from - release_cycle) % 8) % 8;
+  endfunction
+
   // ---------------------------------------------------------------------
   // packets: stream protocol, CRC, malformed packets, configuration, status
   // ---------------------------------------------------------------------
@@ -1452,6 +1506,9 @@ module lme_tb;
     packet = '{header(1, 6, 0, 1), 32'h1111_1111, 32'h2222_2222};
     append_crc(packet);
     expect_refusal(packet, error_header(6, 1, 2), "WRITE_CFG with two data words");
+    packet = '{header(1, 6, 0, 1), 32'h1111_1111, 32'h2222_2222, 32'h3333_3333};
+    append_crc(packet);
+    expect_refusal(packet, error_header(6, 1, 2), "WRITE_CFG with three data words");
     read_cfg_check(6, 1);
     packet = '{header(2, 6, 0, 1), 32'h0};
     append_crc(packet);
@@ -1491,6 +1548,7 @@ module lme_tb;
     if (status_word[1:0] != 2'd3) fail($sformatf("lane 12 not clearing after CLEAR (%08h)", status_word));
     start(12, new_tag(), 3);
     wait_idle(12, 2000);
+    clear_each_lane();
 
     // Commands queued behind held responses come back in order
     for (lane = 0; lane < 3; lane++) write_cfg_quiet(lane);
@@ -1562,6 +1620,22 @@ module lme_tb;
     end
     rsp_ready_percent = 100;
     cfg_gap_percent = 0;
+  endtask
+
+  // CLEAR reaches its own lane and no other: lanes of each quad are cleared in
+  // turn, and the lanes not yet cleared must still be idle
+  task automatic clear_each_lane();
+    wait_all_idle();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      clear(lane, 0);
+      for (int other = lane; other < 4 * (lane / 4 + 1); other++) begin
+        read_status(other);
+        if (status_word[1:0] != ((other == lane) ? 2'd3 : 2'd0)) begin
+          fail($sformatf("CLEAR of lane %0d: lane %0d status %08h", lane, other, status_word));
+        end
+      end
+    end
+    wait_all_idle();
   endtask
 
   task automatic write_cfg_quiet(input int lane);
@@ -1943,7 +2017,6 @@ module lme_tb;
     if (position[3] > position[12]) begin
       fail($sformatf("lane 3 results came after a lane that requested its copy later (notice order %p)", notice_order));
     end
-    $display("FIGURE result_latency_cycles %0d", worst_bounded_latency);
 
     // Copy requests from every lane in a known order, both ways round
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -1953,6 +2026,12 @@ module lme_tb;
     end
     copy_order('{15, 3, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 2, 1, 0});
     copy_order('{0, 12, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15});
+
+    age_pair(13, 40);
+    age_pair(3, 40);
+    age_pair(3, 0);
+    latency_corner();
+    $display("FIGURE result_latency_cycles %0d", worst_bounded_latency);
   endtask
 
   // Grant order under the age rule, for requests in the given order where the
@@ -2049,6 +2128,116 @@ module lme_tb;
     for (int rank = 0; rank < 16; rank++) check_result(order[rank], tags[order[rank]]);
   endtask
 
+  // Age order between lanes 3 and 13 (quads 0 and 3) while they wait together
+  // ahead of every other request. Lanes 4 and 8 hold both map buffers, lanes 3
+  // and 13 ask in the given order, and lane 5 asks after them. A spacing of 0
+  // puts both requests in the same cycle, where lane 3 counts as older.
+  task automatic age_pair(input int first, input int spacing);
+    int lanes[5];
+    int tags[5];
+    longint base;
+
+    wait_all_idle();
+    lanes = '{4, 8, first, (first == 3) ? 13 : 3, 5};
+    for (int i = 0; i < 5; i++) begin
+      set_phy_delays(lanes[i], 1.0, 3.0, 1.0, 3.0);
+      set_eye(lanes[i], 30, 30, 4, 4);
+      configure(lanes[i], 30, 1, 1, 30, 1, 1, 0, 1, 1, 5, 1);
+      valid_mode[lanes[i]] = 2;
+      hold_last_point(lanes[i], 0);
+    end
+
+    // Lane 3's last point is step 8, in bank 2, which lane 3 owns in the same
+    // slots as lane 13 owns bank 0, so their last updates are written together
+    configure(3, 22, 1, 9, 30, 1, 1, 0, 1, 1, 5, 1);
+    for (int i = 0; i < 5; i++) begin
+      tags[i] = new_tag();
+      start(lanes[i], tags[i], 0);
+    end
+    for (int i = 0; i < 5; i++) wait_held(lanes[i], 3000);
+
+    base = slot_round(cycle + 40);
+    release_lane(4, base);
+    release_lane(8, base + 16);
+    release_lane(lanes[2], base + 120);
+    release_lane(lanes[3], base + 120 + spacing);
+    release_lane(5, base + 200);
+    notice_order.delete();
+    for (int i = 0; i < 5; i++) wait_notice(tags[i], 20000);
+    for (int i = 0; i < 5; i++) check_result(lanes[i], tags[i]);
+    if (notice_order.size() != 5) begin
+      fail($sformatf("age order: %0d notices, expected 5", notice_order.size()));
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (notice_order[i] != tags[i]) begin
+          fail($sformatf("age order, lanes %0d and %0d %0d cycles apart: notice %0d is lane %0d, expected lane %0d",
+                         lanes[2], lanes[3], spacing, i, exp_lane[notice_order[i]], lanes[i]));
+        end
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      hold_last[lanes[i]] = 1'b0;
+      valid_mode[lanes[i]] = 1;
+    end
+  endtask
+
+  // The corner case of the result latency bound. Lane 1 starts a measurement of
+  // three points as soon as its previous copy is granted, so their updates wait
+  // behind that copy and then drain at one per 8 cycles. Lanes 6 and 11 finish
+  // 536 cycles after lane 1's previous measurement, which puts their grants in
+  // the few cycles between the end of lane 1's previous walk and its next copy
+  // request. No other copy waits when lane 1 asks, but both buffers have just
+  // been granted, so it waits for a buffer for almost a whole copy.
+  task automatic latency_corner();
+    int lanes[3];
+    int tags[4];
+    int refusals;
+    longint first_word;
+
+    wait_all_idle();
+    lanes = '{1, 6, 11};
+    for (int i = 0; i < 3; i++) begin
+      set_phy_delays(lanes[i], 3.0, 3.0, 3.0, 3.0);
+      set_eye(lanes[i], 30, 30, 4, 4);
+      configure(lanes[i], 28 + i, 1, 1, 30, 1, 1, 0, 1, 1, 5, 1);
+      valid_mode[lanes[i]] = 2;
+      hold_last_point(lanes[i], 0);
+      tags[i] = new_tag();
+      start(lanes[i], tags[i], 0);
+    end
+
+    // The next measurement of lane 1 is one column, so every update goes to bank 0
+    configure(1, 30, 1, 1, 28, 1, 3, 0, 1, 1, 5, 1);
+    for (int i = 0; i < 3; i++) wait_held(lanes[i], 2000);
+
+    first_word = slot_round(cycle + 40);
+    release_lane(1, first_word);
+    release_lane(6, first_word + 536);
+    release_lane(11, first_word + 536);
+    while (cycle <= first_word) @(posedge core_clk);
+    hold_last_point(1, 24);
+    tags[3] = new_tag();
+    start_when_idle(1, tags[3], refusals);
+
+    for (int i = 0; i < 4; i++) begin
+      wait_notice(tags[i], 20000);
+      check_result(i < 3 ? lanes[i] : 1, tags[i]);
+      $display("lane %0d tag %0d: last word at cycle %0d, notice at %0d, result latency %0d cycles", i < 3 ? lanes[i] : 1,
+               tags[i], dwell_end[tags[i]], notice_time[tags[i]], latency_of(tags[i]));
+    end
+    bounded_latency(1, tags[3]);
+
+    // Lane 1 must have waited for the buffer of lane 6 or lane 11, or the case was not built
+    if (notice_time[tags[3]] < min_int(notice_time[tags[1]], notice_time[tags[2]]) + 400) begin
+      fail($sformatf("bench: latency corner not built, notices of lanes 6, 11 and 1 at %0d, %0d and %0d",
+                     notice_time[tags[1]], notice_time[tags[2]], notice_time[tags[3]]));
+    end
+    for (int i = 0; i < 3; i++) begin
+      hold_last[lanes[i]] = 1'b0;
+      valid_mode[lanes[i]] = 1;
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // saturate: saturating counts, the limit compare, stalls below the minimum dwell
   // ---------------------------------------------------------------------
@@ -2141,6 +2330,78 @@ module lme_tb;
     end
 
     large_sums();
+    queue_push_pop();
+    centre_in_last_bank();
+  endtask
+
+  // The next measurement of a lane runs during the lane's own copy, so its
+  // updates wait in the queue, and once the copy has passed they drain at one
+  // per 8 cycles, since every point of a single column lies in bank 0. Words
+  // come once every 8 cycles, in the cycle that puts each push on the slot end
+  // at which the lane takes bank 0, so each push during the drain meets a pop.
+  // The rows are set so that a lost update passes a failing row and an update
+  // written twice fails a passing one. One lane at each quad position, in
+  // different quads, so that two first copies run at a time.
+  task automatic queue_push_pop();
+    int lanes[4];
+    int tags[8];
+    int refusals;
+    longint base;
+
+    wait_all_idle();
+    lanes = '{0, 5, 10, 15};
+    for (int i = 0; i < 4; i++) begin
+      set_phy_delays(lanes[i], 0.2, 0.5, 0.2, 0.5);
+      set_eye(lanes[i], 14, 17, 0, 2);
+      valid_mode[lanes[i]] = 4;
+      valid_phase[lanes[i]] = (10 - 2 * (lanes[i] % 4)) % 8;
+      hold_last_point(lanes[i], 0);
+      configure(lanes[i], 20, 1, 1, 17, 1, 1, 0, 1, 1, 2, 1);
+      tags[i] = new_tag();
+      start(lanes[i], tags[i], 0);
+      configure(lanes[i], 20, 1, 1, 10, 1, 16, 0, 1, 1, 2, 1);
+    end
+    for (int i = 0; i < 4; i++) wait_held(lanes[i], 2000);
+
+    // The first copies are granted in lane order, two at a time
+    base = slot_round(cycle + 40);
+    for (int i = 0; i < 4; i++) release_lane(lanes[i], base + 16 * i);
+    for (int i = 0; i < 4; i++) begin
+      tags[4 + i] = new_tag();
+      start_when_idle(lanes[i], tags[4 + i], refusals);
+      hold_last[lanes[i]] = 1'b0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_notice(tags[i], 20000);
+      check_result(lanes[i % 4], tags[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      valid_mode[lanes[i]] = 1;
+      set_phy_delays(lanes[i], 1.0, 12.0, 1.0, 12.0);
+    end
+  endtask
+
+  // Two sweeps of one row of 26 steps put the centre point at step 13, point 1
+  // of a bank 3 word, whose neighbours in the word are written around it in
+  // each sweep. Its transition count must come out as the sum of both sweeps.
+  task automatic centre_in_last_bank();
+    int lanes[4];
+    int tags[4];
+
+    wait_all_idle();
+    lanes = '{0, 5, 10, 15};
+    for (int i = 0; i < 4; i++) begin
+      set_phy_delays(lanes[i], 0.2, 0.5, 0.2, 0.5);
+      set_eye(lanes[i], 23, 30, 8, 2);
+      configure(lanes[i], 10, 1, 26, 30, 1, 1, 0, 3, 1, 3, 2);
+      tags[i] = new_tag();
+      start(lanes[i], tags[i], 0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_notice(tags[i], 20000);
+      check_result(lanes[i], tags[i]);
+      set_phy_delays(lanes[i], 1.0, 12.0, 1.0, 12.0);
+    end
   endtask
 
   // One point on every lane whose error and transition sums climb through every
