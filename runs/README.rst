@@ -100,7 +100,38 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 4181
      - Second pass
+   * - place, slice reset stage, M6/M7 wire model
+     - lme_top
+     - placement
+     - -0.1
+     - -0.1
+     - n/a
+     - not run
+     - n/a
+     - 4,682
+     - Reset stage and wire model
+   * - third pass
+     - lme_quad
+     - sign-off
+     - +9.5 (sign-off)
+     - 0
+     - +24.2 / +10.0 (sign-off)
+     - 0
+     - 0
+     - 4,237
+     - Third pass
+   * - fourth pass, ECO
+     - lme_quad
+     - sign-off, PASS
+     - +12.7 (sign-off)
+     - 0
+     - +27.3 / +11.3 (sign-off)
+     - 0
+     - 0
+     - 4,314
+     - Fourth pass
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
-pass of lme_quad, Second pass of lme_quad).
+pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass of
+lme_quad: signed off, Reset stage and wire model of lme_top).

@@ -14,6 +14,8 @@ HALO_SITES = 20
 PAIR_CHANNEL_ROWS_UM = 8.1
 # Channels between quads, and the south channel, at the top
 TOP_CHANNEL_UM = 10.8
+# Logic between the result store and the west map buffer's pins
+STORE_GAP_UM = 32.4
 # Packet port slices, and the width of their region in the south channel
 PACKET_SLICES = re.compile(r"u_(cfg|rsp)_slice\..*")
 PACKET_REGION_UM = 40.0
@@ -126,9 +128,10 @@ def place_top(block):
     u_quad0 and u_quad1 sit north of the strip as drawn, u_quad2 and u_quad3
     south of it mirrored about the x axis, so that the south-edge ports of
     every quad face the strip. The quads are centred west to east, which sets
-    the two side channels. The map buffers face each other across a channel
-    in the middle of the strip, and the result store stands west of them with
-    its pins towards them.
+    the two side channels. The map buffers stand back to back in the middle
+    of the strip, each with its pins towards its own half. Facing each other
+    across a 10 um channel, their 540 pins overflowed global routing there.
+    The result store stands further west, its pins also facing west.
     """
     die = block.getDieArea()
     dbu = block.getDbUnitsPerMicron()
@@ -162,23 +165,23 @@ def place_top(block):
     strip_top = quads[1].getBBox().yMin()
     pair_channel = pair_channel_width(block)
 
-    # Map buffers around a channel at the middle of the strip
+    # Map buffers back to back around the middle of the strip
     buffer_master = buffers[0].getMaster()
     _, pin_y = pin_center(buffer_master, "M4")
     y = snap_down(block, "M4", (strip_bottom + strip_top - buffer_master.getHeight()) // 2, pin_y)
     middle = (die.xMin() + die.xMax()) // 2
     west_x = (middle - pair_channel // 2 - buffer_master.getWidth()) // site * site
     east_x = -(-(middle + pair_channel // 2) // site) * site
-    place(buffers[0], west_x, y, "MY")
-    place(buffers[1], east_x, y, "R0")
+    place(buffers[0], west_x, y, "R0")
+    place(buffers[1], east_x, y, "MY")
 
-    # Result store west of the buffers, pins east
+    # Result store west of the buffers, pins west
     store = stores[0]
     store_master = store.getMaster()
     _, pin_y = pin_center(store_master, "M4")
     y = snap_down(block, "M4", (strip_bottom + strip_top - store_master.getHeight()) // 2, pin_y)
-    store_x = (west_x - pair_channel - store_master.getWidth()) // site * site
-    place(store, store_x, y, "MY")
+    store_x = (west_x - round(STORE_GAP_UM * dbu) - store_master.getWidth()) // site * site
+    place(store, store_x, y, "R0")
     for inst in buffers + stores:
         set_halo(block, inst)
 
