@@ -36,7 +36,9 @@ keep the results. Bench runs are the testbench's +test= runs.
      - serious
      - The tracer walks a buffer while it fills, so the buffer frees about 10
        cycles after the copy's last word.
-     - +test=latency
+     - +test=latency: 989 cycles with both buffers taken, and 1,405 cycles in
+       the corner case of a short measurement behind its own copy (signoff
+       --only design,bench,coverage,mutants on both levels)
    * - R3
      - The stall-free minimum dwell was given as 64 valid words, which take about
        68 cycles at 16 valid in 17. The requirement counts 64 cycles.
@@ -93,8 +95,9 @@ keep the results. Bench runs are the testbench's +test= runs.
        the select and clear nets at their registers and never on the merge to
        wd_in nets, and each bank pair keeps a channel of at least 8 um of rows.
      - routed lme_quad with hold repair off the merge nets: the bank path holds
-       +11.4 ps at SS and the SRAM clock pins lead by 42 to 51 ps at SS (run record
-       Second pass of lme_quad)
+       +12.7 ps at SS after sign-off extraction, with hold +11.3 ps at FF, and
+       the SRAM clock pins lead their registers by 29 to 35 ps, and bank 0 by
+       83 ps, at SS (run record Fourth pass of lme_quad: signed off)
    * - R10
      - The SRAMs draw 73.5 mW over about 0.1 mm2. With one feed point per bump at
        50 um they take about 1.27% of the top's 1.5% IR share and leave 0.23%
@@ -103,8 +106,9 @@ keep the results. Bench runs are the testbench's +test= runs.
      - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
        about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
        The split stays 1.0% per quad and 1.5% at the top.
-     - ir check at each level: lme_quad 1.007% against its 1.0% share, still
-       open (run record Second pass of lme_quad); lme_top not routed yet
+     - ir check at each level: lme_quad 0.66% against its 1.0% share (run
+       record Fourth pass of lme_quad: signed off); lme_top see its sign-off
+       run record
    * - R11
      - Turning the top macros rested on wrong aspect figures. With 12 um side
        channels the block is 191 um wide and upright macros give 1:2.86, and

@@ -91,7 +91,8 @@ Power-up sequence
 3. After the core reset, every lane zeroes its map, which takes about 520
    core_clk cycles (about 490 ns). READ_STATUS shows each lane in state 3
    (CLEAR) meanwhile, and START and CLEAR are refused BUSY. Configuration
-   writes and reads work from the first cycle after the reset.
+   writes and reads work from the fourth core_clk edge after core_rst_n
+   rises, when cfg_ready goes high.
 4. Once READ_STATUS shows a lane IDLE, the lane can be started. A controller
    may instead retry a START that was refused BUSY.
 

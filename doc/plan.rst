@@ -1138,6 +1138,15 @@ synchronisers are bypassed in test_mode and kept off the chains, and no chain
 ends on the first stage of a synchroniser.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 3e2936c, whose only change to rtl/ gave the packet
+slices their reset stage (see Reset scheme), after the first full pass of both
+levels. The testbench, the flow and the constraints still change. Any later
+change to rtl/ needs a reason from a report, a review finding or a failing
+test, and its commit names that reason.
+
 Open points
 ===========
 

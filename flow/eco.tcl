@@ -125,7 +125,15 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-global_route -start_incremental
+
+# At lme_top the incremental route stopped on the first net that setup
+# repair changed (GRT-0703, no route segment at a pin), also after a fresh
+# global route, so the top is repaired without it and routed globally afresh
+# once the changes are in
+set incremental [expr {$level ne "lme_top"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # The extracted parasitics stay on every net that repair leaves alone, and
 # the nets that it changes are estimated from their Steiner trees. The source
@@ -206,7 +214,11 @@ foreach net $changed_nets {
 puts "eco: [dict size $changed_cells] cells new, moved or resized, [llength $changed_nets] nets to reroute,\
   $wires_destroyed wires destroyed"
 
-global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+} else {
+  global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+}
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
 }

@@ -23,23 +23,9 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 # quad's abstract leaves nothing (43,152 overflowing edges, 3% of M7 in use).
 # M8 joins the range at no capacity, so M7 is free over the quads and no
 # guide goes above it.
-#
-# The strip's SRAMs fill 84 of its 88 um of height, so every net between its
-# two halves crosses them on M6. Nothing there needs pin access, and the
-# reserve on M6 and M7 over them is dropped.
 if {$level eq "lme_top"} {
   set_routing_layers -signal M2-M8 -clock $trunk_range
   set_global_routing_layer_adjustment M8 1.0
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    foreach layer {M6 M7} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-    }
-  }
 }
 
 # The router finds the clock nets through the constraints
@@ -50,8 +36,31 @@ read_constraints
 # The bank read-modify-write nets run up to 80 um along the SRAM pin edges,
 # and a detour around a crowded channel costs them more than any repair can
 # win back, so the most critical nets are routed first.
-global_route -congestion_iterations 50 -critical_nets_percentage 20 \
+#
+# At lme_top FastRoute stays at a few hundred overflowing edges over the
+# strip's SRAMs however many iterations it gets, so the route is kept with
+# them after 3 iterations and the detailed router resolves them. More than
+# 1,000 fails the stage.
+set congestion {-congestion_iterations 50}
+if {$level eq "lme_top"} {
+  set congestion {-allow_congestion -congestion_iterations 3}
+}
+global_route {*}$congestion -critical_nets_percentage 20 \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+proc overflowing_edges {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+set overflow [overflowing_edges $build_dir/5_1_congestion.rpt]
+puts "global route: $overflow overflowing edges"
+if {$overflow > 1000} {
+  error "global route: $overflow overflowing edges, more than 1,000"
+}
 
 # Timing on the global routes
 estimate_parasitics -global_routing
@@ -74,6 +83,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 global_route -start_incremental
+
+# At lme_top the repair of each net by its incremental global route made no
+# progress in 25 minutes, so the nets that repair changes are estimated from
+# their Steiner trees there, and the others keep their global routes.
+if {$level eq "lme_top"} {
+  est::set_parasitics_src placement
+}
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 # Slew is repaired with a 20% margin: at 10%, detailed routing lengthened one
@@ -89,7 +105,12 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_case_analysis 0 $scan_enable
 set_nets_dont_touch $merge_nets 0
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+global_route {*}[lrange $congestion 0 end-2] -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+set overflow [overflowing_edges $build_dir/5_1_congestion_repair.rpt]
+puts "global route after repair: $overflow overflowing edges"
+if {$overflow > 1000} {
+  error "global route: $overflow overflowing edges after repair, more than 1,000"
+}
 estimate_parasitics -global_routing
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
