@@ -56,6 +56,7 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
   set ::SIGNOFF_MODE func
   set ::SIGNOFF_ROLE [dict get $roles $corner]
   set ::clock_tree_built 1
+  set ::lme_flat 1
   read_sdc constraints/$level.sdc
 
   puts [format "SETUP %.1f %.1f" [worst_slack -max] [total_negative_slack -max]]

@@ -166,14 +166,19 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n ph
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 
 # Clock crossings
-# core_clk to phy_clk carries the request levels into two-flop synchronisers,
-# and the margin codes, which stay still while the request is high. The phy_clk
-# side loads the codes more than one phy_clk period after the request rises,
-# so a bound of one core_clk period leaves them settled long before.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks phy_clk]
-# The synchronisers and the held codes need no hold relation between the clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
-# phy_clk to core_clk carries only levels (completion, busy, phy_clk reset state) into two-flop synchronisers
-set_max_delay -ignore_clock_latency 941 -from [get_clocks phy_clk] -to [get_clocks core_clk]
-# Levels into synchronisers need no hold relation between the clocks
-set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
+# They all lie inside the quads, whose timing models have no arc between the
+# clocks, so they exist only when the hierarchy is timed flat (checks/
+# flat_timing.tcl sets lme_flat). Without it they would match no path.
+if {[info exists ::lme_flat] && $::lme_flat} {
+    # core_clk to phy_clk carries the request levels into two-flop synchronisers,
+    # and the margin codes, which stay still while the request is high. The phy_clk
+    # side loads the codes more than one phy_clk period after the request rises,
+    # so a bound of one core_clk period leaves them settled long before.
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks phy_clk]
+    # The synchronisers and the held codes need no hold relation between the clocks
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
+    # phy_clk to core_clk carries only levels (completion, busy, phy_clk reset state) into two-flop synchronisers
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks phy_clk] -to [get_clocks core_clk]
+    # Levels into synchronisers need no hold relation between the clocks
+    set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
+}

@@ -65,6 +65,13 @@ reason = "asynchronous assert, release through lme_reset_sync in each domain of 
 
 [[crossing]]
 scheme = "other"
+from = ["core_rst_n", "phy_rst_n"]
+to = ["u_quad*.core_rst_n", "u_quad*.phy_rst_n"]
+modes = ["func"]
+reason = "each quad synchronises its own resets, which the partition's own crossings check sees"
+
+[[crossing]]
+scheme = "other"
 from = ["mrg_ack"]
 reason = "passes straight to the lme_quad pins, whose two-flop synchronisers are checked at the partition's own level"
 

@@ -31,6 +31,45 @@ for cell in layout.each_cell():
 for gds in gds_files.split():  # noqa: F821
     layout.read(gds)
 
+# Mirrored or rotated blocks
+#
+# The DEF reader does not take lme_quad from its abstract (it warns and makes
+# a dummy macro), so it placed u_quad2 and u_quad3 (FS) at their DEF points
+# without the orientation's offset, a quad's height too low. Each block
+# (CLASS BLOCK) instance is moved so that its box starts at its DEF point.
+# Cells that are already right are left alone.
+blocks = set()
+for lef in lef_files.split():  # noqa: F821
+    macro = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                blocks.add(macro)
+points = {}
+units = 1000
+with open(def_file) as text:  # noqa: F821
+    for line in text:
+        words = line.replace("(", " ").replace(")", " ").split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        elif len(words) >= 8 and words[0] == "-" and words[2] in blocks and words[4] in ("FIXED", "PLACED"):
+            x, y = int(words[5]), int(words[6])
+            points.setdefault(words[2], set()).add((round(x / units / layout.dbu), round(y / units / layout.dbu)))
+moved = 0
+for instance in list(top.each_inst()):
+    name = instance.cell.name
+    if name not in points or instance.cell.bbox().empty():
+        continue
+    corner = instance.bbox().p1
+    place = (instance.trans.disp.x, instance.trans.disp.y)
+    if place in points[name] and (corner.x, corner.y) != place:
+        instance.transform(pya.Trans(place[0] - corner.x, place[1] - corner.y))
+        moved += 1
+print(f"gds: {moved} block instances moved to their DEF boxes")
+
 # Only the design's own tree is written
 output = pya.Layout()
 output.dbu = layout.dbu

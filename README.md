@@ -11,12 +11,18 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 ![lme_quad after routing](runs/lme_quad_route.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size.
-lme_quad has been through clock tree, routing, GDS and two whole sign-off runs.
-The second meets timing at every corner and routes clean, and fails on clock
-slew (51.4 ps on 5 pins), 16 data pins over 80 ps and IR drop (1.007%);
-signoff/pending lists each miss with its figure. lme_top has not been routed. Every target that no
-run has measured yet says so below.
+**Status: lme_quad signed off, lme_top not.** lme_quad passes the whole
+sign-off (SIGNOFF PASS, run record Fourth pass of lme_quad: signed off; its
+figures are the first row of runs/signoff.csv). lme_top has been through clock
+tree, routing, GDS and one whole sign-off run, which fails on setup at the packet
+ports, data slew, IR drop, two routing markers, LVS of the mirrored quads and
+other items listed in signoff/pending with their figures (run record First full
+pass of lme_top). The RTL is frozen at commit 3e2936c (specification, RTL freeze).
+
+Beyond signoff, `make signoff` runs the project's own checks: clock slew at
+every pin of the trees, trunk wire on the trunk layers, flat timing and skew
+across the hierarchy, the scan shift through every chain and the floorplan
+targets. Their misses are in signoff/pending as well.
 
 ## Targets and results
 
@@ -25,24 +31,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +11.4 ps (sign-off, routed); lme_top -85 ps (placed) | Second pass of lme_quad; First placement |
-| Hold, SS and FF | no violation | lme_quad +21.1 ps SS, +7.6 ps FF | Second pass of lme_quad |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +12.7 ps (sign-off); lme_top -82.1 ps (sign-off), -85.0 ps flat | Fourth pass of lme_quad; First full pass of lme_top |
+| Hold, SS and FF | no violation | lme_quad +27.3 ps SS, +11.3 ps FF; lme_top +14.8 ps SS, +8.3 ps FF (flow report) | Fourth pass of lme_quad; First full pass of lme_top |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
-| Result latency | at most 1,500 cycles | 570 (workload), 989 (both buffers taken) | bench, workload and latency runs |
+| Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 55.7% routed | First placement; Second pass of lme_quad |
-| Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | First placement |
-| Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | First placement |
-| Top channels | at most 12 um | 10.8 to 11.7 um | First placement |
-| SLVT cells | at most 35% | 1.0% quad (routed), 11.9% top (placed) | own check targets; First placement |
-| Clock transition | 50 ps | quad: 51.4 ps at TT on 5 register pins (sign-off), 78.7 ps at SS on 65 tree pins (own check) | Second pass of lme_quad |
-| Data transition | 80 ps | 16 pins over in the quad, worst 102.5 ps | Second pass of lme_quad |
-| Static IR drop | 1.0% a quad, 1.5% top | 1.007% quad; top not run | Second pass of lme_quad |
-| DRC, LVS, routing | clean | quad clean, 0 router markers; top not run | Second pass of lme_quad |
-| Core skew across the hierarchy | 100 ps | quad alone 95.2 ps at SS (own flat check); flat top not run | Second pass of lme_quad |
-| Trunk wire on trunk layers | at least 95% | 90.1% (quad, own check) | Second pass of lme_quad |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.1% (quad run); mutants 30 of 30 and 17 of 20 at lme_top after the bench was strengthened, 27 of 30 and 14 of 20 at lme_quad before | First full pass of lme_quad; signoff --only mutants on lme_top |
+| Partition utilization | 52% | 53.6% placed, 56.4% routed | own check targets, Fourth pass of lme_quad |
+| Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
+| Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
+| Top channels | at most 12 um | 10.8 um | own check targets |
+| SLVT cells | at most 35% | 1.1% quad, 5.3% top (routed) | own check targets |
+| Clock transition | 50 ps | quad: 35.8 ps at TT (sign-off), 45.2 ps at SS on all tree pins (own check); top: 73.1 ps at SS at u_quad2/phy_clk, 18 tree pins over (own check) | Fourth pass of lme_quad; First full pass of lme_top |
+| Data transition | 80 ps | quad: none over; top: 190 pins over at SS, worst 157.7 ps | Fourth pass of lme_quad; First full pass of lme_top |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.66%; top 1.74% on VDD, 13.99% on VSS | Fourth pass of lme_quad; First full pass of lme_top |
+| DRC, LVS, routing | clean | quad clean; top 2 M6 spacing markers, LVS failed on the GDS placement of the mirrored quads (fixed in the stream script, not yet rerun) | Fourth pass of lme_quad; First full pass of lme_top |
+| Core skew across the hierarchy | 100 ps | 218.5 ps at SS, 138.6 ps at FF (own flat check) | First full pass of lme_top |
+| Trunk wire on trunk layers | at least 95% | 89.9% quad, 85.9% top (own check) | Fourth pass of lme_quad; First full pass of lme_top |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 18 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | signoff --only design,bench,coverage,mutants on both levels; Fourth pass of lme_quad |
 
 ## Layout of the repository
 
@@ -73,7 +79,7 @@ project's sign-off command, which judges what the flow builds.
     make signoff                     # every level to GDS, then signoff and the own checks
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
-tests, `signoff run --only lock,design,bench,mutants` on both levels, the
+tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 four-state reset check, lme_quad through placement with its floorplan check,
 and `signoff run --early` on the placed lme_quad and the synthesized lme_top.
 Build results go to build/, which the flow fills from the committed files alone.
