@@ -3,7 +3,8 @@ First full pass of lme_top
 
 lme_top went from placement to GDS for the first time (``make final
 LEVEL=lme_top`` stage by stage, with the quad's signed-off views) and through
-the whole sign-off (``signoff run signoff/lme_top.toml -j 8``). Timing at the
+the whole sign-off (``signoff run signoff/lme_top.toml -j 8``, 31 min, most
+of it the deck). The verdict was SIGNOFF FAIL with 19 checks passing. Timing at the
 packet ports, data slew, IR drop, routing and LVS fail. The figures below are
 this run's, and every miss is listed in signoff/pending.
 
@@ -40,9 +41,10 @@ Sign-off and own checks
        (limit 1.5%)
    * - Routing
      - 2 M6 spacing markers at the east edges of u_quad1 and u_quad2
-   * - LVS
-     - failed before tracing: u_quad2 and u_quad3 stood a quad's height too
-       low in the GDS
+   * - LVS and DRC
+     - LVS failed before tracing: u_quad2 and u_quad3 stood a quad's height too
+       low in the GDS. DRC found the same, and front-end rule markers (ACTIVE,
+       FIN) where u_quad2 then overlapped u_quad3
    * - Port skew on core_clk (limit 47 ps)
      - 68.7 ps at SS, 141 of 156 port registers over
    * - Exceptions
@@ -51,7 +53,11 @@ Sign-off and own checks
    * - Crossings
      - core_rst_n and phy_rst_n reach the quads' reset pins, which the reset
        scheme does not accept as synchronisers
-   * - Bench, coverage, gate-level simulation, power, equivalence, macros
+   * - Layout netlist against the RTL
+     - 4 of 5,752 registers' next states differ (u_command.queue[0..3][31]),
+       and u_command.response_word[0][31] has no partner; cause not found yet
+   * - Bench, coverage, gate-level simulation, power, equivalence, macros,
+       mutants
      - pass
    * - Clock slew at every tree pin (own check)
      - 18 of 7,244 pins over 50 ps at SS, worst 73.1 ps at u_quad2/phy_clk
@@ -72,8 +78,8 @@ Causes found so far
 - LVS: KLayout's DEF reader did not take lme_quad from its abstract (it warned
   and made a dummy macro), so it placed the FS quads at their DEF points without
   the orientation's offset. The stream script now moves every block instance
-  to its DEF box. A GDS written by it has the quads at their places, but no
-  sign-off run has read it yet.
+  to its DEF box. On the GDS written by it, ``signoff run --only lvs``
+  passes (8 items). The deck has not been run on it yet.
 - Setup at the packet ports: the M6/M7 wire model of lme_top suits the runs
   across the quads and is optimistic for the short nets in the slice region,
   where the rsp_ready fan-out to 33 slice registers lost 90 ps between
@@ -85,11 +91,12 @@ Causes found so far
   have not looked into yet.
 - Exceptions and crossings: the SDC now declares the clock crossings only
   when the hierarchy is timed flat, and the configuration lists the quads'
-  reset pins as crossings of their own. Neither change has been judged by a
-  sign-off run yet.
+  reset pins as crossings of their own, ahead of the top's reset entry, which
+  now names core_rst_n alone. ``signoff run --only crossings`` then passes
+  (7 items), and so does ``--only exceptions`` (4 items).
 
-Not run: a second sign-off on the corrected GDS, and any repair of the items
-above.
+Not run: the deck on the corrected GDS, a whole second sign-off, and any
+repair of the items above.
 
 .. image:: lme_top_route.png
    :width: 300

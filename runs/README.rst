@@ -130,8 +130,19 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 4,314
      - Fourth pass
+   * - first full pass
+     - lme_top
+     - sign-off
+     - -82.1 (sign-off)
+     - not kept
+     - +14.8 / +8.3 (flow report)
+     - 0
+     - 2
+     - not kept
+     - First full pass of lme_top
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
 pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass of
-lme_quad: signed off, Reset stage and wire model of lme_top).
+lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
+lme_top).

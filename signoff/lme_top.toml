@@ -58,17 +58,17 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, so scan drives every reset straight from its port"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "phy_rst_n"]
-modes = ["func"]
-reason = "asynchronous assert, release through lme_reset_sync in each domain of each level"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "phy_rst_n"]
 to = ["u_quad*.core_rst_n", "u_quad*.phy_rst_n"]
 modes = ["func"]
 reason = "each quad synchronises its own resets, which the partition's own crossings check sees"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through lme_reset_sync in the top's core_clk domain; phy_rst_n reaches only the quads"
 
 [[crossing]]
 scheme = "other"

@@ -15,8 +15,8 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 sign-off (SIGNOFF PASS, run record Fourth pass of lme_quad: signed off; its
 figures are the first row of runs/signoff.csv). lme_top has been through clock
 tree, routing, GDS and one whole sign-off run, which fails on setup at the packet
-ports, data slew, IR drop, two routing markers, LVS of the mirrored quads and
-other items listed in signoff/pending with their figures (run record First full
+ports, data slew, IR drop, two routing markers, the GDS placement of the
+mirrored quads (since fixed, LVS now passes) and other items listed in signoff/pending with their figures (run record First full
 pass of lme_top). The RTL is frozen at commit 3e2936c (specification, RTL freeze).
 
 Beyond signoff, `make signoff` runs the project's own checks: clock slew at
@@ -45,7 +45,7 @@ placer's wire estimates and ideal clocks.
 | Clock transition | 50 ps | quad: 35.8 ps at TT (sign-off), 45.2 ps at SS on all tree pins (own check); top: 73.1 ps at SS at u_quad2/phy_clk, 18 tree pins over (own check) | Fourth pass of lme_quad; First full pass of lme_top |
 | Data transition | 80 ps | quad: none over; top: 190 pins over at SS, worst 157.7 ps | Fourth pass of lme_quad; First full pass of lme_top |
 | Static IR drop | 1.0% a quad, 1.5% top | quad 0.66%; top 1.74% on VDD, 13.99% on VSS | Fourth pass of lme_quad; First full pass of lme_top |
-| DRC, LVS, routing | clean | quad clean; top 2 M6 spacing markers, LVS failed on the GDS placement of the mirrored quads (fixed in the stream script, not yet rerun) | Fourth pass of lme_quad; First full pass of lme_top |
+| DRC, LVS, routing | clean | quad clean; top LVS clean on the corrected GDS, 2 M6 spacing markers, deck not yet run on the corrected GDS | Fourth pass of lme_quad; First full pass of lme_top |
 | Core skew across the hierarchy | 100 ps | 218.5 ps at SS, 138.6 ps at FF (own flat check) | First full pass of lme_top |
 | Trunk wire on trunk layers | at least 95% | 89.9% quad, 85.9% top (own check) | Fourth pass of lme_quad; First full pass of lme_top |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 18 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | signoff --only design,bench,coverage,mutants on both levels; Fourth pass of lme_quad |
