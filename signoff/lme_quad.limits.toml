@@ -46,3 +46,8 @@ name = "phy_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.110]
+
+# Outline at RTL freeze: the placed cell and bank area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18500

@@ -106,3 +106,8 @@ max = 0
 [[goal]]
 figure = "bench_min_accepted_word_ratio"
 min = 1.0
+
+# Outline at RTL freeze: four quads, the strip and every channel at its 12 um limit
+[[goal]]
+figure = "die_area_um2"
+max = 106300
