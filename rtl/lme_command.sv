@@ -147,7 +147,10 @@ module lme_command (
   logic        limit_bad;
 
   // Response assembly
-  logic [31:0] response_word [3];
+  // Every response opens with an ack or error header, whose bit 31 is set,
+  // so the first word keeps only bits 30:0 in a register
+  logic [30:0] response_head;
+  logic [31:0] response_word [1:2];
   logic [1:0]  response_words;
   logic [1:0]  word_index;
   logic        response_rows;
@@ -505,11 +508,11 @@ module lme_command (
   always_ff @(posedge clk) begin
     case (state)
       DECODE: begin
-        response_word[0] <= ack_header;
+        response_head <= 31'(ack_header);
         response_words <= 2'd1;
         response_rows <= 1'b0;
         if (command_error != 8'd0) begin
-          response_word[0] <= (command_error == 8'h01) ? 32'hE000_0001 : (error_header | {24'd0, command_error});
+          response_head <= 31'((command_error == 8'h01) ? 32'hE000_0001 : (error_header | {24'd0, command_error}));
         end else begin
           case (command_opcode)
             OP_READ_CFG: begin
@@ -518,14 +521,14 @@ module lme_command (
             end
             OP_START: begin
               if (lane_state != LANE_IDLE) begin
-                response_word[0] <= error_header | {24'd0, ERROR_BUSY};
+                response_head <= 31'(error_header | {24'd0, ERROR_BUSY});
               end else if (param_bad) begin
-                response_word[0] <= error_header | {24'd0, ERROR_PARAM};
+                response_head <= 31'(error_header | {24'd0, ERROR_PARAM});
               end
             end
             OP_CLEAR: begin
               if (lane_state != LANE_IDLE) begin
-                response_word[0] <= error_header | {24'd0, ERROR_BUSY};
+                response_head <= 31'(error_header | {24'd0, ERROR_BUSY});
               end
             end
             OP_READ_STATUS: begin
@@ -539,14 +542,14 @@ module lme_command (
       end
       JUDGE: begin
         if (window_bad) begin
-          response_word[0] <= error_header | {24'd0, ERROR_WINDOW};
+          response_head <= 31'(error_header | {24'd0, ERROR_WINDOW});
         end else if (limit_bad) begin
-          response_word[0] <= error_header | {24'd0, ERROR_LIMIT};
+          response_head <= 31'(error_header | {24'd0, ERROR_LIMIT});
         end
       end
       RESULT_CHECK: begin
         if (!result_done[command_lane]) begin
-          response_word[0] <= error_header | {24'd0, ERROR_NOTDONE};
+          response_head <= 31'(error_header | {24'd0, ERROR_NOTDONE});
         end else begin
           response_word[1] <= {10'd0, result_width[6*command_lane +: 6], 2'd0,
                                result_height[6*command_lane +: 6], result_tag[8*command_lane +: 8]};
@@ -605,7 +608,11 @@ module lme_command (
     push_end = 1'b0;
     if (state == RESPOND && queue_room && word_index != response_words) begin
       push = 1'b1;
-      push_data = response_word[word_index];
+      case (word_index)
+        2'd0: push_data = {1'b1, response_head};
+        2'd1: push_data = response_word[1];
+        default: push_data = response_word[2];
+      endcase
       push_end = !response_rows && (word_index == response_words - 2'd1);
     end else if (state == ROWS && read_data_valid) begin
       push = 1'b1;
