@@ -6,202 +6,409 @@ The chip instantiates lme_top as one hard block of 192.672 × 546.48 um. It
 contains four placed copies of lme_quad (169.344 × 105.84 um each) and 19 SRAM
 macros, so the chip sees only the top's views. The quad's views are handed over
 as well, for an engineering change or a hierarchical check inside the block.
-lme_top routes signals on M1 to M7 and its power mesh on M8 and M9, and takes
-its supply at bumps on M9. Its pins are on all four edges: samples, margin
-codes, clocks and resets on the west edge, forwarded words on the east, the
-packet streams on the south and the test ports on the north. Port functions and
-protocols are given in the *Alkalurops-LME interface*.
+Port functions and protocols are given in the *Alkalurops-LME interface*, and
+the design behind them in the *Alkalurops-LME specification*.
+
+The slow corner is SS at 0.63 V and 100 C, the typical corner TT and the fast
+corner FF. Cells marked "release run" are filled from the record of the final
+sign-off run. Every other measured figure names the run record in runs/ that
+gives it.
 
 
 Hand-off views
 ==============
 
-``make handoff LEVEL=lme_quad`` (or lme_top) copies the views of a routed level
-into build/handoff/LEVEL/ and writes its abstract and constraints:
+``make handoff LEVEL=lme_quad`` and ``make handoff LEVEL=lme_top`` package a
+routed level into build/handoff/LEVEL/. They package the layout that the last
+``make signoff`` judged, with that run's report and the output of the project's
+checks (``make own-checks`` runs them alone), and remake nothing. A missing input, a sign-off report of another GDS or database,
+a report of a partial run, or a file written before the final database stops
+the target with the file's name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 20 38 42
 
    * - View
-     - File
+     - Files
      - Content
    * - layout
      - LEVEL.gds
      - full layout, with the quads merged into lme_top
    * - abstract
      - LEVEL.lef
-     - outline, pins and routing blockages
+     - outline, signal and supply pins, and blockages over every layer
    * - timing model
-     - lme_quad_slow.lib, lme_quad_typical.lib, lme_quad_fast.lib
-     - one Liberty model of the quad for each corner, in func mode, with no
-       derate of its own (the level above derates it)
+     - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - one Liberty model a corner, in func mode (see below)
    * - netlist
-     - LEVEL.v
+     - LEVEL.v, and lme_quad.v with lme_top
      - final gate-level netlist with the scan chains stitched
    * - parasitics
-     - LEVEL_slow.spef, LEVEL_typical.spef, LEVEL_fast.spef
+     - LEVEL_slow.spef and so on, and the quad's with lme_top
      - extracted from the routed layout, one file a corner
    * - constraints
      - LEVEL_func.sdc, LEVEL_shift.sdc
-     - one file for each mode, written out with the grade settings resolved
+     - one file a mode, written out with the grade settings resolved
+   * - scan chains
+     - LEVEL_scan_chains.txt, and the quad's with lme_top
+     - every chain's clock and its flops in shift order
+   * - sign-off
+     - LEVEL_signoff.json, LEVEL_signoff.txt
+     - the sign-off command's report and a summary of its checks
+   * - project checks
+     - checks/
+     - output of the clock slew, trunk layer, flat timing, scan shift and
+       floorplan target checks, with their session logs for the level
+   * - list
+     - MANIFEST
+     - the commit, the sign-off verdict and the sha256 of every file
+       (``sha256sum -c MANIFEST``)
 
-The slow corner is SS at 0.63 V and 100 C, and the fast corner FF. The SRAM
-macros have a typical timing view only, so every timing figure through them is
-an estimate.
+The timing models differ by level. lme_top's models are what the chip times
+the block by, so they carry the derates that sign-off applies at each corner:
+5% OCV on cells and nets, 6% more for aging on late cell delays at SS (1.113),
+and 10% in place of the 5% on the typical-only SRAM views (1.166 at SS). The
+chip must not derate lme_top's arcs again. The models are written by OpenROAD,
+which leaves every derate out, and each arc is then shifted by what the
+derates add at its port, measured in the same session. At the fast corner the
+outputs take the early arrival, since that view serves hold. The quad's models
+carry no derate, because lme_top derates them like every cell it times. The
+model's area is the outline's.
 
 
-Clocks and resets
-=================
+Outline and pins
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 14 18 14 54
 
-   * - Port
+   * - Level
+     - Outline (um)
+     - Edge
+     - Pins and layers
+   * - lme_top
+     - 192.672 × 546.48
+     - west
+     - smp_*, mrg_* (1,264 pins, each level with the quad pin it feeds),
+       core_clk, phy_clk, core_rst_n, phy_rst_n at the strip, on M4
+   * -
+     -
+     - east
+     - fwd_* (528 pins, level with the quad pins), on M4
+   * -
+     -
+     - south
+     - cfg_*, rsp_* (70 pins) within 15 um of the middle, on M5
+   * -
+     -
+     - north
+     - scan_en, test_mode, scan_in, scan_out (102 pins) over the east side
+       channel, on M5
+   * -
+     -
+     - supply
+     - VDD and VSS straps on M9, where the bumps land
+   * - lme_quad
+     - 169.344 × 105.84
+     - west
+     - smp_*, mrg_* in one band a lane (lane 0 north), phy_clk and phy_rst_n
+       in the middle (318 pins), on M4
+   * -
+     -
+     - east
+     - fwd_* below the banks, test ports above them (154 pins), on M4
+   * -
+     -
+     - south
+     - ctl_*, sts_* west, core_clk and core_rst_n in the middle, cpy_* east
+       (299 pins), on M5
+   * -
+     -
+     - supply
+     - VDD and VSS straps on M6
+
+lme_top routes signals on M1 to M7 (M7 over the quads too) and its power mesh
+on M8 and M9. lme_quad routes signals on M1 to M6 and uses nothing above M6.
+u_quad2 and u_quad3 are mirrored about the x axis.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
      - func
-     - Requirement
+     - shift
+     - Requirement at the block pin
    * - core_clk
      - 941.17 ps (1.0625 GHz)
-     - 5.0 ns in shift. Chip jitter and skew to the block pin must fit the
-       block's 28 ps setup and 8 ps hold uncertainty.
+     - 5.0 ns (200 MHz)
+     - jitter and chip skew within 28 ps setup and 8 ps hold uncertainty
    * - phy_clk
      - 3764.7 ps (265.625 MHz)
-     - asynchronous to core_clk, 5.0 ns in shift, 110 ps setup uncertainty
-   * - core_rst_n
-     - active low
-     - asynchronous assert, low for at least 8 core_clk cycles (7.53 ns)
-   * - phy_rst_n
-     - active low
-     - asynchronous assert, low for at least 8 phy_clk cycles (30.1 ns)
+     - 5.0 ns (200 MHz)
+     - asynchronous to core_clk, within 110 ps setup and 8 ps hold
+       uncertainty
 
-Both resets are released through synchronisers inside the block, so the chip
-may release them at any time. The minimum lengths count clock edges, so each
-clock must run while its reset is low. At power-up both resets must be asserted
-together, each for at least its minimum, and they may then be released in either
-order. A reset of one domain alone is allowed in operation, and its effects are
-given in the *Alkalurops-LME interface*.
-
-
-Power-up sequence
-=================
-
-1. Hold scan_en and test_mode at 0, start both clocks, and assert both resets.
-2. Release the resets after their minimum lengths.
-3. After the core reset, every lane zeroes its map, which takes about 520
-   core_clk cycles (about 490 ns). READ_STATUS shows each lane in state 3
-   (CLEAR) meanwhile, and START and CLEAR are refused BUSY. Configuration
-   writes and reads work from the fourth core_clk edge after core_rst_n
-   rises, when cfg_ready goes high.
-4. Once READ_STATUS shows a lane IDLE, the lane can be started. A controller
-   may instead retry a START that was refused BUSY.
-
-mrg_phase and mrg_offset are undefined until a lane's first request, so the PHY
-must look at them only while mrg_req is high.
-
-
-Scan
-====
-
-The block has 50 scan chains with their own ports on the north edge. Scan shift
-runs at 200 MHz (both clock ports at 5.0 ns) with scan_en and test_mode at 1.
-test_mode bypasses the reset synchronisers, so the reset ports reach the
-registers directly and the tester controls them during capture. In func both
-pins must be held at 0.
+The flat figures count from the clock pin of lme_top to every core_clk register
+and SRAM clock pin of the top and the quads, as the project's flat timing check
+measures them at SS and FF. The skew limit across them is the specification's
+100 ps. The timing models' clock tree arcs give the insertion delay to the
+quads' clock pins and the top's own registers, derated as the models are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 16 28
+   :widths: 28 24 24 24
 
-   * - scan_in, scan_out bits
-     - Level
-     - Clock
-     - Flops per chain
-   * - 10q to 10q+8
-     - u_quad q (q = 0 to 3)
-     - core_clk
-     - about 538
-   * - 10q+9
-     - u_quad q
-     - phy_clk
-     - 80
-   * - 40 to 43
-     - the top's own logic
-     - core_clk
-     - open, see below
+   * - lme_top, func
+     - SS
+     - TT
+     - FF
+   * - core_clk insertion delay, flat, earliest to latest pin
+     - release run
+     - not measured
+     - release run
+   * - core_clk skew, flat (limit 100 ps)
+     - release run
+     - not measured
+     - release run
+   * - core_clk insertion delay in the timing model, min to max
+     - release run
+     - release run
+     - release run
+   * - phy_clk insertion delay in the timing model, min to max
+     - release run
+     - release run
+     - release run
+   * - core_clk skew at the port registers (limit 47 ps)
+     - release run
+     - release run
+     - release run
 
-The chain lengths are derived from the flop counts of the first synthesis, and
-the stitched netlist gives the final ones. The tester gets 2.0 ns of each 5.0 ns
-shift period outside the block on scan_in and scan_out, against core_clk or
-phy_clk as the chain's clock.
+For lme_quad the port register skew on core_clk is 41.7 ps at SS against the
+same 47 ps (run record Fourth pass of lme_quad: signed off). Its insertion
+delays stand in the min and max clock tree arcs of its timing models, and the
+quad's own skew is part of the flat figure above.
 
-The top's own 5,526 flops take ten chains of at most 600, so scan_in and
-scan_out are 50 bits wide.
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through synchronisers in
+each level, so the chip may release them at any time. The minimum lengths count
+clock edges, so each clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum low time
+     - Effect when asserted alone
+   * - core_rst_n
+     - 8 core_clk cycles (7.53 ns)
+     - Every core_clk register of the top and the quads resets.
+       Configuration, results, done bits and pending notices are lost, a
+       packet being received or sent is abandoned, and a copy in flight gives
+       no result. Every lane then clears its map for about 520 cycles. The PHY
+       side of each margin port keeps running and finishes an open handshake.
+   * - phy_rst_n
+     - 8 phy_clk cycles (30.1 ns)
+     - Only the PHY side of the margin ports resets. mrg_req falls at once, the
+       codes hold, and a point that the reset disturbed is measured again with
+       the same codes. Nothing on a core_clk port changes, except that a lane
+       whose point was measured again finishes later.
+
+At power-up both resets must be asserted together, each for at least its
+minimum, and they may then be released in either order. cfg_ready rises at the
+fourth core_clk edge after core_rst_n rises, and a lane accepts START once it
+reads IDLE, about 520 cycles after the reset. mrg_phase and mrg_offset are
+undefined until a lane's first request, so the PHY must look at them only while
+mrg_req is high. The *Alkalurops-LME interface* gives each port's behaviour
+during and after each reset.
 
 
 Port budgets
 ============
 
-The chip must meet these budgets at the block's ports in func mode. Each input
-must arrive within its delay after the clock edge and stay stable until the
-edge, and each output must be captured with at most its delay outside the block.
-The delays count from the mean arrival of the clock at the block's own
-registers. Every port is assumed to be driven by a
-BUFx2_ASAP7_75t_L and to drive at most 4 fF.
+Each input must arrive within its budget after the clock edge and stay stable
+until the edge, and each output is captured with at most its budget outside the
+block. The budgets count from the mean clock arrival at the block's registers,
+which the constraints name as a reference pin. Every input is taken as driven
+by a BUFx2_ASAP7_75t_L, and every output drives 4 fF. The minimum delay of every
+timed port is 0.
 
-.. list-table::
+.. list-table:: lme_top
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 36 14 16 16 18
 
    * - Ports
      - Clock
-     - Delay outside
+     - func
+     - shift
      - Note
-   * - smp_data, smp_shadow, smp_valid in
+   * - smp_data[511:0], smp_shadow[511:0], smp_valid[15:0] in
      - core_clk
      - 380 ps
+     - 2.0 ns
      -
-   * - fwd_data, fwd_valid out
+   * - fwd_data[511:0], fwd_valid[15:0] out
      - core_clk
      - 470 ps
+     - 2.0 ns
      -
-   * - cfg_data, cfg_valid, cfg_last in, cfg_ready out
+   * - cfg_data[31:0], cfg_valid, cfg_last in, cfg_ready out
      - core_clk
      - 500 ps
+     - 2.0 ns
      -
-   * - rsp_data, rsp_valid, rsp_last out, rsp_ready in
+   * - rsp_data[31:0], rsp_valid, rsp_last out, rsp_ready in
      - core_clk
      - 500 ps
+     - 2.0 ns
      -
-   * - mrg_phase, mrg_offset, mrg_req out
+   * - mrg_phase[95:0], mrg_offset[95:0], mrg_req[15:0] out
      - phy_clk
      - 1.5 ns
+     - 2.0 ns
      -
-   * - mrg_ack in
+   * - mrg_ack[15:0] in
      - none
-     -
-     - asynchronous, free of glitches, into two-flop synchronisers
+     - 500 ps
+     - 500 ps
+     - asynchronous, free of glitches, into two-flop synchronisers, wire
+       bound only
    * - core_rst_n, phy_rst_n in
      - none
+     - 500 ps
+     - 2.5 ns
+     - bound to the synchronisers, or to every register in shift
+   * - scan_in[49:0] in, scan_out[49:0] out
+     - chain's clock
+     - 100 ps
+     - 2.0 ns
+     - quiet in func
+   * - scan_en, test_mode in
+     - static
      -
-     - asynchronous assert, synchronised release inside
+     -
+     - 0 in func, 1 in shift
 
-The minimum delay of every timed port is 0.
+.. list-table:: lme_quad
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+     - Note
+   * - smp_data[127:0], smp_shadow[127:0], smp_valid[3:0] in
+     - core_clk
+     - 440 ps
+     - 2.0 ns
+     - 380 ps plus the top's port buffer
+   * - fwd_data[127:0], fwd_valid[3:0] out
+     - core_clk
+     - 530 ps
+     - 2.0 ns
+     - 470 ps plus the top's port buffer
+   * - ctl_valid, ctl_op[1:0], ctl_lane[1:0], ctl_desc[75:0], cpy_grant,
+       cpy_lane[1:0] in
+     - core_clk
+     - 470 ps
+     - 2.0 ns
+     - half a period to the top's registers
+   * - sts_state[7:0], sts_stall[63:0], cpy_req[3:0], cpy_valid,
+       cpy_index[7:0], cpy_data[127:0] out
+     - core_clk
+     - 470 ps
+     - 2.0 ns
+     - half a period to the top's registers
+   * - mrg_phase[23:0], mrg_offset[23:0], mrg_req[3:0] out
+     - phy_clk
+     - 1.56 ns
+     - 2.0 ns
+     - 1.5 ns plus the top's wire
+   * - mrg_ack[3:0] in
+     - none
+     - 500 ps
+     - 500 ps
+     - as at the top
+   * - core_rst_n, phy_rst_n in
+     - none
+     - 500 ps
+     - 2.5 ns
+     - as at the top
+   * - scan_in[9:0] in, scan_out[9:0] out
+     - chain's clock
+     - 470 ps
+     - 2.0 ns
+     - quiet in func
 
 
-Power and bump sites
-====================
+Scan
+====
 
-The static IR drop limit of 2.5% of the supply is shared inside the block, 1.5%
-for the top and 1.0% for each quad, and covers the drop from the bump to every
-cell. The drop outside the block is the chip's. The analysis takes 4.0 mW for
-each 256x128 macro and 1.5 mW for the 256x32.
+Shift runs both clock ports at 5.0 ns with scan_en and test_mode at 1. In
+shift mode test_mode bypasses the reset synchronisers, so the reset ports reach
+the registers directly and the tester controls them. In func mode both pins
+must be held at 0. Every chain stays in one clock domain, so none has a lockup
+latch, and each holds at most 600 flops. The clock gates are open while
+scan_en is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 20 18
+
+   * - scan_in, scan_out bits
+     - Flops
+     - Clock
+     - Planned length
+     - Final length
+   * - 10q to 10q+8 (q = 0 to 3)
+     - u_quad q
+     - core_clk
+     - about 538
+     - release run
+   * - 10q+9
+     - u_quad q
+     - phy_clk
+     - 80
+     - release run
+   * - 40 to 49
+     - the top's own logic
+     - core_clk
+     - about 553
+     - release run
+
+The quad's own ports are scan_in[9:0] and scan_out[9:0], chains 0 to 8 on
+core_clk and chain 9 on phy_clk, which the top passes straight through. The
+final lengths and the order of every chain, from scan_in to scan_out, stand in
+the hand-off's chain listings. Each flop feeds the next from its inverted
+output (QN), so a chain inverts its data once a flop, and the scan check's
+output in the hand-off gives each chain's polarity at scan_out. That check
+shifts a pattern through every chain of the stitched netlists of both levels.
+
+
+Power
+=====
+
+The block has one supply, VDD with VSS, at 0.63 V at SS and 0.7 V at TT. Static
+IR drop is limited to 2.5% of the supply from the bump to every cell, and the
+limit is shared between the levels because their drops add: 1.5% in lme_top and
+1.0% in each quad. The drop outside the block is the chip's.
 
 The analysis assumes bumps on a 50 um grid for each rail, centred on the block,
 with the VSS grid half a pitch off the VDD grid in both directions. Each bump
 is a 16 um pad that feeds every M9 strap of its rail under it, at points 2 um
-apart along the strap. Measured from the block's lower left corner, the sites
-are:
+apart along the strap, which gives 360 feed points a rail. Measured from the
+block's lower left corner, the sites are:
 
 .. list-table::
    :header-rows: 1
@@ -217,15 +424,62 @@ are:
      - 58.8, 108.8, 158.8
      - 60.7 to 510.7 in steps of 50 (10 rows)
 
-That makes 30 sites for each rail. The sites follow from the flow's bump script
-and the outline. If the chip's bumps sit elsewhere, the block's drop must be
-analysed again with the chip's sites.
+That makes 30 sites a rail. If the chip's bumps sit elsewhere, the block's drop
+must be analysed again with the chip's sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - lme_top
+     - lme_quad
+   * - IR drop share, static
+     - 1.5%
+     - 1.0%
+   * - SRAM power used in the analysis
+     - 4.0 mW a 256x128 (2), 1.5 mW the 256x32
+     - 4.0 mW a 256x128 (4)
+   * - measured static drop, VDD
+     - release run
+     - 0.66% (estimate)
+   * - measured static drop, VSS
+     - release run
+     - release run
+   * - power of the testbench workload at TT
+     - release run
+     - 36.6 mW a quad (estimate)
+
+The quad's figures are from the run record Fourth pass of lme_quad: signed off.
+The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
-Status
-======
+Estimates
+=========
 
-Neither level is signed off. lme_quad has been through two whole sign-off runs
-and its hand-off views can be built; lme_top is placed but not routed, so its
-views cannot be built yet. The README keeps the current state of the flow and
-of every sign-off check.
+The SRAM macros have a typical timing view only, and their power is the
+assumed figure above, not a model. These figures therefore rest on them and
+are estimates:
+
+- every timing figure on a path through an SRAM, at every corner, including
+  the bank read-modify-write margin and the 50 ps hold on the SRAM inputs;
+- the static IR drop of both levels and the block's power, whose largest
+  share is the SRAMs'.
+
+The timing models at the port are not affected, since no port path passes
+through an SRAM.
+
+
+Sign-off status
+===============
+
+lme_quad is signed off (SIGNOFF PASS, run record Fourth pass of lme_quad:
+signed off), with one target of the project's own checks open: 89.9% of its
+clock trunk wire lies on M5 and M6, against 95%. lme_top is not signed off. Its
+last whole run (run record First full pass of lme_top) fails on setup at the
+packet ports, data slew, static IR drop, two routing markers, port register
+skew and the layout netlist's match to the RTL, and the deck has not been run
+on the corrected GDS. The own checks fail on clock slew, trunk wire and flat
+timing and skew. signoff/pending lists each
+miss with its figure. The verdict of the final run is release run, and the
+hand-off's LEVEL_signoff.txt lists what it left open.

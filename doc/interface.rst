@@ -351,7 +351,8 @@ with ctl_op, ctl_lane and (for START) ctl_desc valid in that cycle. The quad
 accepts all commands and has no ready. The top sends at most one command per
 cycle, a START only to a lane that is IDLE and has passed the start checks, and
 a CLEAR only to an IDLE lane, so the quad does not check again. ctl_op 3 is
-ignored.
+ignored. A command and a copy grant in the same cycle are both taken, and each
+acts as it would alone.
 
 .. list-table:: ctl_desc
    :header-rows: 1
@@ -414,8 +415,11 @@ The copy bus has no back-pressure, so the top must take each beat. cpy_index and
 cpy_data are defined only with cpy_valid. The top must not grant to a quad while
 that quad's copy is in progress (from its grant to its beat 255), and must not
 grant a lane again until it has seen its cpy_req low after the previous grant.
-lme_top keeps a wider margin, because it counts a quad as copying from its grant
-until the walk of the buffer that the copy filled has ended.
+A grant that breaks these rules is ignored: a grant to a lane that is not in
+COPY, or to a quad whose copy is in progress, changes no state, cpy_req stays as
+it was and no beats follow. lme_top never sends one, since it keeps a wider
+margin: it counts a quad as copying from its grant until the walk of the buffer
+that the copy filled has ended.
 
 A map word carries four points, point k in bits [32k+31:32k], each with its
 error count in [15:0] and its transition count in [31:16]. Word w holds the
@@ -897,10 +901,11 @@ Requests that meet on one resource
        measurement keeps the descriptors latched at its START. The new value
        takes effect at the next START.
    * - two copy requests in the same cycle
-     - The lower lane number counts as older and is granted first. If both can
-       be granted (two free buffers, different quads), the order of the two
-       grants is free. Two lanes of one quad are granted one after the other,
-       since a quad runs one copy at a time.
+     - The lower lane number counts as older. A single free buffer goes to it.
+       If both can be granted (two free buffers, different quads), both copies
+       run at once and the order of their results is free. Two lanes of one
+       quad are granted one after the other, since a quad runs one copy at a
+       time.
    * - two copy requests in different cycles
      - The older request is granted first, unless its quad is copying (from its
        grant until the walk of its buffer ends) or its results are being read
@@ -917,6 +922,19 @@ Requests that meet on one resource
        ends that measurement, and its clear job also waits for the copy to end.
        A lane in COPY (waiting for its grant) refuses CLEAR with BUSY and ignores
        STOP.
+   * - a STOP as the lane finishes
+     - The quad takes STOP while the lane is in MEASURE, which lasts until the
+       last update of the last sweep has been written to the map. A STOP that
+       reaches the lane by then ends the measurement without results, and the
+       lane shows CLEAR. A later one finds the lane in COPY or IDLE, has no
+       effect, and the results follow. Both are acknowledged, and READ_STATUS
+       right after the acknowledge shows which one happened (CLEAR, or COPY or
+       IDLE).
+   * - a copy into a map buffer that an earlier copy used
+     - A buffer is granted again only after the walk of its previous copy has
+       ended, and a walk reads a word only after its own copy has written it.
+       No walk sees a word of an earlier map, including the words of steps and
+       rows outside its window.
    * - a START in the cycles right after a copy grant
      - Refused BUSY until the top sees the lane IDLE on sts_state, a few cycles
        after the grant. A START accepted after that latches new descriptors. The

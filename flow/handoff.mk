@@ -1,20 +1,78 @@
-# Hand-off views of one routed level, in build/handoff/LEVEL/
+# Hand-off of one routed level, in build/handoff/LEVEL/
+#
+# The hand-off packages the layout that the last sign-off run judged, with
+# that run's report and the project's checks. It remakes no stage of the
+# flow: every input is named here, not as a prerequisite, and a missing or
+# outdated one stops it with its name. Run make signoff first.
 
 HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
-HANDOFF_LIBS_lme_quad := $(QUAD_VIEWS_DIR)/lme_quad_slow.lib $(QUAD_VIEWS_DIR)/lme_quad_typical.lib $(QUAD_VIEWS_DIR)/lme_quad_fast.lib
+HANDOFF_WORK = $(BUILD)/handoff/work/$(LEVEL)
+HANDOFF_ROLES := slow typical fast
+HANDOFF_REPORT = $(BUILD)/signoff/$(LEVEL)/report.json
+HANDOFF_CHECK_LOGS := $(foreach check,$(OWN_CHECKS),$(BUILD)/checks/$(basename $(notdir $(check))).log)
+
+handoff_layout = $(BUILD)/$(1)/6_final.v $(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/6_final_$(role).spef)
+handoff_chains = $(BUILD)/$(1)/scan_chains.txt
+
+# Inputs by level. The database and GDS are held to the sign-off report,
+# and files written from a database must be newer than it.
+HANDOFF_DERIVED_lme_quad := $(call handoff_layout,lme_quad) $(QUAD_VIEWS)
+HANDOFF_DERIVED_lme_top := $(call handoff_layout,lme_top)
+HANDOFF_FILES_lme_quad := $(BUILD)/lme_quad/6_final.gds $(call handoff_chains,lme_quad)
+HANDOFF_FILES_lme_top := $(BUILD)/lme_top/6_final.gds $(call handoff_chains,lme_top) $(call handoff_chains,lme_quad) \
+	$(call handoff_layout,lme_quad) $(QUAD_VIEWS)
+HANDOFF_SESSION_FILES = $(GRADE_TCL) $(sort $(foreach role,$(HANDOFF_ROLES),$(call level_libs,$(LEVEL),$(role))))
+
+# Timing models: the quad's are the views that lme_top was built with, and
+# lme_top's are written here, one corner a session
+HANDOFF_MODELS_lme_quad := $(foreach role,$(HANDOFF_ROLES),$(QUAD_VIEWS_DIR)/lme_quad_$(role).lib)
+HANDOFF_MODELS_lme_top :=
+
+# lme_top goes with the quad's netlist, parasitics and chain listing, which a
+# flat timing, LVS or test run of the whole block reads beside its own
+HANDOFF_EXTRA_lme_quad :=
+HANDOFF_EXTRA_lme_top := $(call handoff_layout,lme_quad)
+
+handoff_run = $(call route_env,$(LEVEL)) PYTHON=$(PYTHON) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(2) \
+	$(OPENROAD) -no_init -no_splash -exit $(1)
 
 .PHONY: handoff
-handoff: $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final_reports $(HANDOFF_LIBS_$(LEVEL)) | $(ALL_ROLE_LIBS)
-	@mkdir -p $(HANDOFF_DIR)
+handoff:
+	@$(PYTHON) flow/scripts/handoff.py check $(LEVEL) --report $(HANDOFF_REPORT) \
+		--database $(BUILD)/$(LEVEL)/6_final.odb --derived $(HANDOFF_DERIVED_$(LEVEL)) $(HANDOFF_CHECK_LOGS) \
+		--files $(HANDOFF_FILES_$(LEVEL)) $(HANDOFF_SESSION_FILES)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+
+# Layout, netlist, parasitics and scan chains as built
 	cp $(BUILD)/$(LEVEL)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD)/$(LEVEL)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
-	for role in slow typical fast; do \
+	cp $(BUILD)/$(LEVEL)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL)_scan_chains.txt
+	@for role in $(HANDOFF_ROLES); do \
 		cp $(BUILD)/$(LEVEL)/6_final_$$role.spef $(HANDOFF_DIR)/$(LEVEL)_$$role.spef || exit 1; \
 	done
-	$(if $(HANDOFF_LIBS_$(LEVEL)),cp $(HANDOFF_LIBS_$(LEVEL)) $(HANDOFF_DIR)/)
-	for mode in func shift; do \
-		$(call route_env,$(LEVEL)) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
-			$(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$mode.log 2>&1 \
-			|| { tail -n 40 $(HANDOFF_DIR)/handoff_$$mode.log; exit 1; }; \
+	$(if $(HANDOFF_EXTRA_$(LEVEL)),cp $(BUILD)/lme_quad/6_final.v $(HANDOFF_DIR)/lme_quad.v)
+	$(if $(HANDOFF_EXTRA_$(LEVEL)),cp $(BUILD)/lme_quad/scan_chains.txt $(HANDOFF_DIR)/lme_quad_scan_chains.txt)
+	$(if $(HANDOFF_EXTRA_$(LEVEL)),@for role in $(HANDOFF_ROLES); do \
+		cp $(BUILD)/lme_quad/6_final_$$role.spef $(HANDOFF_DIR)/lme_quad_$$role.spef || exit 1; \
+	done)
+	$(if $(HANDOFF_MODELS_$(LEVEL)),cp $(HANDOFF_MODELS_$(LEVEL)) $(HANDOFF_DIR)/)
+
+# Abstract and constraints, a session for each mode
+	@for mode in func shift; do \
+		echo "handoff $(LEVEL) $$mode: log in $(HANDOFF_WORK)/$$mode.log"; \
+		$(call pnr_run,$(HANDOFF_WORK)/$$mode.log,$(call handoff_run,flow/handoff.tcl,HANDOFF_MODE=$$mode)) || exit 1; \
 	done
-	@ls $(HANDOFF_DIR)
+
+# lme_top's timing models, a session for each corner
+	$(if $(filter lme_top,$(LEVEL)),@for role in $(HANDOFF_ROLES); do \
+		echo "handoff $(LEVEL) model $$role: log in $(HANDOFF_WORK)/model_$$role.log"; \
+		$(call pnr_run,$(HANDOFF_WORK)/model_$$role.log,$(call handoff_run,flow/handoff_model.tcl,HANDOFF_ROLE=$$role)) \
+			|| exit 1; \
+		grep -E '^(handoff|shift_model):' $(HANDOFF_WORK)/model_$$role.log; \
+	done)
+
+# Sign-off report, project checks and the list of files
+	@$(PYTHON) flow/scripts/handoff.py package $(LEVEL) --report $(HANDOFF_REPORT) \
+		--database $(BUILD)/$(LEVEL)/6_final.odb --checks $(HANDOFF_CHECK_LOGS) --out $(HANDOFF_DIR)
+	@$(PYTHON) flow/scripts/handoff.py manifest $(LEVEL) --report $(HANDOFF_REPORT) --out $(HANDOFF_DIR)

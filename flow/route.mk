@@ -156,6 +156,20 @@ views:
 	@echo "views: only lme_quad is placed in another level"; exit 1
 endif
 
+# The project's checks on the final databases, each with its output in
+# build/checks/NAME.log, which the hand-off takes. They build nothing.
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(BUILD)/checks
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		name=$$(basename $${check%.*}); \
+		echo "check $$check: output in $(BUILD)/checks/$$name.log"; \
+		./$$check 2>&1 | tee $(BUILD)/checks/$$name.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
 # Every level to GDS, then the sign-off command and the project's checks.
 # Each step runs even when an earlier one failed, and the target fails at the
 # end if any did.
@@ -166,9 +180,6 @@ signoff:
 	for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level-signoff"; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-		echo "check $$check"; \
-		./$$check || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"

@@ -1620,6 +1620,59 @@ module lme_tb;
     end
     rsp_ready_percent = 100;
     cfg_gap_percent = 0;
+
+    notice_pair(9, 6, tag);
+    notice_pair(9, -1, 0);
+  endtask
+
+  // A lane finishes twice while the response stream is held. With a long
+  // command response on the stream when the first notice is raised (results of
+  // held_lane), that notice is still waiting when the second comes, and one
+  // notice names the newer measurement. With the stream idle, the first notice
+  // has started and both are sent, older first. The second measurement starts
+  // during the first one's copy, and the stream is let go well after its
+  // results must be ready.
+  task automatic notice_pair(input int lane, input int held_lane, input int held_tag);
+    bit busy;
+    int first;
+    int second;
+    int refusals;
+    longint deadline;
+
+    busy = held_lane >= 0;
+    wait_idle(lane, 3000);
+    set_phy_delays(lane, 3.0, 3.0, 3.0, 3.0);
+    set_eye(lane, 30, 30, 4, 4);
+    configure(lane, 29, 1, 2, 30, 1, 1, 0, 24, 1, 5, 1);
+    first = new_tag();
+    start(lane, first, 0);
+    wait_last_point(lane, 20000);
+    second = new_tag();
+    start_when_idle(lane, second, refusals);
+    rsp_ready_percent = 0;
+    fork
+      if (busy) check_result(held_lane, held_tag);
+      begin
+        deadline = cycle + 20000;
+        while (!(dwell_end[second] != 0 && cycle >= dwell_end[second] + 1500) && cycle < deadline) begin
+          @(posedge core_clk);
+        end
+        if (dwell_end[second] == 0) fail($sformatf("bench: lane %0d second measurement did not end", lane));
+        rsp_ready_percent = 100;
+      end
+    join
+    wait_notice(second, 4000);
+    if (busy) begin
+      wait_cycles(200);
+      if (exp_noticed[first]) fail($sformatf("lane %0d: two notices for a notice still waiting", lane));
+    end else begin
+      wait_notice(first, 200);
+      if (notice_time[first] >= notice_time[second]) begin
+        fail($sformatf("lane %0d: notice of tag %0d at %0d, of the older tag %0d at %0d", lane, second,
+                       notice_time[second], first, notice_time[first]));
+      end
+    end
+    check_result(lane, second);
   endtask
 
   // CLEAR reaches its own lane and no other: lanes of each quad are cleared in
@@ -1822,6 +1875,109 @@ module lme_tb;
     cfg_gap_percent = 0;
 
     stop_one_per_quad();
+    stop_against_copy();
+    stop_at_finish();
+  endtask
+
+  // STOP and CLEAR while a lane's own copy streams. The lane is IDLE from its
+  // grant, so STOP does nothing and CLEAR is taken, and its clear job waits for
+  // the copy. A measurement started during the copy and stopped while its
+  // updates wait behind it gives nothing, and the next one starts from a clear map.
+  task automatic stop_against_copy();
+    int lane;
+    int tag;
+    int second;
+
+    lane = 13;
+    set_phy_delays(lane, 3.0, 3.0, 3.0, 3.0);
+    set_eye(lane, 20, 20, 3, 3);
+    configure(lane, 18, 1, 4, 19, 1, 2, 0, 16, 1, 4, 1);
+    wait_idle(lane, 3000);
+
+    tag = new_tag();
+    start(lane, tag, 0);
+    wait_last_point(lane, 20000);
+    wait_idle(lane, 3000);
+    stop(lane);
+    clear(lane, 0);
+    read_status(lane);
+    if (exp_noticed[tag]) fail($sformatf("bench: lane %0d copy ended before its STOP and CLEAR", lane));
+    if (status_word[1:0] != 2'd3) fail($sformatf("lane %0d: CLEAR during its copy not taken (status %08h)", lane,
+                                                 status_word));
+    wait_notice(tag, 4000);
+    check_result(lane, tag);
+    wait_idle(lane, 3000);
+
+    tag = new_tag();
+    start(lane, tag, 0);
+    wait_last_point(lane, 20000);
+    wait_idle(lane, 3000);
+    second = new_tag();
+    start(lane, second, 0);
+    wait_cycles(200);
+    if (handshakes[lane] < 2) fail($sformatf("bench: lane %0d made %0d points during its copy", lane, handshakes[lane]));
+    stop(lane);
+    if (exp_noticed[tag]) fail($sformatf("bench: lane %0d copy ended before the STOP", lane));
+    wait_notice(tag, 4000);
+    check_result(lane, tag);
+    wait_idle(lane, 3000);
+    measure(lane, new_tag());
+  endtask
+
+  // STOP against the end of a measurement. The words of the last point are let
+  // through at a known cycle and the STOP is sent at a range of times around the
+  // end of that dwell. A STOP that the quad takes while the lane still measures
+  // ends it without results, and a later one changes nothing. Both must occur,
+  // and every measurement must start from a clear map, which its transition
+  // count shows.
+  task automatic stop_at_finish();
+    int lane;
+    int tag;
+    int stopped;
+    int finished;
+    longint release_at;
+
+    lane = 14;
+    stopped = 0;
+    finished = 0;
+    set_phy_delays(lane, 3.0, 3.0, 3.0, 3.0);
+    set_eye(lane, 20, 20, 3, 3);
+    configure(lane, 20, 1, 1, 20, 1, 1, 0, 32, 1, 5, 1);
+    valid_mode[lane] = 2;
+    wait_idle(lane, 3000);
+    for (int gap = 10; gap <= 70; gap += 4) begin
+      tag = new_tag();
+      hold_last_point(lane, 0);
+      start(lane, tag, 0);
+      wait_held(lane, 4000);
+      release_at = cycle + 30;
+      release_lane(lane, release_at);
+      while (cycle < release_at + gap) @(posedge core_clk);
+      stop(lane);
+      read_status(lane);
+      hold_last[lane] = 1'b0;
+      if (status_word[1:0] == 2'd3) begin
+        stopped++;
+        exp_dead[tag] = 1'b1;
+        if (status_word[2] && status_word[15:8] == tag[7:0]) begin
+          fail($sformatf("lane %0d shows results of a measurement stopped before its end (%08h)", lane, status_word));
+        end
+        wait_idle(lane, 3000);
+      end else if (status_word[1:0] == 2'd1) begin
+        fail($sformatf("lane %0d still measuring after a STOP (%08h)", lane, status_word));
+      end else begin
+        finished++;
+        wait_notice(tag, 4000);
+        check_result(lane, tag);
+      end
+    end
+    $display("STOP at the end of a measurement: %0d stopped, %0d finished", stopped, finished);
+    if (stopped == 0 || finished == 0) begin
+      fail($sformatf("bench: STOP against the end of a measurement not built (%0d stopped, %0d finished)", stopped,
+                     finished));
+    end
+    measure(lane, new_tag());
+    valid_mode[lane] = 1;
   endtask
 
   // Every lane measures while one lane of each quad is stopped, at a different
@@ -2032,6 +2188,58 @@ module lme_tb;
     age_pair(3, 0);
     latency_corner();
     $display("FIGURE result_latency_cycles %0d", worst_bounded_latency);
+    read_against_grant();
+  endtask
+
+  // READ_RESULT against the copy grant of its own lane. The read holds off the
+  // grant until its last row word has been read, so with the response held up
+  // longer than a copy and its walk, every row word must still belong to the
+  // earlier measurement. The later one has a single open row, so a row written
+  // by its walk would show.
+  task automatic read_against_grant();
+    int lane;
+    int first;
+    int second;
+    longint stall_end;
+    logic [31:0] body[$];
+
+    lane = 10;
+    wait_all_idle();
+    set_phy_delays(lane, 3.0, 3.0, 3.0, 3.0);
+    set_eye(lane, 30, 30, 4, 20);
+    configure(lane, 29, 1, 2, 0, 2, 32, 0, 24, 1, 5, 1);
+    first = new_tag();
+    measure(lane, first);
+
+    set_eye(lane, 30, 30, 4, 4);
+    configure(lane, 29, 1, 2, 30, 1, 1, 0, 24, 1, 5, 1);
+    second = new_tag();
+    start(lane, second, 0);
+    stall_end = cycle + 1200;
+    body = '{header(7, lane, first, 0)};
+    fork
+      transact(body);
+      begin
+        wait_cycles(12);
+        rsp_ready_percent = 0;
+        while (cycle < stall_end) @(posedge core_clk);
+        if (!(handshakes[lane] >= hs_target[lane] && cycle - last_ack_fall[lane] > 800)) begin
+          fail($sformatf("bench: lane %0d did not finish early in the held read", lane));
+        end
+        rsp_ready_percent = 100;
+      end
+    join
+    expect_reply(header(8'h87, lane, first, 0), 20, $sformatf("READ_RESULT lane %0d against its grant", lane));
+    if (reply.size() == 20) begin
+      for (int i = 0; i < result_words; i++) begin
+        if (reply[1 + i] !== expected[first][i]) begin
+          fail($sformatf("READ_RESULT lane %0d against its grant, word %0d: read %08h, expected %08h", lane, i,
+                         reply[1 + i], expected[first][i]));
+        end
+      end
+    end
+    wait_notice(second, 4000);
+    check_result(lane, second);
   endtask
 
   // Grant order under the age rule, for requests in the given order where the
@@ -2519,6 +2727,7 @@ module lme_tb;
     if (mrg_req[2] !== 1'b1 || mrg_phase[12 +: 6] != held_phase[5:0] || mrg_offset[12 +: 6] != held_offset[5:0]) begin
       fail("lane 2: open margin request not held through the core reset");
     end
+    clear(2, 3);
     read_cfg_check(9, 0);
     read_cfg_check(0, 2);
     read_status(4);

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Shift the delay and constraint tables of a timing model by a fixed amount per arc.
+
+Usage: shift_model.py PLAIN.lib SHIFTS.txt OUT.lib [--area UM2]
+
+SHIFTS.txt has one line per pin, arc kind and edge: "pin kind edge ps". The
+kinds are setup, hold, output (clock to output), min_tree and max_tree (clock
+insertion). Transition tables stay as they are. An arc without a shift stops
+the script, so that no arc leaves unshifted.
+"""
+import argparse
+import re
+import sys
+
+KINDS = {
+    "setup_rising": "setup", "setup_falling": "setup",
+    "hold_rising": "hold", "hold_falling": "hold",
+    "rising_edge": "output", "falling_edge": "output",
+    "min_clock_tree_path": "min_tree", "max_clock_tree_path": "max_tree",
+}
+TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("plain_path")
+parser.add_argument("shifts_path")
+parser.add_argument("out_path")
+parser.add_argument("--area", type=float, help="cell area to write in place of the model's")
+args = parser.parse_args()
+plain_path, shifts_path, out_path = args.plain_path, args.shifts_path, args.out_path
+shifts = {}
+for number, line in enumerate(open(shifts_path), 1):
+    fields = line.split()
+    if len(fields) != 4:
+        sys.exit(f"shift_model: bad line {number} of {shifts_path}: {line.rstrip()}")
+    shifts[tuple(fields[:3])] = float(fields[3])
+
+pin = None
+kind = None
+edge = None
+shifted = 0
+largest = 0.0
+output = []
+lines = open(plain_path).read().split("\n")
+index = 0
+while index < len(lines):
+    line = lines[index]
+    match = re.match(r'\s*pin\("([^"]+)"\)', line)
+    if match:
+        pin = match.group(1)
+    match = re.match(r"\s*timing_type : (\w+);", line)
+    if match:
+        if match.group(1) not in KINDS:
+            sys.exit(f"shift_model: pin {pin} has a {match.group(1)} arc, which this script does not shift")
+        kind = KINDS[match.group(1)]
+    match = re.match(r"\s*(\w+)\((\w+)\) \{", line)
+    if match:
+        edge = TABLES.get(match.group(1))
+    if edge and re.match(r"\s*values\(", line):
+        if kind is None:
+            sys.exit(f"shift_model: pin {pin} has a delay table outside a timing group of known type")
+        # The values run to the closing ");", possibly over several lines
+        block = [line]
+        while not block[-1].rstrip().endswith(");"):
+            index += 1
+            block.append(lines[index])
+        key = (pin, kind, edge)
+        if key not in shifts:
+            sys.exit(f"shift_model: no shift for the {kind} {edge} arc of {pin}")
+        amount = shifts[key]
+        text = "\n".join(block)
+        text = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
+            lambda number: f"{float(number.group(0)) + amount:.5f}", quoted.group(0)), text)
+        output.extend(text.split("\n"))
+        shifted += 1
+        largest = max(largest, abs(amount))
+        edge = None
+        index += 1
+        continue
+    if re.match(r"\s*timing\(\) \{", line):
+        kind = None
+    if args.area is not None and pin is None and re.match(r"\s*area : ", line):
+        line = re.sub(r"area : [-\d.eE+]+", f"area : {args.area:.3f}", line)
+    output.append(line)
+    index += 1
+
+open(out_path, "w").write("\n".join(output))
+print(f"shift_model: {shifted} tables shifted, by at most {largest:.1f} ps, in {out_path}")

@@ -75,8 +75,9 @@ project's sign-off command, which judges what the flow builds.
     make place LEVEL=lme_quad        # floorplan, power grid, placement
     make ci                          # the landing checks (the test command)
     make final views LEVEL=lme_quad  # clock tree, routing, GDS and the quad's views
-    make handoff LEVEL=lme_quad      # GDS, LEF, Liberty, netlist, SPEF and SDC for integration
     make signoff                     # every level to GDS, then signoff and the own checks
+    make own-checks                  # the own checks alone, on the final databases
+    make handoff LEVEL=lme_top       # also lme_quad: the signed-off views, report and checks for integration
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
 tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
