@@ -8,9 +8,10 @@ exec env FLAT_TIMING_ARGS="$*" sta -no_init -no_splash -threads 4 -exit "$0"
 # derates when they are read. This file is the driver and, with
 # FLAT_TIMING_SESSION set, the session too.
 #
-# Arguments: [lme_top|lme_quad] [--top-netlist FILE] [--no-top-spef]
-# lme_quad times the quad alone. The two options let a trial run on a top
-# that is not routed yet, and such a run never passes.
+# Arguments: [lme_top|lme_quad] [--top-netlist FILE] [--no-top-spef | --trial-spef FILE]
+# lme_quad times the quad alone. The options let a trial run on a top that
+# is not routed yet, with no top parasitics or with estimated ones, and such
+# a run never passes.
 
 set skew_limit 100
 set kit_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -97,6 +98,10 @@ while {[llength $arguments]} {
     lme_top - lme_quad {set level $argument}
     --top-netlist {set arguments [lassign $arguments top_netlist]}
     --no-top-spef {set top_spef none}
+    --trial-spef {
+      set arguments [lassign $arguments top_spef]
+      set trial_spef 1
+    }
     default {
       puts "FAIL setup: unknown argument $argument"
       puts "CHECK FAIL"
@@ -141,6 +146,9 @@ if {[llength $missing]} {
   report 0 "$level inputs" "${built}missing [join $missing {, }]"
   puts "CHECK FAIL"
   exit 1
+}
+if {[info exists trial_spef]} {
+  report 0 "$level top parasitics" "estimated ($top_spef), so this run is a trial and cannot pass"
 }
 if {$level eq "lme_top" && $top_spef eq "none"} {
   report 0 "$level top parasitics" "not read, so this run is a trial and cannot pass"

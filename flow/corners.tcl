@@ -119,12 +119,12 @@ proc pin_arrival {iterm} {
 }
 
 # Registers that drive a pin of the SRAM, through buffers
-proc operand_clock_pins {sram} {
+proc operand_clock_pins {sram {levels 4}} {
   set pins {}
   foreach iterm [$sram getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
+    for {set depth 0} {$depth < $levels} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
@@ -149,13 +149,17 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Lead of each SRAM clock pin over the mean of its operand registers
+# Lead of each SRAM clock pin over the mean of its operand registers. Repair
+# strings up to 12 buffers between them on the routed layout.
 proc report_bank_leads {file} {
   sta::set_cmd_scene [sta::find_scene slow]
   set report [open $file a]
   foreach sram [[ord::get_db_block] getInsts] {
     if {[[$sram getMaster] getName] ne "fakeram_256x128"} continue
-    set registers [operand_clock_pins $sram]
+    set registers [operand_clock_pins $sram 12]
+    if {![llength $registers]} {
+      error "report: no operand registers found for [$sram getName]"
+    }
     set register_arrival [mean_arrival $registers]
     set sram_arrival [pin_arrival [$sram findITerm clk]]
     puts $report [format "bank_lead_ps        %.1f at %s (registers %.1f, SRAM %.1f)" \
@@ -302,4 +306,134 @@ proc split_slow_clock_nets {target buffer} {
     puts "cts: round $round split [expr {[llength $slow] / 2}] clock nets over $target ps"
   }
   return $count
+}
+
+# Clock tree balance
+#
+# The tree builder balances gated branches, macro taps and plain registers
+# only roughly, and every split adds a level under one net. In the fourth
+# pass of the quad, register clocks spread over 88 ps at the slow corner. So
+# the tree is walked from the root, and a net whose latest sink comes at
+# least one buffer delay before the clock's latest sink gets buffers right
+# behind its driver. That delays its branch and nothing else, and a delay
+# that a whole branch needs goes in once, as high as it fits. A hardened
+# block's clock pin counts with the block's own latest register insertion
+# added. SRAM pins are left out, since their taps are set by their lead.
+# With an overshoot above 0, a branch short of the latest sink by that
+# fraction of a buffer less than a whole one gets the buffer too.
+proc clock_tree_children {net offsets} {
+  set children {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      if {[dict exists $offsets [$master getName]]} {
+        lappend sinks [expr {[get_property [get_pins [sta_name $iterm]] arrival_max_rise] \
+          + [dict get $offsets [$master getName]]}]
+      }
+      continue
+    }
+    if {[string match ICG* [$master getName]]} {
+      if {$pin eq "CLK"} {
+        lappend children [[$inst findITerm GCLK] getNet]
+      }
+      continue
+    }
+    if {$pin eq "CLK"} {
+      lappend sinks [get_property [get_pins [sta_name $iterm]] arrival_max_rise]
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend children [$output getNet]
+    }
+  }
+  return [list $children $sinks]
+}
+
+# A buffer between a net's driver and all of its loads, made in the database
+# directly. insert_buffer rebuilt the clock network for every buffer, and a
+# pass of a few hundred took over ten minutes.
+set ::clock_delays 0
+proc insert_clock_delay {net loads buffer x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name clock_delay[incr ::clock_delays]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $port] getNet]
+  set inserted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+
+    # Latest sink below each net, leaves first
+    set order [list $root]
+    set children [dict create]
+    set latest [dict create]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set net [lindex $order $index]
+      lassign [clock_tree_children $net $offsets] below sinks
+      dict set children $net $below
+      dict set latest $net [expr {[llength $sinks] ? [tcl::mathfunc::max {*}$sinks] : -1e9}]
+      lappend order {*}$below
+    }
+    foreach net [lreverse $order] {
+      foreach child [dict get $children $net] {
+        if {[dict get $latest $child] > [dict get $latest $net]} {
+          dict set latest $net [dict get $latest $child]
+        }
+      }
+    }
+    set target [dict get $latest $root]
+
+    # Delays from the root down, each counted into its branch
+    set shift [dict create $root 0.0]
+    set count 0
+    foreach net $order {
+      set added [dict get $shift $net]
+      set slack [expr {$target - [dict get $latest $net] - $added}]
+      set driver [$net getFirstOutput]
+      # Nets that reach no balanced sink, such as the SRAM taps, stay
+      set buffers [expr {int($slack / $step + $overshoot)}]
+      if {$net ne $root && $driver ne "NULL" && [dict get $latest $net] > 0 && $buffers > 0} {
+        lassign [$driver getAvgXY] - x y
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        set tail $net
+        for {set index 0} {$index < $buffers} {incr index} {
+          set tail [insert_clock_delay $tail $loads $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        incr count $buffers
+        set added [expr {$added + $buffers * $step}]
+      }
+      foreach child [dict get $children $net] {
+        dict set shift $child $added
+      }
+    }
+    puts [format "cts: %s balance pass %d, latest sink %.1f ps, %d delay buffers" $port $pass $target $count]
+    incr inserted $count
+    if {$count == 0} break
+  }
+  return $inserted
 }

@@ -35,6 +35,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Quad clock pins
+#
+# At lme_top the quads' pins leave the tree as well. Built with them, the
+# tree builder put 200 ps of delay buffers ahead of the strip's registers to
+# match its own guess of the quads' insertion. Each pin gets a branch of its
+# own once the strip's tree stands, and the balance below sets its delay from
+# the quad's routed tree.
+set block_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  foreach pin {core_clk phy_clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend block_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
 # Tree
 #
 # Leaf clusters span at most 30 um. At the default of 50 um, a leaf under a
@@ -45,6 +65,9 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+foreach {iterm net} $block_pins {
+  $iterm connect $net
+}
 estimate_parasitics -placement
 
 # Root buffers at the clock ports
@@ -63,6 +86,42 @@ foreach port {core_clk phy_clk} {
 }
 estimate_parasitics -placement
 
+# Quad clock branches
+#
+# Each quad pin gets a buffer right at the pin and one at the start of its
+# branch. core_clk branches start in the middle of the strip under the quads'
+# pins and run straight north and south on M7. phy_clk branches start at the
+# port and run along the west channel.
+foreach {iterm net} $block_pins {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set pin_box [$iterm getBBox]
+  set inst_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  if {$pin eq "phy_clk"} {
+    set near [list [expr {[$inst_box xMin] / double($dbu) - 2.0}] $y]
+  } elseif {abs([$pin_box yMin] - [$inst_box yMin]) < abs([$pin_box yMax] - [$inst_box yMax])} {
+    set near [list $x [expr {[$inst_box yMin] / double($dbu) - 2.0}]]
+  } else {
+    set near [list $x [expr {[$inst_box yMax] / double($dbu) + 2.0}]]
+  }
+  set port_box [[$block findBTerm $pin] getBBox]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  if {$pin eq "phy_clk"} {
+    set start [list [expr {[$port_box xMax] / double($dbu) + 2.0}] $port_y]
+  } else {
+    set start [list $x $port_y]
+  }
+  set name [$inst getName]_$pin
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [sta_name $iterm]] \
+    -location $near -buffer_name ${name}_buffer -net_name ${name}_net
+  set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [sta_name [$pin_buffer findITerm A]]] \
+    -location $start -buffer_name ${name}_branch -net_name ${name}_branch_net
+}
+estimate_parasitics -placement
+
 # Slow clock nets split in two
 #
 # The tree builder gives each level one BUFx12f, and in the quad each of the
@@ -73,9 +132,14 @@ estimate_parasitics -placement
 # the same buffer delay. The halves are cut across the net's longer side.
 # The target lies below the 50 ps limit, since wires to the leaves run on
 # lower layers than the trunk estimate assumes.
+#
+# At lme_top the target is 35 ps. Its long runs between the strip, the side
+# channels and the south channel read up to 75 ps on the global routes where
+# this estimate gave under 42.
+set split_target [expr {$level eq "lme_top" ? 35 : 42}]
 set_propagated_clock [all_clocks]
 sta::set_cmd_scene [sta::find_scene slow]
-split_slow_clock_nets 42 $clock_buffer
+split_slow_clock_nets $split_target $clock_buffer
 estimate_parasitics -placement
 
 # Bank clock taps
@@ -164,10 +228,49 @@ foreach {sram original_net} $srams {
 # A tap hangs on a net high in the tree, often far from that net's other
 # loads, so the nets are split once more. A split puts a buffer ahead of
 # the tap and of the registers alike, and the lead stays.
-split_slow_clock_nets 42 $clock_buffer
+split_slow_clock_nets $split_target $clock_buffer
+
+# Balance, then each tap backed off again, since a delay put in below a
+# tap's net reaches the registers and not the SRAM. At lme_top each quad
+# counts with the latest register insertion of its routed tree at the slow
+# corner, as the quad's timing views record it.
+set block_insertion {}
+if {$level eq "lme_top"} {
+  set views build/lme_quad/views/lme_quad_slow_clock.txt
+  set file [open $views]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "core_clk" && [lindex $line 1] eq "register_max_ps"} {
+      dict set block_insertion lme_quad [lindex $line 2]
+    }
+  }
+  close $file
+  if {![dict exists $block_insertion lme_quad]} {
+    error "cts: no core_clk register_max_ps in $views"
+  }
+  puts "cts: quad insertion [dict get $block_insertion lme_quad] ps at the slow corner, from $views"
+}
+if {$level eq "lme_top"} {
+  # A quad whose pin is early by most of a buffer delay adds that much to
+  # the flat skew, so the top takes the buffer from three quarters of it
+  balance_clock_tree core_clk $clock_buffer $block_insertion 20.0 0.25
+} else {
+  balance_clock_tree core_clk $clock_buffer $block_insertion
+}
+estimate_parasitics -placement
 foreach {sram original_net} $srams {
-  set lead [expr {[mean_arrival [operand_clock_pins $sram]] - [pin_arrival [$sram findITerm clk]]}]
-  puts [format "cts: %s leads its registers by %.1f ps after the split" [$sram getName] $lead]
+  set clock_pin [$sram findITerm clk]
+  set registers [operand_clock_pins $sram]
+  set lead [expr {[mean_arrival $registers] - [pin_arrival $clock_pin]}]
+  for {set extra 0} {$extra < 8 && $lead > $bank_lead + 12} {incr extra} {
+    set delay bank_clock_tap[incr taps]
+    lassign [[[$clock_pin getNet] getFirstOutput] getAvgXY] - tap_x tap_y
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$clock_pin getName]] \
+      -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+      -buffer_name $delay -net_name ${delay}_net
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $registers] - [pin_arrival $clock_pin]}]
+  }
+  puts [format "cts: %s leads its registers by %.1f ps after the balance" [$sram getName] $lead]
 }
 
 # Trunk rule

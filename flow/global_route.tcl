@@ -35,32 +35,11 @@ read_constraints
 
 # The bank read-modify-write nets run up to 80 um along the SRAM pin edges,
 # and a detour around a crowded channel costs them more than any repair can
-# win back, so the most critical nets are routed first.
-#
-# At lme_top FastRoute stays at a few hundred overflowing edges over the
-# strip's SRAMs however many iterations it gets, so the route is kept with
-# them after 3 iterations and the detailed router resolves them. More than
-# 1,000 fails the stage.
-set congestion {-congestion_iterations 50}
-if {$level eq "lme_top"} {
-  set congestion {-allow_congestion -congestion_iterations 3}
-}
-global_route {*}$congestion -critical_nets_percentage 20 \
+# win back, so the most critical nets are routed first. The router stops
+# the stage if any edge still overflows after its iterations, at both
+# levels, so that no overflow goes on to the detailed route.
+global_route -congestion_iterations 50 -critical_nets_percentage 20 \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
-proc overflowing_edges {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set report [open $file]
-  set count [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  return $count
-}
-set overflow [overflowing_edges $build_dir/5_1_congestion.rpt]
-puts "global route: $overflow overflowing edges"
-if {$overflow > 1000} {
-  error "global route: $overflow overflowing edges, more than 1,000"
-}
 
 # Timing on the global routes
 estimate_parasitics -global_routing
@@ -96,7 +75,14 @@ unset_case_analysis $test_ports
 # repair tree of the quad past the limit on 16 pins (102.5 ps against 80).
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# At lme_top, removing a buffer on the incremental routes crashed the
+# router (GlobalRouter::removeNet in dbNet::mergeNet), so setup repair there
+# keeps every buffer.
+set setup_options {}
+if {$level eq "lme_top"} {
+  set setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_options
 set merge_nets [bank_merge_nets]
 set_nets_dont_touch $merge_nets 1
 set scan_enable [get_ports scan_en]
@@ -105,13 +91,24 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_case_analysis 0 $scan_enable
 set_nets_dont_touch $merge_nets 0
 detailed_placement
-global_route {*}[lrange $congestion 0 end-2] -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
-set overflow [overflowing_edges $build_dir/5_1_congestion_repair.rpt]
-puts "global route after repair: $overflow overflowing edges"
-if {$overflow > 1000} {
-  error "global route: $overflow overflowing edges after repair, more than 1,000"
-}
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# At lme_top the Steiner estimate on M6/M7 is optimistic for the strip's
+# short nets, whose routes run on M2 to M4: after the repair above, 195 data
+# pins read over 80 ps on the global routes, up to 229 ps at the map buffers'
+# wd_in. Slew is therefore repaired once more on the global routes, which
+# now leaves only those nets to the incremental route.
+if {$level eq "lme_top"} {
+  est::set_parasitics_src global_routing
+  global_route -start_incremental
+  unset_case_analysis $test_ports
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 $test_ports
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_slew.rpt
+  estimate_parasitics -global_routing
+}
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
 }

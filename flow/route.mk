@@ -20,7 +20,8 @@ ALL_ROLE_LIBS := $(sort $(ROLE_LIBS_slow) $(ROLE_LIBS_fast) $(ROLE_LIBS_typical)
 
 # lme_top times its quads by their own views
 QUAD_VIEWS_DIR := $(BUILD)/lme_quad/views
-QUAD_VIEWS := $(QUAD_VIEWS_DIR)/lme_quad.lef $(foreach role,slow typical fast,$(QUAD_VIEWS_DIR)/lme_quad_$(role).lib)
+QUAD_VIEWS := $(QUAD_VIEWS_DIR)/lme_quad.lef $(foreach role,slow typical fast,$(QUAD_VIEWS_DIR)/lme_quad_$(role).lib \
+	$(QUAD_VIEWS_DIR)/lme_quad_$(role)_clock.txt)
 LEVEL_VIEWS_lme_quad :=
 LEVEL_VIEWS_lme_top := $(QUAD_VIEWS)
 level_libs = $(ROLE_LIBS_$(2)) $(if $(filter lme_top,$(1)),$(QUAD_VIEWS_DIR)/lme_quad_$(2).lib)

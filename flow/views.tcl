@@ -24,6 +24,35 @@ set ::env(SIGNOFF_ROLE) $role
 set ::clock_tree_built 1
 read_sdc $constraints
 
+# Insertion of the routed core_clk tree, with the derates, by which lme_top
+# balances its own tree against the quads
+set registers {}
+set srams {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match fakeram* $master]} {
+    lappend srams $arrival
+  } else {
+    lappend registers $arrival
+  }
+}
+if {![llength $registers] || ![llength $srams]} {
+  error "views: no core_clk register or SRAM clock pins found"
+}
+set total 0.0
+foreach arrival $registers {
+  set total [expr {$total + $arrival}]
+}
+set clock_file [open $views_dir/lme_quad_${role}_clock.txt w]
+puts $clock_file [format "core_clk register_min_ps %.1f" [tcl::mathfunc::min {*}$registers]]
+puts $clock_file [format "core_clk register_mean_ps %.1f" [expr {$total / [llength $registers]}]]
+puts $clock_file [format "core_clk register_max_ps %.1f" [tcl::mathfunc::max {*}$registers]]
+puts $clock_file [format "core_clk sram_min_ps %.1f" [tcl::mathfunc::min {*}$srams]]
+puts $clock_file [format "core_clk sram_max_ps %.1f" [tcl::mathfunc::max {*}$srams]]
+close $clock_file
+
 # lme_top's constraints derate every cell it times, the quad's model arcs
 # too, so the model carries no derate of its own
 unset_timing_derate
