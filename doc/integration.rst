@@ -407,7 +407,7 @@ limit is shared between the levels because their drops add: 1.5% in lme_top and
 The analysis assumes bumps on a 50 um grid for each rail, centred on the block,
 with the VSS grid half a pitch off the VDD grid in both directions. Each bump
 is a 16 um pad that feeds every M9 strap of its rail under it, at points 2 um
-apart along the strap, which gives 360 feed points a rail. Measured from the
+apart along the strap, which gives 594 feed points a rail. Measured from the
 block's lower left corner, the sites are:
 
 .. list-table::
@@ -418,13 +418,13 @@ block's lower left corner, the sites are:
      - x (um)
      - y (um)
    * - VDD
-     - 33.8, 83.8, 133.8
-     - 35.7 to 485.7 in steps of 50 (10 rows)
+     - 33.8, 83.8, 133.8, 183.8
+     - 35.7 to 535.7 in steps of 50 (11 rows)
    * - VSS
-     - 58.8, 108.8, 158.8
-     - 60.7 to 510.7 in steps of 50 (10 rows)
+     - 8.8, 58.8, 108.8, 158.8
+     - 10.7 to 510.7 in steps of 50 (11 rows)
 
-That makes 30 sites a rail. If the chip's bumps sit elsewhere, the block's drop
+That makes 44 sites a rail, every site whose pad lies on the block. If the chip's bumps sit elsewhere, the block's drop
 must be analysed again with the chip's sites.
 
 .. list-table::

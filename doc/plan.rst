@@ -1062,8 +1062,9 @@ mW for the 256x32, which makes 73.5 mW for the 19 macros over about 0.10 mm2 of
 block.
 
 Each rail's bumps are assumed on its own 50 um grid, centred on the block, with
-the VSS grid half a pitch off the VDD grid in both directions. On the 192.672 ×
-546.48 um outline that gives 3 × 10 sites per rail, 60 in all. Each bump is
+the VSS grid half a pitch off the VDD grid in both directions. Every site whose
+16 um pad lies on the 192.672 × 546.48 um outline gets a bump, which gives
+4 × 11 sites per rail, 88 in all. Each bump is
 given to the analysis as a set of feed points on M9 across its 16 um pad, on
 every strap of its rail under the pad, not as a single point. The
 *Alkalurops-LME integration notes* list the sites. With one point

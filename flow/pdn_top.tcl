@@ -31,8 +31,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Quads
 #
-# Their M6 supply pins meet the M7 straps, which climb to M8 in stacks.
-define_pdn_grid -name quads -voltage_domains Core -macro -cells lme_quad
+# Their M6 supply pins meet the M7 straps, which climb to M8 in stacks. The
+# block grid keeps 0.54 um from a quad rather than its 1.08 um placement halo,
+# because the rows next to a quad end on the halo edge and the rail there
+# would get no M2-M5 stack.
+define_pdn_grid -name quads -voltage_domains Core -macro -cells lme_quad \
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid quads -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs, whose M4 supply bars the M5 straps cross

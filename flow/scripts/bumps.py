@@ -1,7 +1,8 @@
 """Bump feed points on the M9 mesh of lme_top, for the static drop analysis.
 
 Each rail has its bumps on a 50 um grid, and the VSS grid sits half a pitch
-off the VDD grid in both directions. A bump feeds the grid over the whole
+off the VDD grid in both directions. Every site of a rail's grid whose pad
+lies on the die gets a bump. A bump feeds the grid over the whole
 pad, so it becomes a set of points on every M9 strap of its rail under the
 pad, 2 um apart along the strap. The file has one point a line:
 net, layer, x and y in um.
@@ -9,6 +10,7 @@ net, layer, x and y in um.
 With a third argument it also writes the feed points as the [power] sources
 of the sign-off configuration.
 """
+import math
 import sys
 
 import odb
@@ -37,6 +39,13 @@ def straps(net_name):
     return found
 
 
+def sites(origin, length):
+    """Positions on the pitch through origin whose pad lies within 0..length."""
+    first = math.ceil((PAD_UM / 2 - origin) / PITCH_UM)
+    last = math.floor((length - PAD_UM / 2 - origin) / PITCH_UM)
+    return [origin + index * PITCH_UM for index in range(first, last + 1)]
+
+
 # Bump grid centred on the die
 columns = int(width // PITCH_UM)
 rows = int(height // PITCH_UM)
@@ -47,12 +56,8 @@ lines = []
 bumps = {"VDD": 0, "VSS": 0}
 for net, shift in (("VDD", 0.0), ("VSS", PITCH_UM / 2)):
     rails = straps(net)
-    for row in range(rows):
-        for column in range(columns):
-            x = x0 + shift + column * PITCH_UM
-            y = y0 + shift + row * PITCH_UM
-            if not (PAD_UM / 2 <= x <= width - PAD_UM / 2 and PAD_UM / 2 <= y <= height - PAD_UM / 2):
-                continue
+    for y in sites(y0 + shift, height):
+        for x in sites(x0 + shift, width):
             points = 0
             for left, bottom, right, top in rails:
                 centre = (left + right) / 2
