@@ -20,6 +20,14 @@ exec env ECO_EXTRACT_SPEF=$input_spef [info nameofexecutable] -no_init -no_splas
 read_corners {slow fast}
 read_db $build_dir/5_route.odb
 set_level_wire_rc {slow fast}
+
+# At lme_top the nets that repair changes are mostly short and routed on M2
+# to M4. With the M6/M7 estimate, 168 of the 214 pins over 80 ps after the
+# ECO lay on changed nets, so they are estimated at the platform's average
+# signal layer here.
+if {$level eq "lme_top"} {
+  source $platform/setRC.tcl
+}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
@@ -126,15 +134,6 @@ foreach net [$block getNets] {
   }
 }
 
-# At lme_top the incremental route stopped on the first net that setup
-# repair changed (GRT-0703, no route segment at a pin), also after a fresh
-# global route, so the top is repaired without it and routed globally afresh
-# once the changes are in
-set incremental [expr {$level ne "lme_top"}]
-if {$incremental} {
-  global_route -start_incremental
-}
-
 # The extracted parasitics stay on every net that repair leaves alone, and
 # the nets that it changes are estimated from their Steiner trees. The source
 # is set by hand, because estimate_parasitics would replace the extraction on
@@ -214,10 +213,50 @@ foreach net $changed_nets {
 puts "eco: [dict size $changed_cells] cells new, moved or resized, [llength $changed_nets] nets to reroute,\
   $wires_destroyed wires destroyed"
 
-if {$incremental} {
-  global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-} else {
-  global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+# Global route of the changed nets
+#
+# The router's incremental mode opens only after repair. Opened before it,
+# the mode kept the old route of a buffer that repair_design had resized,
+# and setup repair's removal of that buffer then stopped on joining the
+# routes at its moved pins (GRT-0703). The mode reroutes only the nets whose
+# pins differ from those that it saw on opening, so one pin of each changed
+# net is held off while it opens.
+set held_pins {}
+foreach net $changed_nets {
+  set pins [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $pins] < 2} continue
+  set pin [lindex $pins 0]
+  $pin disconnect
+  lappend held_pins $pin $net
+}
+
+# The gcell column at each quad's east and west edge lies mostly over the
+# quad. A changed net that the global route took down from M7 in that column
+# had its via land on the quad's M6, which the detailed router left as short
+# and spacing markers. M7 there is blocked for the global route alone.
+set grid_x [[$block getGCellGrid] getGridX]
+set edge_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lme_quad"} continue
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    set column [lsearch -bisect -integer $grid_x $x]
+    set left [lindex $grid_x $column]
+    set right [lindex $grid_x $column+1]
+    if {$left == $x || $right eq ""} continue
+    lappend edge_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+      $left [$box yMin] $right [$box yMax]]
+  }
+}
+
+global_route -start_incremental
+foreach {pin net} $held_pins {
+  $pin connect $net
+}
+
+global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
