@@ -106,9 +106,10 @@ keep the results. Bench runs are the testbench's +test= runs.
      - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
        about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
        The split stays 1.0% per quad and 1.5% at the top.
-     - ir check at each level: lme_quad 0.66% against its 1.0% share (run
-       record Fourth pass of lme_quad: signed off); lme_top see its sign-off
-       run record
+     - ir check at each level: lme_quad 0.79% on VDD and 0.69% on VSS
+       against its 1.0% share, lme_top 1.21% on VDD and 1.08% on VSS against
+       its 1.5% share, with bumps on every site of the die (run record
+       Balanced clock trees and the second pass of lme_top)
    * - R11
      - Turning the top macros rested on wrong aspect figures. With 12 um side
        channels the block is 191 um wide and upright macros give 1:2.86, and

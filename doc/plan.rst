@@ -1084,9 +1084,21 @@ only the PHY side of the margin ports.
 
 At the top, core_clk enters on the west edge at the strip and runs on M6 along
 the strip to the block centre. From there M7 branches feed the four quad clock
-pins, and the top's own leaves sit in the strip. The branches to u_quad1 and
-u_quad2 are short, so they are delayed to match those to u_quad0 and u_quad3.
-phy_clk runs on M7 up and down the west side channel.
+pins, each with a buffer of its own at the pin, and the top's own leaves sit in
+the strip. The branches to u_quad1 and u_quad2 are short, so they are delayed
+to match those to u_quad0 and u_quad3. phy_clk runs on M7 up and down the west
+side channel, again with a buffer at each quad pin.
+
+Each quad clock pin must lead the strip's registers by the quad's own
+insertion, which is several times the top's skew budget (about 340 ps at SS
+from the pin to the latest register of the rebuilt quad). The flow therefore
+balances each tree from the root after it is built: a branch whose latest
+sink comes a buffer delay or more before the clock's latest sink gets delay
+buffers right behind its driver, as high in the tree as they fit. At the top
+a quad's pin counts with the latest register insertion of the quad's routed
+tree, which the quad's timing views record for each corner. The strip's
+registers therefore wait for the quads, and the bank pins still lead their
+operand registers by about 40 ps.
 
 Skew across all core_clk registers and SRAM clock pins of the flat design must
 stay within 100 ps, including the intended 40 ps of the bank pins. At least 95% of
@@ -1179,3 +1191,11 @@ Open points
   cycle are built by the latency and saturate runs. Both rest on the slot
   phase that the testbench derives from the reset release, which it cannot
   observe at the ports.
+- The bank clock tap climbs the tree from the first of the SRAM's operand
+  registers in a list that the flow sorts by OpenDB handle, which follows
+  memory addresses. Which branch the tap takes can therefore change with an
+  unrelated edit of the clock tree script, and with it the tap's lead (29 to
+  83 ps in one rebuild, 24 to 32 ps in another). The back-off after the
+  balance lowers only a lead over 52 ps, and two builds of the same files are
+  not shown to give the same tree. Sorting the registers by name would fix
+  the choice.

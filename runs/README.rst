@@ -140,9 +140,29 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 2
      - not kept
      - First full pass of lme_top
+   * - fifth pass, balanced tree
+     - lme_quad
+     - sign-off, PASS
+     - +13.2 (sign-off)
+     - 0
+     - +22.6 / +10.6 (sign-off)
+     - 0
+     - 0
+     - 4,294
+     - Balanced clock trees
+   * - second pass, balanced tree
+     - lme_top
+     - sign-off
+     - +2.5 (sign-off)
+     - 0
+     - +13.0 / +7.0 (flat, own check)
+     - 0
+     - 1
+     - 5,284
+     - Balanced clock trees
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
 pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass of
 lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
-lme_top).
+lme_top, Balanced clock trees and the second pass of lme_top).
