@@ -1107,6 +1107,17 @@ trunk layers (M5 and M6 in the quads, M6 and M7 at the top). The project's
 scripts measure both on the final layout, together with the clock slew at each
 clock pin at each corner and mode.
 
+Three steps keep the trunk on its layers. After the tree is built, the root
+buffer of each gated branch is placed against the GCLK side of its clock gate,
+so that the two pins are one M1 pitch apart (the gate is flipped where that
+site is taken). Before the signal nets, the trunk is routed on its own, first
+globally on the trunk layers alone, with every gcell row and column that the
+power straps cover by a quarter or more blocked and half the trunk layers'
+capacity held back, then in detail. The signal nets are routed after it. The
+global router's congestion passes had otherwise given whole trunk segments to
+M4, and the detailed router, working among the signal wires, had taken M2 to M4
+at the pins and beside the straps.
+
 
 Scan and test
 =============
@@ -1192,10 +1203,9 @@ Open points
   phase that the testbench derives from the reset release, which it cannot
   observe at the ports.
 - The bank clock tap climbs the tree from the first of the SRAM's operand
-  registers in a list that the flow sorts by OpenDB handle, which follows
-  memory addresses. Which branch the tap takes can therefore change with an
-  unrelated edit of the clock tree script, and with it the tap's lead (29 to
-  83 ps in one rebuild, 24 to 32 ps in another). The back-off after the
-  balance lowers only a lead over 52 ps, and two builds of the same files are
-  not shown to give the same tree. Sorting the registers by name would fix
-  the choice.
+  registers. The flow sorted that list by OpenDB handle, which follows memory
+  addresses, so the branch could change with an unrelated edit of the clock
+  tree script (the tap's lead moved from 29 to 83 ps in one rebuild). The list
+  is now sorted by register name. Two builds of the same files are still not
+  shown to give the same tree; the clean build from an empty build folder is
+  the test of that.

@@ -138,7 +138,17 @@ proc operand_clock_pins {sram {levels 4}} {
       set net [$input getNet]
     }
   }
-  return [lsort -unique $pins]
+  # In the order of the registers' names, since the first one decides the
+  # bank tap's branch and OpenDB handles differ from run to run
+  set named [dict create]
+  foreach pin $pins {
+    dict set named [[$pin getInst] getName]/[[$pin getMTerm] getName] $pin
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
 }
 
 proc mean_arrival {pins} {

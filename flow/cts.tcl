@@ -1,6 +1,7 @@
 # Clock tree, bank clock taps and repair at the slow and fast corners
 
 source flow/corners.tcl
+source flow/trunk.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_1_scan.odb
@@ -334,5 +335,8 @@ report_stage 4_2_tree $started $cells_before
 report_bank_leads $build_dir/4_2_tree.rpt
 
 detailed_placement
+
+# Clock trunk: gate drivers against their gates (flow/trunk.tcl)
+abut_gate_drivers
 check_placement
 write_db $build_dir/4_2_tree.odb

@@ -1,6 +1,7 @@
 # Post-route repair on extracted parasitics, with an incremental route
 
 source flow/corners.tcl
+source flow/quad_edges.tcl
 
 # Extraction rewrites every wire of the database it runs on and drops the
 # router's patches. A detailed route on such wires ended with 950,000
@@ -15,8 +16,12 @@ if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
 
 set started [clock seconds]
 set input_spef $build_dir/5_2_eco_input.spef
-exec env ECO_EXTRACT_SPEF=$input_spef [info nameofexecutable] -no_init -no_splash -exit [info script] \
-  >@ stdout 2>@ stderr
+# A session started again after DRT-1231 (below) keeps the first one's extraction
+set reroute_names [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]
+if {![llength $reroute_names]} {
+  exec env ECO_EXTRACT_SPEF=$input_spef [info nameofexecutable] -no_init -no_splash -exit [info script] \
+    >@ stdout 2>@ stderr
+}
 read_corners {slow fast}
 read_db $build_dir/5_route.odb
 set_level_wire_rc {slow fast}
@@ -48,6 +53,28 @@ proc read_parasitics {file} {
   }
 }
 
+# Data pins and ports, without the clock network and the clock ports
+proc data_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![llength [get_property $pin clocks]]} {
+      lappend pins $pin
+    }
+  }
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend pins $port
+    }
+  }
+  return $pins
+}
+
 # Worst data transition at the slow corner and the pins over the limit,
 # then slack. Hold at the fast corner reads a few ps below sign-off's, since
 # the slow role's late derate is on its capture clock.
@@ -57,8 +84,7 @@ proc eco_figures {phase} {
   set worst 0.0
   set worst_pin none
   set over 0
-  foreach pin [get_pins -hierarchical *] {
-    if {[llength [get_property $pin clocks]]} continue
+  foreach pin [data_pins] {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew
@@ -164,6 +190,82 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_case_analysis 0 $scan_enable
 set_nets_dont_touch $merge_nets 0
+
+# Pins that repair leaves over the limit
+#
+# After the ECO of lme_top's second pass, 14 pins read 81 to 109 ps at SS
+# on the extraction, on nets of 75 to 115 um that cross a quad or run down
+# the east channel, and repair had changed none of them. Each such pin gets
+# a BUFx12f halfway to its driver, where that point lies on rows, and
+# otherwise its driver, if a buffer, becomes a BUFx16f of its threshold
+# voltage: on the routed second pass, that took the worst crossing from
+# 109.2 to 74.1 ps. The new and resized cells are legalized and rerouted
+# with repair's.
+proc slow_pins {limit} {
+  sta::set_cmd_scene [sta::find_scene slow]
+  set pins {}
+  foreach pin [data_pins] {
+    if {[get_property $pin direction] ni {input output}} continue
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+proc in_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set dbu [$block getDbUnitsPerMicron]
+set slew_limit [expr {0.9 * $::grade_max_transition_data}]
+set slew_buffers 0
+set slew_resized 0
+# Two rounds, since a pin can still be over behind its new buffer
+for {set round 1} {$round <= 2} {incr round} {
+  set slew_left {}
+  foreach name [slow_pins $slew_limit] {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      # An output port: the buffer that drives it
+      set net [$port getNet]
+      set load_box [$port getBBox]
+    } else {
+      set load [$block findITerm $name]
+      if {$load eq "NULL" || ![$load isInputSignal]} continue
+      set net [$load getNet]
+      set load_box [$load getBBox]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      lappend slew_left $name
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set driver_box [$driver getBBox]
+    set x [expr {([$driver_box xMin] + [$load_box xMin]) / 2}]
+    set y [expr {([$driver_box yMin] + [$load_box yMin]) / 2}]
+    if {$port eq "NULL" && [llength [$net getITerms]] == 2 && ![in_macro $x $y]} {
+      set buffer eco_slew[incr slew_buffers]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+    } elseif {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match BUFx16f* $master]} {
+      replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
+      incr slew_resized
+    } else {
+      lappend slew_left $name
+    }
+  }
+}
+puts "eco: $slew_buffers buffers halfway, $slew_resized drivers resized, [llength $slew_left] pins left\
+  over [format %.0f $slew_limit] ps ([join $slew_left {, }])"
 eco_figures repaired
 
 # Legalise the new and resized cells only
@@ -203,6 +305,35 @@ foreach net [$block getNets] {
     lappend changed_nets $net
   }
 }
+
+# Nets that the detailed route left with markers, such as the M6 short at
+# u_quad2's east edge in the second pass, are rerouted too
+set marker_nets {}
+if {[file exists $build_dir/5_route_drc.rpt]} {
+  set report [open $build_dir/5_route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline -line {net:\S+} [read $report]]]
+  close $report
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || $net in $changed_nets} continue
+    lappend changed_nets $net
+    lappend marker_nets [$net getName]
+  }
+}
+puts "eco: [llength $marker_nets] nets with router markers rerouted too ([join $marker_nets {, }])"
+
+# Nets that an earlier session of this ECO found with a pin that the router
+# could not reach (DRT-1231, below)
+foreach name $reroute_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name to reroute is not in the database"
+  }
+  if {$net ni $changed_nets} {
+    lappend changed_nets $net
+  }
+}
+
 set wires_destroyed 0
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
@@ -230,24 +361,8 @@ foreach net $changed_nets {
   lappend held_pins $pin $net
 }
 
-# The gcell column at each quad's east and west edge lies mostly over the
-# quad. A changed net that the global route took down from M7 in that column
-# had its via land on the quad's M6, which the detailed router left as short
-# and spacing markers. M7 there is blocked for the global route alone.
-set grid_x [[$block getGCellGrid] getGridX]
-set edge_blockages {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lme_quad"} continue
-  set box [$inst getBBox]
-  foreach x [list [$box xMin] [$box xMax]] {
-    set column [lsearch -bisect -integer $grid_x $x]
-    set left [lindex $grid_x $column]
-    set right [lindex $grid_x $column+1]
-    if {$left == $x || $right eq ""} continue
-    lappend edge_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
-      $left [$box yMin] $right [$box yMax]]
-  }
-}
+# M7 at the quads' edges (flow/quad_edges.tcl)
+set edge_blockages [block_quad_edges]
 
 global_route -start_incremental
 foreach {pin net} $held_pins {
@@ -266,18 +381,22 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($lev
 # Detailed route
 #
 # The router can stop on a pin without an access point (DRT-1231), also on
-# nets that were not touched. The log names the pin, and that net's wire is
-# destroyed too before the route runs again.
+# nets that were not touched. It stops in the middle of its first iteration,
+# with part of its routes already in the database: on lme_quad, a second
+# route in the same session then began with 183 violations in those routes
+# and ended with all of them. So the log's pins name their nets, and the
+# whole ECO starts again in a fresh session from the routed input, with
+# those nets' wires destroyed as well. Its repair is the same, since the
+# inputs and thread count are.
 set markers [dict get $figures drc_markers_before]
 set route_log $build_dir/5_2_eco_route.log
-set route_runs 0
+set route_runs [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
 if {[llength $changed_nets]} {
   set markers 0
   file delete $build_dir/5_2_eco_drc.rpt
-  while {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
+  if {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
       -output_maze $build_dir/5_2_eco_maze.log -drc_report_iter_step 10 -verbose 1]} message]} {
-    incr route_runs
-    if {$message ne "DRT-1231" || $route_runs >= 3} {
+    if {$message ne "DRT-1231" || $route_runs >= 4} {
       error "eco: detailed route stopped with $message"
     }
     set log [open $route_log]
@@ -288,27 +407,25 @@ if {[llength $changed_nets]} {
       foreach {- inst_pin} [regexp -all -inline {(\S+/\S+)} $line] {
         set iterm [$block findITerm [string trimright $inst_pin .,)]]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend blocked [$iterm getNet]
+          lappend blocked [[$iterm getNet] getName]
         }
       }
       foreach {- name} [regexp -all -inline {net (\S+)} $line] {
         set net [$block findNet [string trimright $name .,)]]
         if {$net ne "NULL"} {
-          lappend blocked $net
+          lappend blocked [$net getName]
         }
       }
     }
-    if {![llength $blocked]} {
-      error "eco: DRT-1231 names no pin or net that could be found: $lines"
+    set blocked [lsort -unique $blocked]
+    if {![llength $blocked] || [llength [lsort -unique [concat $reroute_names $blocked]]] == [llength $reroute_names]} {
+      error "eco: DRT-1231 names no new pin or net that could be found: $lines"
     }
-    foreach net [lsort -unique $blocked] {
-      puts "eco: DRT-1231 on [$net getName], its wire is destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    puts "eco: DRT-1231 on [join $blocked {, }]; the ECO starts again with their wires destroyed"
+    exec env ECO_REROUTE_NETS=[lsort -unique [concat $reroute_names $blocked]] ECO_SESSION=[expr {$route_runs + 1}] \
+      [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+    exit
   }
-  incr route_runs
   if {[file exists $build_dir/5_2_eco_drc.rpt]} {
     set report [open $build_dir/5_2_eco_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]

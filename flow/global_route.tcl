@@ -1,6 +1,7 @@
 # Global route, with incremental repair on its parasitics
 
 source flow/corners.tcl
+source flow/quad_edges.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_cts.odb
@@ -38,6 +39,14 @@ read_constraints
 # win back, so the most critical nets are routed first. The router stops
 # the stage if any edge still overflows after its iterations, at both
 # levels, so that no overflow goes on to the detailed route.
+#
+# At lme_top, M7 is blocked at the quads' east and west edges while the
+# global routes are made (flow/quad_edges.tcl): the main detailed route left
+# four M6 shorts with u_quad2 there, from vias down from M7 in that column.
+set edge_blockages {}
+if {$level eq "lme_top"} {
+  set edge_blockages [block_quad_edges]
+}
 global_route -congestion_iterations 50 -critical_nets_percentage 20 \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
@@ -111,6 +120,9 @@ if {$level eq "lme_top"} {
 }
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
+}
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 check_placement
 global_connect

@@ -335,6 +335,42 @@ if {$region ne "NULL"} {
   puts "packet slices: [dict size $south] cells in their region, $moved of them moved there,\
     [llength $repeaters] repeaters removed"
 }
+
+# Port buffers onto their ports
+#
+# Global placement left the ten scan_out buffers of lme_top 84 to 89 um from
+# their ports, next to the quads' pins, and none of the repairs at
+# placement, global route and the ECO brought the port nets under the limit:
+# scan_out[8] read 149.2 ps at SS after routing, the worst data slew of the
+# design. Each port buffer more than 20 um from its port is put on the row
+# at the port, so that the long wire lies between the quad's pin and the
+# port buffer, where repair buffers it like any other net. At lme_top this
+# moves only the scan_out buffers.
+if {$level eq "lme_top"} {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $port_x) + abs($y - $port_y) <= 20 * [$block getDbUnitsPerMicron]} continue
+      set width [[$inst getMaster] getWidth]
+      set x [expr {min(max($port_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $row_height)}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "port buffers: $moved moved onto their ports"
+}
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout repair, then legal rows

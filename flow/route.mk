@@ -35,7 +35,7 @@ LAYOUT_LEFS_lme_top := $(LAYOUT_LEFS) $(QUAD_VIEWS_DIR)/lme_quad.lef
 LAYOUT_GDS_lme_quad := $(CELL_GDS)
 LAYOUT_GDS_lme_top := $(CELL_GDS) $(BUILD)/lme_quad/6_final.gds
 
-ROUTE_COMMON := flow/common.tcl flow/corners.tcl
+ROUTE_COMMON := flow/common.tcl flow/corners.tcl flow/trunk.tcl
 
 # Environment of every OpenROAD stage from the clock tree on
 route_env = LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) SDC=$(PNR_SDC_$(1)) QT_QPA_PLATFORM=offscreen \
@@ -78,7 +78,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha256 $(BUILD)/$(1)/4_3_scan.odb | $
 
 # Global route, judged before the detailed route starts
 $(BUILD)/$(1)/grt.sha256: FORCE
-	@$$(STAMP) $$@ --var 'SIGNAL=$$(PNR_SIGNAL_LAYERS_$(1))' $$(ROUTE_COMMON) flow/global_route.tcl $$(PNR_SDC_$(1))
+	@$$(STAMP) $$@ --var 'SIGNAL=$$(PNR_SIGNAL_LAYERS_$(1))' $$(ROUTE_COMMON) flow/quad_edges.tcl flow/global_route.tcl $$(PNR_SDC_$(1))
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha256 $(BUILD)/$(1)/4_cts.odb | $$(ALL_ROLE_LIBS)
 	@echo "global route $(1): log in $$(@D)/5_1_grt.log"
@@ -94,7 +94,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sha256 $(BUILD)/$(1)/5_1_grt.odb 
 
 # Repair on the extracted routing, and an incremental route
 $(BUILD)/$(1)/eco.sha256: FORCE
-	@$$(STAMP) $$@ --var 'SIGNAL=$$(PNR_SIGNAL_LAYERS_$(1))' $$(ROUTE_COMMON) flow/eco.tcl $$(PNR_SDC_$(1))
+	@$$(STAMP) $$@ --var 'SIGNAL=$$(PNR_SIGNAL_LAYERS_$(1))' $$(ROUTE_COMMON) flow/quad_edges.tcl flow/eco.tcl $$(PNR_SDC_$(1))
 
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_route.odb | $$(ALL_ROLE_LIBS)
 	@echo "eco $(1): log in $$(@D)/5_2_eco.log"

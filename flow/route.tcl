@@ -1,6 +1,7 @@
 # Detailed route and antenna check
 
 source flow/corners.tcl
+source flow/trunk.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/5_1_grt.odb
@@ -9,6 +10,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
 set ::clock_tree_built 1
 read_constraints
+
+# Clock trunk first, on its own layers (flow/trunk.tcl)
+route_trunk $build_dir/5_route_trunk_drc.rpt
 
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
