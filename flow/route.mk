@@ -173,13 +173,16 @@ own-checks:
 
 # Every level to GDS, then the sign-off command and the project's checks.
 # Each step runs even when an earlier one failed, and the target fails at the
-# end if any did.
+# end if any did. The sign-off runs write their figures into runs/signoff.csv,
+# which is committed after a run that passes (SIGNOFF_RECORD= leaves it).
+SIGNOFF_RECORD ?= --record
 signoff:
 	@failed=""; \
 	$(MAKE) final views LEVEL=lme_quad || failed="$$failed lme_quad-layout"; \
 	$(MAKE) final LEVEL=lme_top || failed="$$failed lme_top-layout"; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level-signoff"; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level \
+			|| failed="$$failed $$level-signoff"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
