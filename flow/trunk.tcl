@@ -260,7 +260,26 @@ proc route_trunk {drc_report} {
   foreach net $trunk {
     grt::add_net_to_route $net
   }
+
+  # At lme_top, whose balanced tree has 321 trunk nets, the router found
+  # overflow on the trunk layers after each round of iterations and then
+  # took the double-spacing rule off one net at a time, a new round each
+  # time: nine rounds in 15 minutes without an end. The rule comes off
+  # there for the global route, as in the global route stage, and goes back
+  # on for the detailed route.
+  set rules {}
+  if {$level eq "lme_top"} {
+    foreach net $trunk {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
   global_route -allow_congestion -verbose
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $range
   foreach obstruction $blocked {
     odb::dbObstruction_destroy $obstruction
