@@ -182,7 +182,16 @@ set_case_analysis 0 $test_ports
 # The hold margin is 5 ps, half that of the earlier stages, because the
 # parasitics are now extracted and this session's fast-corner hold already
 # reads about 5 ps below sign-off's.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+#
+# At lme_top setup repair keeps every buffer, as at global route: on the
+# third pass its removals joined a 63 um and a 177 um run up the east channel
+# into one 240 um net on M3 ahead of scan_out[40]'s port buffer (299 ps at SS
+# after the reroute).
+set setup_options {}
+if {$level eq "lme_top"} {
+  set setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_options
 set merge_nets [bank_merge_nets]
 set_nets_dont_touch $merge_nets 1
 set scan_enable [get_ports scan_en]

@@ -257,6 +257,17 @@ proc route_trunk {drc_report} {
   set range [join $trunk_layers($level) -]
   set_routing_layers -signal $range -clock $range
   set_global_routing_layer_adjustment $range 0.5
+
+  # At lme_top, with M7 as the highest layer, the router gives M7 no
+  # capacity over the quads, as in the global route stage. The trunk then
+  # went round the quads by the side channels: a split net from the strip to
+  # the channel above u_quad1 took 276 um for 124 um of pin spread, and read
+  # 200 ps at its far pin. M8 joins the range at no capacity there.
+  if {$level eq "lme_top"} {
+    set_routing_layers -signal M6-M8 -clock M6-M8
+    set_global_routing_layer_adjustment $range 0.5
+    set_global_routing_layer_adjustment M8 1.0
+  }
   foreach net $trunk {
     grt::add_net_to_route $net
   }
