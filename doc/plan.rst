@@ -1116,7 +1116,10 @@ power straps cover by a quarter or more blocked and half the trunk layers'
 capacity held back, then in detail. The signal nets are routed after it. The
 global router's congestion passes had otherwise given whole trunk segments to
 M4, and the detailed router, working among the signal wires, had taken M2 to M4
-at the pins and beside the straps.
+at the pins and beside the straps. At lme_top the trunk's global route also has
+M8 in its range at no capacity, so that M7 keeps its capacity over the quads,
+and it runs without the trunk's double-spacing rule, which the detailed route
+then applies.
 
 
 Scan and test
