@@ -183,22 +183,18 @@ set_case_analysis 0 $test_ports
 # parasitics are now extracted and this session's fast-corner hold already
 # reads about 5 ps below sign-off's.
 #
-# At lme_top setup repair keeps every buffer, as at global route: on the
-# third pass its removals joined a 63 um and a 177 um run up the east channel
-# into one 240 um net on M3 ahead of scan_out[40]'s port buffer (299 ps at SS
-# after the reroute).
-#
 # The margin at lme_top is 30 ps, since its routed setup read 19 to 27 ps
 # below this session's estimate after repair (third pass +7.5 to -11.4 ps,
 # clean build of the third pass +8.6 to -18.6 ps), on the long repeated
-# paths to the far scan outputs and into the rsp slice.
-set setup_options {}
-set setup_margin 10
-if {$level eq "lme_top"} {
-  set setup_options -skip_buffer_removal
-  set setup_margin 30
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
+# paths to the far scan outputs and into the rsp slice. Setup repair there
+# keeps its buffer removal: a trial without it (-skip_buffer_removal, as at
+# global route) and with this margin ended repair at -31.7 ps by the
+# estimate, against +7.5 ps with removal and a 10 ps margin in the third
+# pass, although removal had joined two runs up the east channel into a
+# 240 um M3 net ahead of scan_out[40]'s port buffer (299 ps at SS after the
+# reroute).
+set setup_margin [expr {$level eq "lme_top" ? 30 : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set merge_nets [bank_merge_nets]
 set_nets_dont_touch $merge_nets 1
 set scan_enable [get_ports scan_en]

@@ -11,24 +11,30 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 ![lme_top after routing](runs/lme_top_route.png)
 
-**Status: lme_quad signed off, lme_top not yet.** lme_quad passes the whole
-sign-off (SIGNOFF PASS, its row in runs/signoff.csv) after a rebuild with a
-balanced clock tree. lme_top has been through its second full pass (run record
-Balanced clock trees and the second pass of lme_top): setup, hold, clocks, IR
-drop, LVS and the layout netlist against the RTL now pass, and flat timing across
-the hierarchy passes at SS and FF with 89.4 ps of core_clk skew. It still misses
-data slew at its scan outputs, one M6 short at u_quad2's east edge, one clock
-tree pin 1.1 ps over 50 ps, and the trunk-layer share at both levels. Every miss
-stands in signoff/pending with its figure. The RTL was frozen at commit 3e2936c
-(specification, RTL freeze) and changed once since, with its reason in the
-commit (lme_command, the constant bit 31 of the first response word).
+**Status: lme_quad signed off from a clean build, lme_top not yet.** One `make
+signoff` in a fresh clone with an empty build/ (commit a3ccae8, run record Trunk
+on its own layers, and the clean build) built both levels from the RTL in 3 h 5
+min. lme_quad passes the whole sign-off (SIGNOFF PASS) and every own check.
+lme_top passes 27 sign-off checks, LVS, DRC, IR drop, clocks and routing among
+them, and misses three: setup at SS (-13.6 ps from u_quad3's scan output to
+scan_out[30], -7.9 ps from u_packet_tx into the rsp slice), data slew at SS (21
+pins over 80 ps, worst 190 ps at the far pin of a clock trunk net that its route
+took round u_quad1), and record, which failed only on a stale pending row. Its
+own checks miss the clock slew at that pin and the trunk-layer share (94.0%
+against 95%). Both levels' figures from that run stand in runs/signoff.csv;
+lme_top's row is from a run that did not pass. Every miss stands in
+signoff/pending. Three flow changes made after that commit (the trunk's global
+route at lme_top with M7 free over the quads, and the ECO keeping its buffers
+with a 30 ps setup margin) have been run stage by stage up to the routing and
+the ECO only. The RTL was frozen at commit 3e2936c (specification, RTL freeze)
+and changed once since, with its reason in the commit (lme_command, the
+constant bit 31 of the first response word).
 
 Beyond signoff, `make signoff` runs the project's own checks: clock slew at
 every pin of the trees, trunk wire on the trunk layers, flat timing and skew
 across the hierarchy, the scan shift through every chain and the floorplan
-targets. Their misses are in signoff/pending as well. The figures below come
-from runs built stage by stage; a clean `make signoff` from an empty build/ has
-not been run on this commit.
+targets. It also writes each level's figures into runs/signoff.csv (signoff
+--record). No release run (`signoff run --release`) has been made.
 
 ## Targets and results
 
@@ -37,24 +43,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.2 ps (sign-off); lme_top +2.5 ps (sign-off), +2.8 ps flat across the hierarchy (own check) | Balanced clock trees and the second pass of lme_top |
-| Hold, SS and FF | no violation | lme_quad +10.6 ps (sign-off, worst corner); lme_top +10.9 ps (sign-off, worst corner), flat +13.0 ps SS and +7.0 ps FF (own check) | Balanced clock trees and the second pass of lme_top |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.7 ps (sign-off); lme_top -13.6 ps at the scan_out[30] output budget and -7.9 ps into the rsp slice (sign-off), -7.9 ps flat across the hierarchy (own check) | Trunk on its own layers, and the clean build |
+| Hold, SS and FF | no violation | lme_quad +9.8 ps (sign-off, FF); lme_top +9.0 ps (sign-off, FF), flat +14.1 ps SS and +4.0 ps FF (own check) | Trunk on its own layers, and the clean build |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
 | Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 56.3% routed | own check targets |
+| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Trunk on its own layers, and the clean build |
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
 | SLVT cells | at most 35% | 1.3% quad, 7.0% top, 2.6% of the whole engine (routed) | own check targets, Balanced clock trees and the second pass of lme_top |
-| Clock transition | 50 ps | quad: 47.6 ps at SS on all 6,533 tree pins (own check); top: 51.1 ps at SS at one of 7,834 tree pins, 47.9 ps at TT, 47.5 ps at FF (own check) | Balanced clock trees and the second pass of lme_top |
-| Data transition | 80 ps | quad: none over; top: 22 pins over at SS, worst 149.2 ps at scan_out[8] (sign-off) | Balanced clock trees and the second pass of lme_top |
-| Static IR drop | 1.0% a quad, 1.5% top | quad 0.79% VDD, 0.69% VSS; top 1.21% VDD, 1.08% VSS (sign-off) | Balanced clock trees and the second pass of lme_top |
-| DRC, LVS, routing | clean | quad clean; top DRC and LVS pass, 1 M6 short at u_quad2's east edge in the router's report | Balanced clock trees and the second pass of lme_top |
-| Core skew across the hierarchy | 100 ps | 89.4 ps at SS, 56.7 ps at FF, SRAM leads included (own flat check); lme_quad alone 59.8 ps and 33.7 ps | Balanced clock trees and the second pass of lme_top |
-| Trunk wire on trunk layers | at least 95% | 89.6% quad, 82.3% top (own check) | Balanced clock trees and the second pass of lme_top |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 18 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | signoff --only design,bench,coverage,mutants on both levels; Fourth pass of lme_quad |
+| Clock transition | 50 ps | quad: 42.3 ps at SS on all 6,421 tree pins (own check); top: 190.0 ps at SS at clock_split8821886/A, 3 of 7,856 tree pins over (own check) | Trunk on its own layers, and the clean build |
+| Data transition | 80 ps | quad: none over; top: 21 pins over at SS, worst the clock trunk pin above (190.0 ps) and 127.0 ps at wire28621/A (sign-off) | Trunk on its own layers, and the clean build |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.15% VSS (sign-off) | Trunk on its own layers, and the clean build |
+| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Trunk on its own layers, and the clean build |
+| Core skew across the hierarchy | 100 ps | 97.5 ps at SS, 79.1 ps at FF, SRAM leads included (own flat check) | Trunk on its own layers, and the clean build |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 94.0% top (own check) | Trunk on its own layers, and the clean build |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Trunk on its own layers, and the clean build (sign-off) |
 
 ## Layout of the repository
 
