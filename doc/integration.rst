@@ -190,8 +190,8 @@ quads' clock pins and the top's own registers, derated as the models are.
      - release run
      - release run
 
-For lme_quad the port register skew on core_clk is 41.7 ps at SS against the
-same 47 ps (run record Fourth pass of lme_quad: signed off). Its insertion
+For lme_quad the port register skew on core_clk is 12.1 ps at SS against the
+same 47 ps (run record Trunk on its own layers, and the clean build). Its insertion
 delays stand in the min and max clock tree arcs of its timing models, and the
 quad's own skew is part of the flat figure above.
 
@@ -441,16 +441,17 @@ must be analysed again with the chip's sites.
      - 4.0 mW a 256x128 (2), 1.5 mW the 256x32
      - 4.0 mW a 256x128 (4)
    * - measured static drop, VDD
-     - release run
-     - 0.66% (estimate)
+     - release run (clean build: 1.22%, estimate)
+     - 0.67% (estimate)
    * - measured static drop, VSS
-     - release run
-     - release run
+     - release run (clean build: 1.15%, estimate)
+     - 0.87% (estimate)
    * - power of the testbench workload at TT
-     - release run
-     - 36.6 mW a quad (estimate)
+     - release run (clean build: 175.7 mW, estimate)
+     - 36.8 mW a quad (estimate)
 
-The quad's figures are from the run record Fourth pass of lme_quad: signed off.
+The quad's figures and the clean build's are from the run record Trunk on its
+own layers, and the clean build.
 The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
@@ -473,13 +474,13 @@ through an SRAM.
 Sign-off status
 ===============
 
-lme_quad is signed off (SIGNOFF PASS, run record Fourth pass of lme_quad:
-signed off), with one target of the project's own checks open: 89.9% of its
-clock trunk wire lies on M5 and M6, against 95%. lme_top is not signed off. Its
-last whole run (run record First full pass of lme_top) fails on setup at the
-packet ports, data slew, static IR drop, two routing markers, port register
-skew and the layout netlist's match to the RTL, and the deck has not been run
-on the corrected GDS. The own checks fail on clock slew, trunk wire and flat
-timing and skew. signoff/pending lists each
-miss with its figure. The verdict of the final run is release run, and the
-hand-off's LEVEL_signoff.txt lists what it left open.
+lme_quad is signed off (SIGNOFF PASS) from a clean build of both levels (run
+record Trunk on its own layers, and the clean build), and passes the project's
+own checks that cover it. lme_top is not signed off. In the same build it
+passes every sign-off check except setup at SS (-13.6 ps at the scan_out[30]
+output budget, -7.9 ps into the rsp slice) and data slew at SS (21 pins over
+80 ps, worst 190 ps at the far pin of a clock trunk net); its own checks miss
+that clock pin's slew, the trunk-layer share (94.0% against 95%) and flat
+setup. signoff/pending lists each miss with its figure. No release run has
+been made; the cells marked "release run" wait for it, and the hand-off's
+LEVEL_signoff.txt lists what the last run left open.

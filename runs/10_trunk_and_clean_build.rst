@@ -135,4 +135,156 @@ Three causes, each read from the layout:
 The clean build
 ---------------
 
-CLEAN_SECTION
+``make signoff`` ran in a fresh clone of commit a3ccae8 with build/ an empty
+folder, at the Makefile's thread counts (4 for placement, 8 from the tree on,
+8 for sign-off), from 13:26 to 16:26: 179.7 minutes. The sign-off step read
+the pending list that was committed right after a3ccae8, which was copied
+into the clone before the step began; the layout's inputs are those of
+a3ccae8. Two earlier starts were stopped after 10 and 11 minutes, because
+the working build had meanwhile met a fault in a later stage: the top's
+first global route stopped on the gcell grid that it does not have yet
+(fixed in c9dd25c), and the top's trunk route did not end (fixed in
+a3ccae8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end time)
+     - lme_quad
+     - lme_top
+   * - synthesis
+     - 13:26
+     - 14:09
+   * - placement
+     - 13:28
+     - 14:13
+   * - clock tree and its repair
+     - 13:31
+     - 14:21
+   * - global route
+     - 13:36
+     - 14:31 (10 minutes)
+   * - detailed route, trunk first
+     - 13:54
+     - 15:09 (38 minutes, 0 violations)
+   * - ECO, two sessions each after DRT-1231
+     - 14:05
+     - 15:36
+   * - GDS, final reports, views
+     - 14:08
+     - 15:47
+   * - signoff run
+     - 15:47 (SIGNOFF PASS)
+     - 16:15 (SIGNOFF FAIL)
+   * - own checks
+     - 16:25
+     - 16:25
+
+Both ECOs met DRT-1231 (the quad on net14058 as in the working build, the
+top on net20218) and ended in their second session with 0 router markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (clean build)
+     - lme_quad
+     - lme_top
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL: slack and electrical open, record failed
+   * - setup at SS
+     - +13.7 ps
+     - -13.6 ps (u_quad3's scan_out[0] to scan_out[30]), -7.9 ps
+       (u_packet_tx into the rsp slice)
+   * - hold, SS / FF
+     - +23.1 / +9.8 ps
+     - +14.1 / +9.0 ps
+   * - data slew over 80 ps at SS
+     - none
+     - 21 pins, worst 190.0 ps at clock_split8821886/A and 127.0 ps at
+       wire28621/A
+   * - IR drop, VDD / VSS
+     - 0.67% / 0.87% (limit 1.0%)
+     - 1.22% / 1.15% (limit 1.5%)
+   * - port register skew at SS
+     - 12.1 ps
+     - 26.5 ps (limit 47 ps)
+   * - power (workload, TT)
+     - 36.8 mW
+     - 175.7 mW
+   * - cell area, routed
+     - 4,278 um2
+     - 5,304 um2
+   * - DRC deck, LVS, routing
+     - pass
+     - pass
+   * - coverage, lines / branches
+     - 99.4% / 98.7%
+     - 99.8% / 99.6%
+
+The record check failed only on the pending row lme_top:record, since a run
+with --record writes its figures instead of comparing them; the row is gone,
+and runs/signoff.csv holds both levels' figures from this run, lme_top's from
+a run that did not pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (clean build)
+     - lme_quad
+     - lme_top
+   * - clock slew at SS (at most 50 ps)
+     - pass, 42.3 ps
+     - fail, 190.0 ps at clock_split8821886/A, 3 of 7,856 pins over
+   * - trunk wire on the trunk layers (at least 95%)
+     - pass, 95.4%
+     - fail, 94.0%
+   * - flat timing across the hierarchy
+     - not run by make signoff (the working build's quad: pass, skew 60.3 /
+       33.5 ps)
+     - setup -7.9 ps at SS (fail), hold +14.1 / +4.0 ps, skew 97.5 ps SS and
+       79.1 ps FF
+   * - scan shift
+     - pass, 10 chains
+     - pass, 50 chains
+   * - floorplan targets
+     - pass
+     - pass
+
+The lme_top misses are the third pass's, in another draw. The trunk net that
+reads 190 ps is the same one, from the same detour round u_quad1. The
+setup misses are the packet path again, now -7.9 ps, and u_quad3's scan
+output to scan_out[30] at the north edge, the block's length away, which met
+its budget in the working build.
+
+The clean build and the working build gave the same reports for the quad's
+placement, clock tree and global route. From the quad's main detailed route
+on they differ (6,587 against 6,602 violations after its first iteration,
+then a different ECO: setup +13.7 against +11.2 ps). The working build's
+global route database was written by a script without the top's edge
+blockage lines, which do nothing at the quad, so the two inputs to the
+detailed route were not shown to be equal; whether the detailed router
+repeats exactly at 8 threads remains open.
+
+After the clean build
+---------------------
+
+Two changes for lme_top went in after a3ccae8:
+
+- The trunk's global route has M8 in its range at no capacity (see Clock
+  trunk above). A route of the working build's top with it, from the same
+  global route, ended with 0 violations, 93.7% of the trunk on M6-M7, and no
+  trunk net more than 29 um longer than its pin spread.
+- The ECO's setup repair works to a 30 ps margin at lme_top. A trial that
+  also kept every buffer (-skip_buffer_removal) ended its repair at -31.7 ps
+  by the estimate, so buffer removal stays; the margin alone has not been
+  run.
+
+Still open, with the next step for each:
+
+- setup at the far scan outputs and into the rsp slice: stronger and fewer
+  repeaters on the long paths, and the 30 ps margin;
+- data slew: a buffer halfway along a long net is put only where the
+  halfway point lies on rows; a point just outside the quad that the
+  midpoint falls in would serve the nets that run along a channel;
+- trunk layers at lme_top: the half micron of M2 and M3 at each trunk pin.

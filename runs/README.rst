@@ -160,9 +160,40 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 1
      - 5,284
      - Balanced clock trees
+   * - third pass, trunk first (working build)
+     - lme_top
+     - sign-off items slack, clocks, electrical, routing
+     - -11.4 (sign-off)
+     - -11.4
+     - +11.8 / +9.9 (sign-off)
+     - 0
+     - 0
+     - 5,300
+     - Trunk on its own layers
+   * - clean build, make signoff
+     - lme_quad
+     - sign-off, PASS
+     - +13.7 (sign-off)
+     - 0
+     - +23.1 / +9.8 (sign-off)
+     - 0
+     - 0
+     - 4,278
+     - Trunk on its own layers
+   * - clean build, make signoff
+     - lme_top
+     - sign-off, FAIL
+     - -13.6 (sign-off)
+     - -21.9
+     - +14.1 / +9.0 (sign-off)
+     - 0
+     - 0
+     - 5,304
+     - Trunk on its own layers
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
 pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass of
 lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
-lme_top, Balanced clock trees and the second pass of lme_top).
+lme_top, Balanced clock trees and the second pass of lme_top, Trunk on its own
+layers, and the clean build).

@@ -13,21 +13,22 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 **Status: lme_quad signed off from a clean build, lme_top not yet.** One `make
 signoff` in a fresh clone with an empty build/ (commit a3ccae8, run record Trunk
-on its own layers, and the clean build) built both levels from the RTL in 3 h 5
-min. lme_quad passes the whole sign-off (SIGNOFF PASS) and every own check.
-lme_top passes 27 sign-off checks, LVS, DRC, IR drop, clocks and routing among
-them, and misses three: setup at SS (-13.6 ps from u_quad3's scan output to
+on its own layers, and the clean build) built both levels from the RTL and ran
+sign-off and the own checks in 180 minutes at 8 threads. lme_quad passes the
+whole sign-off (SIGNOFF PASS) and every own check that covers it.
+lme_top's verdict is SIGNOFF FAIL: it passes 27 sign-off checks, LVS, DRC, IR
+drop, clocks and routing among them, and misses three: setup at SS (-13.6 ps from u_quad3's scan output to
 scan_out[30], -7.9 ps from u_packet_tx into the rsp slice), data slew at SS (21
 pins over 80 ps, worst 190 ps at the far pin of a clock trunk net that its route
 took round u_quad1), and record, which failed only on a stale pending row. Its
-own checks miss the clock slew at that pin and the trunk-layer share (94.0%
-against 95%). Both levels' figures from that run stand in runs/signoff.csv;
+own checks miss the clock slew at that pin, the trunk-layer share (94.0% against
+95%) and flat setup (-7.9 ps at SS). Both levels' figures from that run stand in runs/signoff.csv;
 lme_top's row is from a run that did not pass. Every miss stands in
-signoff/pending. Three flow changes made after that commit (the trunk's global
-route at lme_top with M7 free over the quads, and the ECO keeping its buffers
-with a 30 ps setup margin) have been run stage by stage up to the routing and
-the ECO only. The RTL was frozen at commit 3e2936c (specification, RTL freeze)
-and changed once since, with its reason in the commit (lme_command, the
+signoff/pending. Two flow changes came after that commit, both for lme_top: the
+trunk's global route keeps M7 free over the quads, which removed the detour in a
+stage-by-stage route (no trunk net more than 29 um over its pin spread), and the
+ECO's setup repair works to a 30 ps margin, which has not been run yet. The RTL
+was frozen at commit 3e2936c (specification, RTL freeze) and changed once since, with its reason in the commit (lme_command, the
 constant bit 31 of the first response word).
 
 Beyond signoff, `make signoff` runs the project's own checks: clock slew at
@@ -53,7 +54,7 @@ placer's wire estimates and ideal clocks.
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
-| SLVT cells | at most 35% | 1.3% quad, 7.0% top, 2.6% of the whole engine (routed) | own check targets, Balanced clock trees and the second pass of lme_top |
+| SLVT cells | at most 35% | 1.2% quad, 7.0% top, 2.6% of the whole engine (routed) | own check targets, Trunk on its own layers, and the clean build |
 | Clock transition | 50 ps | quad: 42.3 ps at SS on all 6,421 tree pins (own check); top: 190.0 ps at SS at clock_split8821886/A, 3 of 7,856 tree pins over (own check) | Trunk on its own layers, and the clean build |
 | Data transition | 80 ps | quad: none over; top: 21 pins over at SS, worst the clock trunk pin above (190.0 ps) and 127.0 ps at wire28621/A (sign-off) | Trunk on its own layers, and the clean build |
 | Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.15% VSS (sign-off) | Trunk on its own layers, and the clean build |
