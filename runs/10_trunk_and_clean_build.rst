@@ -278,7 +278,10 @@ Two changes for lme_top went in after a3ccae8:
 - The ECO's setup repair works to a 30 ps margin at lme_top. A trial that
   also kept every buffer (-skip_buffer_removal) ended its repair at -31.7 ps
   by the estimate, so buffer removal stays; the margin alone has not been
-  run.
+  run. That trial changed 1,328 cells and rerouted 1,867 nets, and its
+  detailed route stopped at the end on DRT-0206 (checkConnectivity) at the
+  port net smp_data[228] into input261, which the ECO has no answer to yet.
+  An ECO that changes as much may meet it again.
 
 Still open, with the next step for each:
 
