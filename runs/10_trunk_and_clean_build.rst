@@ -116,8 +116,9 @@ Three causes, each read from the layout:
 - output1965 is scan_out[40]'s port buffer. Before the ECO a BUFx6f 63 um
   below it drove it on M3; the ECO's setup repair removed that buffer and
   the one before it, and the net from wire24531 in the strip became 240 um
-  of M3 up the east channel. Setup repair at lme_top now keeps every buffer,
-  as at global route (not yet run).
+  of M3 up the east channel. Keeping every buffer in that repair was tried
+  and given up (see After the clean build), so such a net is still to be
+  caught by the slew step after repair.
 - clock_split8821886/A ends a trunk net from the strip to the channel above
   u_quad1. Its trunk route went west along the strip on M6 to the quad's
   edge, up the west channel on M7 and back east on M6: 276 um for 124 um of
