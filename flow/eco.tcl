@@ -183,18 +183,15 @@ set_case_analysis 0 $test_ports
 # parasitics are now extracted and this session's fast-corner hold already
 # reads about 5 ps below sign-off's.
 #
-# The margin at lme_top is 30 ps, since its routed setup read 19 to 27 ps
-# below this session's estimate after repair (third pass +7.5 to -11.4 ps,
-# clean build of the third pass +8.6 to -18.6 ps), on the long repeated
-# paths to the far scan outputs and into the rsp slice. Setup repair there
-# keeps its buffer removal: a trial without it (-skip_buffer_removal, as at
-# global route) and with this margin ended repair at -31.7 ps by the
-# estimate, against +7.5 ps with removal and a 10 ps margin in the third
-# pass, although removal had joined two runs up the east channel into a
-# 240 um M3 net ahead of scan_out[40]'s port buffer (299 ps at SS after the
-# reroute).
-set setup_margin [expr {$level eq "lme_top" ? 30 : 10}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The margin is 10 ps at both levels. A margin of 30 ps at lme_top (its
+# routed setup had read 19 to 27 ps below the estimate after repair) made
+# repair worse, not better: on the routed top of the trunk's M8 range it
+# reached -18.0 ps and ended at -31.7 ps after hold repair (rsp_valid,
+# scan_out[40] worst), with and without buffer removal, where a 10 ps margin had
+# ended at +8.6 ps in the clean build before. The gap between estimate and
+# route is met where it arises instead: repeater clusters at placement, and
+# the critical nets' layers chosen by resistance at global route.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 set merge_nets [bank_merge_nets]
 set_nets_dont_touch $merge_nets 1
 set scan_enable [get_ports scan_en]
@@ -234,6 +231,15 @@ proc in_macro {x y} {
   }
   return 0
 }
+# A two-pin net that crosses a quad cannot take a buffer halfway, and once
+# its driver is a BUFx16f what is left is the wire: in the clean build of the
+# earlier flow, wire27722/A read 108.6 ps at SS behind a BUFx16f whose output
+# slew was 15 ps, on 111 um of M7 with 1,574 ohm and 29.5 fF, 0.27 fF a
+# micron against 0.15 in the platform's estimate, most of it coupling to
+# the nets on the next tracks. Such a net is routed again with three times
+# the minimum spacing on M6 and M7 (rule data_spaced), which takes off most
+# of that coupling.
+set spaced_nets [dict create]
 set dbu [$block getDbUnitsPerMicron]
 set slew_limit [expr {0.9 * $::grade_max_transition_data}]
 set slew_buffers 0
@@ -271,13 +277,17 @@ for {set round 1} {$round <= 2} {incr round} {
     } elseif {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match BUFx16f* $master]} {
       replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
       incr slew_resized
+    } elseif {$port eq "NULL" && [llength [$net getITerms]] == 2 && [in_macro $x $y]
+              && [$net getNonDefaultRule] eq "NULL"} {
+      dict set spaced_nets [$net getName] 1
     } else {
       lappend slew_left $name
     }
   }
 }
-puts "eco: $slew_buffers buffers halfway, $slew_resized drivers resized, [llength $slew_left] pins left\
-  over [format %.0f $slew_limit] ps ([join $slew_left {, }])"
+puts "eco: $slew_buffers buffers halfway, $slew_resized drivers resized, [dict size $spaced_nets] crossing nets\
+  spaced ([join [dict keys $spaced_nets] {, }]), [llength $slew_left] pins left over [format %.0f $slew_limit] ps\
+  ([join $slew_left {, }])"
 eco_figures repaired
 
 # Legalise the new and resized cells only
@@ -314,6 +324,13 @@ foreach net [$block getNets] {
     set changed [dict exists $changed_cells [[$iterm getInst] getName]]
   }
   if {$changed} {
+    lappend changed_nets $net
+  }
+}
+
+foreach name [dict keys $spaced_nets] {
+  set net [$block findNet $name]
+  if {$net ni $changed_nets} {
     lappend changed_nets $net
   }
 }
@@ -381,12 +398,36 @@ foreach {pin net} $held_pins {
   $pin connect $net
 }
 
-global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+# The changed nets' layers are chosen by resistance at lme_top, as at
+# global route (flow/global_route.tcl)
+set layer_flags {}
+if {$level eq "lme_top"} {
+  set layer_flags {-critical_nets_percentage 20 -resistance_aware}
+}
+global_route -end_incremental {*}$layer_flags -congestion_report_file $build_dir/5_2_eco_congestion.rpt
 foreach blockage $edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
 foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
+}
+# The crossing nets' rule goes on for the detailed route only, as the
+# trunk's does
+if {[dict size $spaced_nets]} {
+  set ndr_widths {}
+  set ndr_spacings {}
+  foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend ndr_widths $name [expr {[$layer getWidth] / 1000.0}]
+    lappend ndr_spacings $name [expr {3 * [$layer getSpacing] / 1000.0}]
+  }
+  if {[$block findNonDefaultRule data_spaced] eq "NULL"} {
+    create_ndr -name data_spaced -width $ndr_widths -spacing $ndr_spacings
+  }
+  set spaced_rule [$block findNonDefaultRule data_spaced]
+  foreach name [dict keys $spaced_nets] {
+    [$block findNet $name] setNonDefaultRule $spaced_rule
+  }
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
 

@@ -47,7 +47,16 @@ set edge_blockages {}
 if {$level eq "lme_top"} {
   set edge_blockages [block_quad_edges]
 }
-global_route -congestion_iterations 50 -critical_nets_percentage 20 \
+# At lme_top the layers are chosen by resistance for the critical nets. In
+# the clean build of the earlier flow, the path from u_quad3's scan_out[0]
+# to the scan_out[30] port ran 437 um along the east channel on M3 (36 ohm
+# a micron in the platform's figures, against 12 on M6 and M7) and missed
+# its output budget by 13.6 ps; repair had timed it on the M6/M7 estimate.
+set layer_flags {}
+if {$level eq "lme_top"} {
+  set layer_flags -resistance_aware
+}
+global_route -congestion_iterations 50 -critical_nets_percentage 20 {*}$layer_flags \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Timing on the global routes
@@ -100,7 +109,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_case_analysis 0 $scan_enable
 set_nets_dont_touch $merge_nets 0
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+global_route -end_incremental {*}$layer_flags -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # At lme_top the Steiner estimate on M6/M7 is optimistic for the strip's
@@ -115,7 +124,7 @@ if {$level eq "lme_top"} {
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 $test_ports
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_slew.rpt
+  global_route -end_incremental {*}$layer_flags -congestion_report_file $build_dir/5_1_congestion_slew.rpt
   estimate_parasitics -global_routing
 }
 foreach {net rule} $trunk_nets {
