@@ -1,21 +1,28 @@
 # Post-route repair on extracted parasitics, with an incremental route
+#
+# One round reads ECO_INPUT.odb (default 5_route) and writes ECO_STAGE.odb
+# (default 5_2_eco) with its logs and reports under the same name. lme_top
+# runs a second round, 5_3_eco on 5_2_eco (flow/route.mk), since the first
+# round can judge the nets that it changes only on estimates.
 
 source flow/corners.tcl
 source flow/quad_edges.tcl
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_2_eco"}]
 
 # Extraction rewrites every wire of the database it runs on and drops the
 # router's patches. A detailed route on such wires ended with 950,000
 # violations and a crash, so the input is extracted by a second session of
 # this script.
 if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
-  read_db $build_dir/5_route.odb
+  read_db $build_dir/$eco_input.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(ECO_EXTRACT_SPEF)
   exit
 }
 
 set started [clock seconds]
-set input_spef $build_dir/5_2_eco_input.spef
+set input_spef $build_dir/${eco_stage}_input.spef
 # A session started again after DRT-1231 (below) keeps the first one's extraction
 set reroute_names [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]
 if {![llength $reroute_names]} {
@@ -23,7 +30,7 @@ if {![llength $reroute_names]} {
     >@ stdout 2>@ stderr
 }
 read_corners {slow fast}
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_input.odb
 set_level_wire_rc {slow fast}
 
 # At lme_top the nets that repair changes are mostly short and routed on M2
@@ -167,49 +174,6 @@ foreach net [$block getNets] {
 # that the router rebuilds from the stored guides do not reach every pin.
 est::set_parasitics_src placement
 
-# Slew and capacitance, with the test ports freed
-#
-# A 10% margin asks for 72 ps. It is meant for the changed nets, whose
-# routes are still estimates, but it binds every net, so routed nets between
-# 72 and 80 ps are repaired too.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_ports
-
-# Setup, then hold away from the bank merge nets
-#
-# The hold margin is 5 ps, half that of the earlier stages, because the
-# parasitics are now extracted and this session's fast-corner hold already
-# reads about 5 ps below sign-off's.
-#
-# The margin is 10 ps at both levels. A margin of 30 ps at lme_top (its
-# routed setup had read 19 to 27 ps below the estimate after repair) made
-# repair worse, not better: on the routed top of the trunk's M8 range it
-# reached -18.0 ps and ended at -31.7 ps after hold repair (rsp_valid,
-# scan_out[40] worst), with and without buffer removal, where a 10 ps margin had
-# ended at +8.6 ps in the clean build before. The gap between estimate and
-# route is met where it arises instead: repeater clusters at placement, and
-# the critical nets' layers chosen by resistance at global route.
-repair_timing -setup -setup_margin 10 -repair_tns 100
-set merge_nets [bank_merge_nets]
-set_nets_dont_touch $merge_nets 1
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_case_analysis 0 $scan_enable
-set_nets_dont_touch $merge_nets 0
-
-# Pins that repair leaves over the limit
-#
-# After the ECO of lme_top's second pass, 14 pins read 81 to 109 ps at SS
-# on the extraction, on nets of 75 to 115 um that cross a quad or run down
-# the east channel, and repair had changed none of them. Each such pin gets
-# a BUFx12f halfway to its driver, where that point lies on rows, and
-# otherwise its driver, if a buffer, becomes a BUFx16f of its threshold
-# voltage: on the routed second pass, that took the worst crossing from
-# 109.2 to 74.1 ps. The new and resized cells are legalized and rerouted
-# with repair's.
 proc slow_pins {limit} {
   sta::set_cmd_scene [sta::find_scene slow]
   set pins {}
@@ -242,8 +206,102 @@ proc in_macro {x y} {
 set spaced_nets [dict create]
 set dbu [$block getDbUnitsPerMicron]
 set slew_limit [expr {0.9 * $::grade_max_transition_data}]
-set slew_buffers 0
 set slew_resized 0
+
+# Quad-crossing nets over the limit on the extraction
+#
+# Before repair, each such net gets a BUFx16f driver, where its driver is a
+# buffer, and the spaced rule, and it is kept from repair_design and setup
+# repair, which would otherwise put a weaker buffer in front of the
+# crossing: after the first round on the routed top of this flow, 35 of the
+# 42 pins over 80 ps lay on crossings of 107 to 115 um of M7 whose drivers
+# were BUFx6f that the round's repair_design had inserted (137.1 ps at SS at
+# wire28221/A on 30.0 fF and 1,584 ohm), while the four crossings that the
+# round had spaced read 10.8 to 16.0 fF and none was over.
+proc crossing {net} {
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  lassign $boxes first second
+  return [in_macro [expr {([$first xMin] + [$second xMin]) / 2}] [expr {([$first yMin] + [$second yMin]) / 2}]]
+}
+set guarded_nets {}
+foreach name [slow_pins $slew_limit] {
+  set load [$block findITerm $name]
+  if {$load eq "NULL" || ![$load isInputSignal]} continue
+  set net [$load getNet]
+  if {![crossing $net]} continue
+  set inst [[$net getFirstOutput] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match BUFx16f* $master]} {
+    replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
+    incr slew_resized
+  }
+  dict set spaced_nets [$net getName] 1
+  lappend guarded_nets $net
+}
+set_nets_dont_touch $guarded_nets 1
+puts "eco: [llength $guarded_nets] crossing nets over [format %.0f $slew_limit] ps before repair, $slew_resized drivers\
+  resized ([join [dict keys $spaced_nets] {, }])"
+
+# Slew and capacitance, with the test ports freed
+#
+# A 10% margin asks for 72 ps. It is meant for the changed nets, whose
+# routes are still estimates, but it binds every net, so routed nets between
+# 72 and 80 ps are repaired too.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+
+# Setup, then hold away from the bank merge nets
+#
+# The hold margin is 5 ps, half that of the earlier stages, because the
+# parasitics are now extracted and this session's fast-corner hold already
+# reads about 5 ps below sign-off's.
+#
+# The margin is 10 ps at both levels. A margin of 30 ps at lme_top (its
+# routed setup had read 19 to 27 ps below the estimate after repair) made
+# repair worse, not better: on the routed top of the trunk's M8 range it
+# reached -18.0 ps and ended at -31.7 ps after hold repair (rsp_valid,
+# scan_out[40] worst), with and without buffer removal, where a 10 ps margin had
+# ended at +8.6 ps in the clean build before. The gap between estimate and
+# route is met where it arises instead: repeater clusters at placement, and
+# the critical nets' layers chosen by resistance at global route.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set merge_nets [bank_merge_nets]
+set_nets_dont_touch $merge_nets 1
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_case_analysis 0 $scan_enable
+set_nets_dont_touch $merge_nets 0
+set_nets_dont_touch $guarded_nets 0
+
+# Pins that repair leaves over the limit
+#
+# After the ECO of lme_top's second pass, 14 pins read 81 to 109 ps at SS
+# on the extraction, on nets of 75 to 115 um that cross a quad or run down
+# the east channel, and repair had changed none of them. Each such pin gets
+# a BUFx12f halfway to its driver, where that point lies on rows, and
+# otherwise its driver, if a buffer, becomes a BUFx16f of its threshold
+# voltage: on the routed second pass, that took the worst crossing from
+# 109.2 to 74.1 ps. The new and resized cells are legalized and rerouted
+# with repair's.
+set slew_buffers 0
 # Two rounds, since a pin can still be over behind its new buffer
 for {set round 1} {$round <= 2} {incr round} {
   set slew_left {}
@@ -338,8 +396,9 @@ foreach name [dict keys $spaced_nets] {
 # Nets that the detailed route left with markers, such as the M6 short at
 # u_quad2's east edge in the second pass, are rerouted too
 set marker_nets {}
-if {[file exists $build_dir/5_route_drc.rpt]} {
-  set report [open $build_dir/5_route_drc.rpt]
+set input_drc $build_dir/${eco_input}_drc.rpt
+if {[file exists $input_drc]} {
+  set report [open $input_drc]
   set names [lsort -unique [regexp -all -inline -line {net:\S+} [read $report]]]
   close $report
   foreach name $names {
@@ -404,7 +463,7 @@ set layer_flags {}
 if {$level eq "lme_top"} {
   set layer_flags {-critical_nets_percentage 20 -resistance_aware}
 }
-global_route -end_incremental {*}$layer_flags -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+global_route -end_incremental {*}$layer_flags -congestion_report_file $build_dir/${eco_stage}_congestion.rpt
 foreach blockage $edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
@@ -442,13 +501,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($lev
 # those nets' wires destroyed as well. Its repair is the same, since the
 # inputs and thread count are.
 set markers [dict get $figures drc_markers_before]
-set route_log $build_dir/5_2_eco_route.log
+set route_log $build_dir/${eco_stage}_route.log
 set route_runs [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
 if {[llength $changed_nets]} {
   set markers 0
-  file delete $build_dir/5_2_eco_drc.rpt
-  if {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
-      -output_maze $build_dir/5_2_eco_maze.log -drc_report_iter_step 10 -verbose 1]} message]} {
+  file delete $build_dir/${eco_stage}_drc.rpt
+  if {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/${eco_stage}_drc.rpt \
+      -output_maze $build_dir/${eco_stage}_maze.log -drc_report_iter_step 10 -verbose 1]} message]} {
     if {$message ne "DRT-1231" || $route_runs >= 4} {
       error "eco: detailed route stopped with $message"
     }
@@ -479,8 +538,8 @@ if {[llength $changed_nets]} {
       [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
     exit
   }
-  if {[file exists $build_dir/5_2_eco_drc.rpt]} {
-    set report [open $build_dir/5_2_eco_drc.rpt]
+  if {[file exists $build_dir/${eco_stage}_drc.rpt]} {
+    set report [open $build_dir/${eco_stage}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
   }
@@ -488,21 +547,21 @@ if {[llength $changed_nets]} {
 
 check_placement
 global_connect
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/${eco_stage}.odb
 
 # Result on its own extraction, now that the database is written
 if {[llength $changed_nets]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/5_2_eco_routed.spef
-  read_parasitics $build_dir/5_2_eco_routed.spef
+  write_spef $build_dir/${eco_stage}_routed.spef
+  read_parasitics $build_dir/${eco_stage}_routed.spef
 }
 eco_figures routed
 dict set figures drc_markers_routed $markers
 
 set cells [count_cells]
-set summary [open $build_dir/5_2_eco.rpt w]
+set summary [open $build_dir/${eco_stage}.rpt w]
 puts $summary [format "%-28s %s" level $level]
-puts $summary [format "%-28s %s" stage 5_2_eco]
+puts $summary [format "%-28s %s" stage $eco_stage]
 puts $summary [format "%-28s %s" cells $cells]
 puts $summary [format "%-28s %s" cells_added [expr {$cells - $cells_before}]]
 puts $summary [format "%-28s %s" cells_changed [dict size $changed_cells]]
@@ -515,4 +574,4 @@ foreach phase {before repaired routed} {
 }
 puts $summary [format "%-28s %s" runtime_s [expr {[clock seconds] - $started}]]
 close $summary
-exec cat $build_dir/5_2_eco.rpt >@ stdout
+exec cat $build_dir/${eco_stage}.rpt >@ stdout

@@ -2,7 +2,8 @@
 
 source flow/corners.tcl
 read_corners {slow fast}
-read_db $build_dir/5_2_eco.odb
+# The last ECO round's database (FINAL_INPUT, from flow/route.mk)
+read_db $build_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_2_eco"}].odb
 set_level_wire_rc {slow fast}
 set block [ord::get_db_block]
 

@@ -43,6 +43,12 @@ route_env = LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) SDC=$(PNR_SDC_$(1)) QT_QPA_P
 	TYPICAL_LIBS='$(call level_libs,$(1),typical)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	SIGNAL_LAYERS=$(PNR_SIGNAL_LAYERS_$(1))
 
+# The last ECO round of each level. lme_top takes two rounds: after one, 42
+# pins read over 80 ps at SS on its extraction, 35 of them on quad crossings
+# that the round had judged on estimates.
+ECO_LAST_lme_quad := 5_2_eco
+ECO_LAST_lme_top := 5_3_eco
+
 define route_rules
 # Scan chains
 $(BUILD)/$(1)/scan.sha256: FORCE
@@ -101,13 +107,22 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_route.odb | 
 	@$$(call pnr_run,$$(@D)/5_2_eco.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 	@grep -E '^(cells_added|nets_rerouted|data_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_2_eco.rpt
 
+# A second round on the first round's routing, whose extraction now covers
+# the nets that the first round changed and could only estimate
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_2_eco.odb | $$(ALL_ROLE_LIBS)
+	@echo "eco round 2 $(1): log in $$(@D)/5_3_eco.log"
+	@$$(call pnr_run,$$(@D)/5_3_eco.log,$$(call route_env,$(1)) ECO_INPUT=5_2_eco ECO_STAGE=5_3_eco \
+		$$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	@grep -E '^(cells_added|nets_rerouted|data_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_3_eco.rpt
+
 # Fill, final database, netlist, DEF and parasitics, then the GDS
 $(BUILD)/$(1)/final.sha256: FORCE
 	@$$(STAMP) $$@ $$(ROUTE_COMMON) flow/final.tcl flow/scripts/stream.py $$(LAYOUT_LEFS_$(1)) $$(LAYOUT_GDS_$(1))
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.sha256 $(BUILD)/$(1)/5_2_eco.odb | $$(ALL_ROLE_LIBS)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.sha256 $(BUILD)/$(1)/$(ECO_LAST_$(1)).odb | $$(ALL_ROLE_LIBS)
 	@echo "final $(1): log in $$(@D)/6_final.log"
-	@$$(call pnr_run,$$(@D)/6_final.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
+	@$$(call pnr_run,$$(@D)/6_final.log,$$(call route_env,$(1)) FINAL_INPUT=$(ECO_LAST_$(1)) \
+		$$(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
 # Timing at each corner, each extracted and reported in a session of its own
 $(BUILD)/$(1)/report.sha256: FORCE
@@ -148,7 +163,7 @@ scan: $(BUILD)/$(LEVEL)/4_1_scan.odb
 cts: $(BUILD)/$(LEVEL)/4_cts.odb
 global-route: $(BUILD)/$(LEVEL)/5_1_grt.odb
 route: $(BUILD)/$(LEVEL)/5_route.odb
-eco: $(BUILD)/$(LEVEL)/5_2_eco.odb
+eco: $(BUILD)/$(LEVEL)/$(ECO_LAST_$(LEVEL)).odb
 final: $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final_reports
 ifeq ($(LEVEL),lme_quad)
 views: $(QUAD_VIEWS)
