@@ -94,11 +94,13 @@ keep the results. Bench runs are the testbench's +test= runs.
      - The bank clock pins run about 40 ps early, remaining hold delay goes on
        the select and clear nets at their registers and never on the merge to
        wd_in nets, and each bank pair keeps a channel of at least 8 um of rows.
-     - routed lme_quad with hold repair off the merge nets, clean build: the
-       bank path keeps +13.7 ps of setup at SS after sign-off extraction, the
-       quad's worst path, with hold +9.8 ps at FF, and the SRAM clock pins
-       lead their registers by 40.8 to 43.3 ps at SS (run record Trunk on its
-       own layers, and the clean build)
+     - routed lme_quad with hold repair off the merge nets, clean build of
+       02a099f: the bank path keeps +12.3 ps of setup at SS after sign-off
+       extraction, the quad's worst path, with hold +9.2 ps at FF (run record
+       Repeater clusters, layers by resistance, and a second ECO round); the
+       SRAM clock pins led their registers by 40.8 to 43.3 ps at SS in the
+       clean build of a3ccae8, the last run that measured them (run record
+       Trunk on its own layers, and the clean build)
    * - R10
      - The SRAMs draw 73.5 mW over about 0.1 mm2. With one feed point per bump at
        50 um they take about 1.27% of the top's 1.5% IR share and leave 0.23%
@@ -107,10 +109,11 @@ keep the results. Bench runs are the testbench's +test= runs.
      - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
        about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
        The split stays 1.0% per quad and 1.5% at the top.
-     - ir check at each level, clean build: lme_quad 0.67% on VDD and 0.87%
-       on VSS against its 1.0% share, lme_top 1.22% on VDD and 1.15% on VSS
-       against its 1.5% share, with bumps on every site of the die (run record
-       Trunk on its own layers, and the clean build)
+     - ir check at each level, clean build of 02a099f: lme_quad 0.67% on VDD
+       and 0.87% on VSS against its 1.0% share, lme_top 1.22% on VDD and
+       1.15% on VSS against its 1.5% share, with bumps on every site of the
+       die (run record Repeater clusters, layers by resistance, and a second
+       ECO round)
    * - R11
      - Turning the top macros rested on wrong aspect figures. With 12 um side
        channels the block is 191 um wide and upright macros give 1:2.86, and

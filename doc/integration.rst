@@ -190,8 +190,9 @@ quads' clock pins and the top's own registers, derated as the models are.
      - release run
      - release run
 
-For lme_quad the port register skew on core_clk is 12.1 ps at SS against the
-same 47 ps (run record Trunk on its own layers, and the clean build). Its insertion
+For lme_quad the port register skew on core_clk is 12.2 ps at SS against the
+same 47 ps (run record Repeater clusters, layers by resistance, and a second
+ECO round). Its insertion
 delays stand in the min and max clock tree arcs of its timing models, and the
 quad's own skew is part of the flat figure above.
 
@@ -448,10 +449,11 @@ must be analysed again with the chip's sites.
      - 0.87% (estimate)
    * - power of the testbench workload at TT
      - release run (clean build: 175.7 mW, estimate)
-     - 36.8 mW a quad (estimate)
+     - 36.85 mW a quad (estimate)
 
-The quad's figures and the clean build's are from the run record Trunk on its
-own layers, and the clean build.
+The quad's figures and the clean build's are from the clean build of commit
+02a099f (run record Repeater clusters, layers by resistance, and a second ECO
+round).
 The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
@@ -474,13 +476,14 @@ through an SRAM.
 Sign-off status
 ===============
 
-lme_quad is signed off (SIGNOFF PASS) from a clean build of both levels (run
-record Trunk on its own layers, and the clean build), and passes the project's
-own checks that cover it. lme_top is not signed off. In the same build it
-passes every sign-off check except setup at SS (-13.6 ps at the scan_out[30]
-output budget, -7.9 ps into the rsp slice) and data slew at SS (21 pins over
-80 ps, worst 190 ps at the far pin of a clock trunk net); its own checks miss
-that clock pin's slew, the trunk-layer share (94.0% against 95%) and flat
-setup. signoff/pending lists each miss with its figure. No release run has
-been made; the cells marked "release run" wait for it, and the hand-off's
-LEVEL_signoff.txt lists what the last run left open.
+lme_quad is signed off (SIGNOFF PASS) from a clean build of both levels (commit
+02a099f, run record Repeater clusters, layers by resistance, and a second ECO
+round), and passes the project's own checks that cover it. lme_top is not
+signed off. In the same build it passes every sign-off check except setup at
+SS (-5.8 ps at the scan_out[42] output budget) and data slew at SS (33 pins
+over 80 ps, worst 137.8 ps, mostly on nets that cross a quad); its own checks
+miss the clock slew at one trunk pin (59.8 ps against 50), the trunk-layer
+share (93.6% against 95%) and flat setup (-10.0 ps at SS). signoff/pending
+lists each miss with its figure. No release run has been made; the cells
+marked "release run" wait for it, and the hand-off's LEVEL_signoff.txt lists
+what the last run left open.

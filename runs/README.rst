@@ -190,10 +190,51 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 5,304
      - Trunk on its own layers
+   * - clusters removed, layers by resistance (working build)
+     - lme_top
+     - global route
+     - -98.5 (estimate)
+     - -6,225.9
+     - +21.6 / +6.7 (flow report)
+     - 0
+     - n/a
+     - not kept
+     - Repeater clusters
+   * - clean build of 02a099f, make signoff
+     - lme_quad
+     - sign-off, PASS
+     - +12.3 (sign-off)
+     - 0
+     - +24.0 / +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,278
+     - Repeater clusters
+   * - clean build of 02a099f, make signoff
+     - lme_top
+     - sign-off, OPEN
+     - -5.8 (sign-off)
+     - -5.8
+     - +16.3 / +8.9 (sign-off)
+     - 0
+     - 0
+     - 5,218
+     - Repeater clusters
+   * - crossing pre-pass, ECO round 1 (working build)
+     - lme_top
+     - ECO
+     - +0.9 (own extraction)
+     - not kept
+     - +17.3 / +5.2 (own extraction)
+     - 0
+     - 0
+     - not kept
+     - Repeater clusters
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
 pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass of
 lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
 lme_top, Balanced clock trees and the second pass of lme_top, Trunk on its own
-layers, and the clean build).
+layers, and the clean build, Repeater clusters, layers by resistance, and a second
+ECO round).

@@ -11,17 +11,33 @@ for file in "$setup" "$folder/timing/func/SS/max_slew.rpt" "$folder/ir/VDD.log" 
   [ -s "$file" ] || { echo "make_excerpt: $file is missing or empty" >&2; exit 1; }
 done
 clock_lines='clock_split|clock_delay|clkbuf_|delaybuf_|_core_clk_branch|_core_clk_buffer'
-ends=($(grep -n 'slack (' "$setup" | head -2 | cut -d: -f1))
-[ ${#ends[@]} -eq 2 ] || { echo "make_excerpt: fewer than two paths in $setup" >&2; exit 1; }
+# The two paths of least slack, in report order of slack: the report lists
+# its path groups one after another, so the first paths are not the worst
+paths=$(python3 - "$setup" "$clock_lines" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+blocks = [b for b in re.split(r"(?m)^(?=Startpoint:)", text) if b.startswith("Startpoint:")]
+scored = []
+for block in blocks:
+    found = re.search(r"(-?\d+\.\d+)\s+slack \(", block)
+    if found is None:
+        sys.exit("make_excerpt: a path without a slack line")
+    scored.append((float(found.group(1)), block))
+if len(scored) < 2:
+    sys.exit("make_excerpt: fewer than two paths")
+scored.sort(key=lambda item: item[0])
+clock = re.compile(sys.argv[2])
+for rank, (slack, block) in enumerate(scored[:2]):
+    print("== timing/func/SS/setup.rpt, %s path (slack %.4f ns)" % ("worst" if rank == 0 else "second", slack))
+    print("\n".join(line for line in block.rstrip().split("\n") if not clock.search(line)))
+    print()
+PY
+)
 echo "Excerpts of $title."
 echo "Written by runs/excerpts/make_excerpt.sh from build/signoff/lme_top/: timing/func/SS/setup.rpt"
-echo "(the two worst paths, clock network lines left out), timing/func/SS/max_slew.rpt and the ir logs."
+echo "(the two paths of least slack, clock network lines left out), timing/func/SS/max_slew.rpt and the ir logs."
 echo
-echo "== timing/func/SS/setup.rpt, worst path"
-sed -n "1,${ends[0]}p" "$setup" | awk '/^Startpoint/{buf=""} {buf=buf $0 "\n"} END{printf "%s", buf}' | grep -Ev "$clock_lines"
-echo
-echo "== timing/func/SS/setup.rpt, second path"
-sed -n "$((ends[0] + 1)),${ends[1]}p" "$setup" | awk '/^Startpoint/{f=1} f' | grep -Ev "$clock_lines"
+echo "$paths"
 echo
 echo "== timing/func/SS/max_slew.rpt"
 awk 'NR>8' "$folder/timing/func/SS/max_slew.rpt"

@@ -12,24 +12,25 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 ![lme_top after routing](runs/lme_top_route.png)
 
 **Status: lme_quad signed off from a clean build, lme_top not yet.** One `make
-signoff` in a fresh clone with an empty build/ (commit a3ccae8, run record Trunk
-on its own layers, and the clean build) built both levels from the RTL and ran
-sign-off and the own checks in 180 minutes at 8 threads. lme_quad passes the
-whole sign-off (SIGNOFF PASS) and every own check that covers it.
-lme_top's verdict is SIGNOFF FAIL: it passes 27 sign-off checks, LVS, DRC, IR
-drop, clocks and routing among them, and misses three: setup at SS (-13.6 ps from u_quad3's scan output to
-scan_out[30], -7.9 ps from u_packet_tx into the rsp slice), data slew at SS (21
-pins over 80 ps, worst 190 ps at the far pin of a clock trunk net that its route
-took round u_quad1), and record, which failed only on a stale pending row. Its
-own checks miss the clock slew at that pin, the trunk-layer share (94.0% against
-95%) and flat setup (-7.9 ps at SS). Both levels' figures from that run stand in runs/signoff.csv;
-lme_top's row is from a run that did not pass. Every miss stands in
-signoff/pending. Two flow changes came after that commit, both for lme_top: the
-trunk's global route keeps M7 free over the quads, which removed the detour in a
-stage-by-stage route (no trunk net more than 29 um over its pin spread), and the
-ECO's setup repair works to a 30 ps margin, which has not been run yet. The RTL
-was frozen at commit 3e2936c (specification, RTL freeze) and changed once since, with its reason in the commit (lme_command, the
-constant bit 31 of the first response word).
+signoff` in a fresh clone with an empty build/ (commit 02a099f, run record
+Repeater clusters, layers by resistance, and a second ECO round) built both
+levels from the RTL and ran sign-off and the own checks in 181 minutes at 8
+threads. lme_quad passes the whole sign-off (SIGNOFF PASS) and every own check
+that covers it. lme_top's verdict is SIGNOFF OPEN: it passes 27 sign-off
+checks, LVS, DRC, IR drop, clocks, routing and hold among them, and misses two
+that stand in signoff/pending: setup at SS (-5.8 ps at the output budget of
+scan_out[42], +9.4 ps inside) and data slew at SS (33 pins over 80 ps, worst
+137.8 ps, mostly nets that cross a quad on about 110 um of M7). Its own checks
+miss the clock slew (59.8 ps at one trunk pin, 2 of 7,856 pins over 50 ps), the
+trunk-layer share (93.6% against 95%) and flat setup (-10.0 ps at SS). Both
+levels' figures from that run stand in runs/signoff.csv. After that commit the
+ECO gained a pre-pass for quad crossings and lme_top a second ECO round; in the
+working build, rebuilt stage by stage, the first round then ended at +0.9 ps
+of setup with 11 pins over 80 ps (from -3.4 ps and 42), and the second round's
+figures are in the run record. That flow has not been through a clean build.
+The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
+once since, with its reason in the commit (lme_command, the constant bit 31 of
+the first response word).
 
 Beyond signoff, `make signoff` runs the project's own checks: clock slew at
 every pin of the trees, trunk wire on the trunk layers, flat timing and skew
@@ -44,24 +45,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.7 ps (sign-off); lme_top -13.6 ps at the scan_out[30] output budget and -7.9 ps into the rsp slice (sign-off), -7.9 ps flat across the hierarchy (own check) | Trunk on its own layers, and the clean build |
-| Hold, SS and FF | no violation | lme_quad +9.8 ps (sign-off, FF); lme_top +9.0 ps (sign-off, FF), flat +14.1 ps SS and +4.0 ps FF (own check) | Trunk on its own layers, and the clean build |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +12.3 ps (sign-off); lme_top +9.4 ps inside and -5.8 ps at the scan_out[42] output budget (sign-off), -10.0 ps flat across the hierarchy (own check) | Repeater clusters, layers by resistance, and a second ECO round |
+| Hold, SS and FF | no violation | lme_quad +9.2 ps (sign-off, FF); lme_top +8.9 ps (sign-off, FF), flat +16.3 ps SS and +8.9 ps FF (own check) | Repeater clusters, layers by resistance, and a second ECO round |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
 | Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Trunk on its own layers, and the clean build |
+| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Repeater clusters, layers by resistance, and a second ECO round |
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
-| SLVT cells | at most 35% | 1.2% quad, 7.0% top, 2.6% of the whole engine (routed) | own check targets, Trunk on its own layers, and the clean build |
-| Clock transition | 50 ps | quad: 42.3 ps at SS on all 6,421 tree pins (own check); top: 190.0 ps at SS at clock_split8821886/A, 3 of 7,856 tree pins over (own check) | Trunk on its own layers, and the clean build |
-| Data transition | 80 ps | quad: none over; top: 21 pins over at SS, worst the clock trunk pin above (190.0 ps) and 127.0 ps at wire28621/A (sign-off) | Trunk on its own layers, and the clean build |
-| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.15% VSS (sign-off) | Trunk on its own layers, and the clean build |
-| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Trunk on its own layers, and the clean build |
-| Core skew across the hierarchy | 100 ps | 97.5 ps at SS, 79.1 ps at FF, SRAM leads included (own flat check) | Trunk on its own layers, and the clean build |
-| Trunk wire on trunk layers | at least 95% | 95.4% quad, 94.0% top (own check) | Trunk on its own layers, and the clean build |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Trunk on its own layers, and the clean build (sign-off) |
+| SLVT cells | at most 35% | 1.2% quad, 5.1% top, 2.1% of the whole engine (routed) | own check targets, Repeater clusters, layers by resistance, and a second ECO round |
+| Clock transition | 50 ps | quad: 42.7 ps at SS on all 6,421 tree pins (own check); top: 59.8 ps at SS at clock_split6622344/A, 2 of 7,856 tree pins over (own check) | Repeater clusters, layers by resistance, and a second ECO round |
+| Data transition | 80 ps | quad: none over (73.4 ps worst); top: 33 pins over at SS, worst 137.8 ps at wire28255/A (sign-off) | Repeater clusters, layers by resistance, and a second ECO round |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.15% VSS (sign-off) | Repeater clusters, layers by resistance, and a second ECO round |
+| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Repeater clusters, layers by resistance, and a second ECO round |
+| Core skew across the hierarchy | 100 ps | 83.8 ps at SS, 45.3 ps at FF, SRAM leads included (own flat check) | Repeater clusters, layers by resistance, and a second ECO round |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 93.6% top (own check) | Repeater clusters, layers by resistance, and a second ECO round |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Repeater clusters, layers by resistance, and a second ECO round (sign-off) |
 
 ## Layout of the repository
 
