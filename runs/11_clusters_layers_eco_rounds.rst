@@ -126,22 +126,22 @@ ECO, lme_top
      - 884, 2
      - 1,002, 1
      - 863, 2 (DRT-1231 once)
-     - 89, see below
+     - 89, 1
    * - Routed: setup, hold at FF
      - -18.6 ps, +3.0 ps
      - -4.8 ps, +5.4 ps
      - +0.9 ps, +5.2 ps
-     - see below
+     - +5.2 ps, +5.2 ps
    * - Routed: pins over 80 ps, worst
      - 20, 127.0 ps
      - 33, 137.8 ps
      - 11, 97.3 ps
-     - see below
+     - 4, 94.7 ps
    * - Runtime
      - 1,154 s
      - 1,240 s
      - 2,995 s
-     - see below
+     - 2,223 s
 
 In the first round of 02a099f (working build, the same flow as the clean
 build), 35 of the 42 pins over 80 ps after routing lay on crossings of 107 to
@@ -151,7 +151,27 @@ four crossings that the round had spaced read 10.8 to 16.0 fF for 110 to 148
 um, and none of their pins was over. The pre-pass takes those crossings out
 of repair_design's hands. With 217 spaced nets the detailed route of the
 first round started at 12,553 violations and needed about 45 minutes and one
-restart on DRT-1231; the second round's route is small.
+restart on DRT-1231. The second round rerouted 89 nets, but its detailed
+route still took about 30 minutes, since the router's first iteration walks
+the whole die (1,836 violations after it, 0 at the end).
+
+The working build's final stage after the second round reads +6.2 ps of
+setup and +17.3 ps of hold at SS on its own extraction, with 4 pins over 80
+ps: wire27237/A 94.7 ps, wire25941/A 92.6 ps, wire25958/A 84.2 ps and
+wire25610/A 84.0 ps. All four nets run from the strip or a channel to a side
+channel round a quad's corner, on 103 to 110 um of M2 to M5 with 2,890 to
+3,499 ohm, not over the quad on M7: the midpoint test calls them crossings,
+so they got the spaced rule, which binds only M6 and M7, and a BUFx16f, and
+no buffer. A buffer at the channel corner, outside the quad, is what they
+need.
+
+``signoff run signoff/lme_top.toml --only slack,electrical`` on that working
+build (its own --out, 21:50 to 21:51) agrees: every timing item passes at
+every corner and mode (setup +8.7 ps inside and +6.2 ps at scan_out[40]'s
+output budget at SS, hold +17.3 ps at SS and +9.9 ps at FF), and its only failure in slack is
+the pending row lme_top:slack, under which nothing fails any more; electrical
+is open on the same 4 pins (94.7 ps worst at SS, 91.3 ps at FF). The working
+build's lme_quad is from an earlier build of the same quad flow.
 
 The clean build of 02a099f
 --------------------------
@@ -234,9 +254,11 @@ runs/lme_top_route.png are this clean build's routed layouts.
 Open after this pass
 --------------------
 
-- lme_top data slew on quad crossings, and the setup of the long repeater
-  chains built by the tree's and global route's repair_design (scan_out[42],
-  the packet paths), in the clean build.
+- lme_top data slew: in the clean build 33 pins over 80 ps; with the
+  pre-pass and the second round, 4 in the working build, on nets round a
+  quad's corner (above). Neither change has been through a clean build.
+- The setup of the long repeater chains built by the tree's and global
+  route's repair_design (scan_out[42] in the clean build).
 - lme_top trunk share (93.6%) and clock slew at clock_split6622344/A.
 - DRT-0206 in the ECO has no handling; it stopped two trial ECOs with about
   1,867 nets rerouted, none of the builds with the committed flow.

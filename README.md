@@ -26,8 +26,11 @@ trunk-layer share (93.6% against 95%) and flat setup (-10.0 ps at SS). Both
 levels' figures from that run stand in runs/signoff.csv. After that commit the
 ECO gained a pre-pass for quad crossings and lme_top a second ECO round; in the
 working build, rebuilt stage by stage, the first round then ended at +0.9 ps
-of setup with 11 pins over 80 ps (from -3.4 ps and 42), and the second round's
-figures are in the run record. That flow has not been through a clean build.
+of setup with 11 pins over 80 ps (from -3.4 ps and 42), and the second round
+at +5.2 ps with 4 (worst 94.7 ps, on nets round a quad's corner), by the ECO's
+own extraction; sign-off's slack and electrical checks on that build agree
+(every timing item passes, 4 slew pins open). That flow has not been through
+a clean build.
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
