@@ -238,12 +238,49 @@ proc crossing {net} {
   lassign $boxes first second
   return [in_macro [expr {([$first xMin] + [$second xMin]) / 2}] [expr {([$first yMin] + [$second yMin]) / 2}]]
 }
+# A net that the midpoint test calls a crossing may be routed round the
+# quad's corner instead, through two channels: in the working build after the
+# second round, the last 4 pins over 80 ps (94.7 ps worst) lay on such nets,
+# 103 to 110 um of M2 to M5 from the strip or a channel to a side channel,
+# which the spaced rule (M6 and M7 only) and a BUFx16f did not bring under.
+# Such a net gets a BUFx12f at the corner of its L that lies outside every
+# macro, if that corner is at least a quarter of the way from both ends;
+# a net straight over a quad has no such corner.
+proc corner_site {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  lassign $boxes first second
+  set x1 [$first xMin]
+  set y1 [$first yMin]
+  set x2 [$second xMin]
+  set y2 [$second yMin]
+  set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  foreach {x y} [list $x1 $y2 $x2 $y1] {
+    set near [expr {min(abs($x - $x1) + abs($y - $y1), abs($x - $x2) + abs($y - $y2))}]
+    if {$near >= $length / 4 && ![in_macro $x $y]} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+set corner_buffers 0
 set guarded_nets {}
 foreach name [slow_pins $slew_limit] {
   set load [$block findITerm $name]
   if {$load eq "NULL" || ![$load isInputSignal]} continue
   set net [$load getNet]
   if {![crossing $net]} continue
+  set site [corner_site $net]
+  if {[llength $site]} {
+    lassign $site x y
+    set buffer eco_corner[incr corner_buffers]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    continue
+  }
   set inst [[$net getFirstOutput] getInst]
   set master [[$inst getMaster] getName]
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match BUFx16f* $master]} {
@@ -255,7 +292,7 @@ foreach name [slow_pins $slew_limit] {
 }
 set_nets_dont_touch $guarded_nets 1
 puts "eco: [llength $guarded_nets] crossing nets over [format %.0f $slew_limit] ps before repair, $slew_resized drivers\
-  resized ([join [dict keys $spaced_nets] {, }])"
+  resized ([join [dict keys $spaced_nets] {, }]), $corner_buffers buffers at a corner round a quad"
 
 # Slew and capacitance, with the test ports freed
 #
@@ -332,6 +369,12 @@ for {set round 1} {$round <= 2} {incr round} {
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $buffer -net_name ${buffer}_net
+    } elseif {$port eq "NULL" && [llength [$net getITerms]] == 2 && [llength [corner_site $net]]} {
+      lassign [corner_site $net] cx cy
+      set buffer eco_corner[incr corner_buffers]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
+        -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
     } elseif {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match BUFx16f* $master]} {
       replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
       incr slew_resized
@@ -343,7 +386,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
 }
-puts "eco: $slew_buffers buffers halfway, $slew_resized drivers resized, [dict size $spaced_nets] crossing nets\
+puts "eco: $slew_buffers buffers halfway, $corner_buffers at a corner, $slew_resized drivers resized, [dict size $spaced_nets] crossing nets\
   spaced ([join [dict keys $spaced_nets] {, }]), [llength $slew_left] pins left over [format %.0f $slew_limit] ps\
   ([join $slew_left {, }])"
 eco_figures repaired

@@ -52,7 +52,9 @@ ECO (flow/eco.tcl):
   the earlier flow, reached -18.0 ps and ended at -31.7 ps after hold repair,
   with and without buffer removal; its detailed route then stopped with
   DRT-0206 (checkConnectivity) in post-processing, after 3 violations were left
-  at the end of its iterations. Its main log was lost, so the net is not known.
+  at the end of its iterations. The trial's command line, copied from make's
+  recipe, wrote its main log to the file that the trial also redirected to,
+  and the log was lost, so the net is not known.
 - a two-pin net that crosses a quad and is still over 72 ps behind a BUFx16f
   is routed with three times the minimum spacing on M6 and M7 (rule
   data_spaced), set for the detailed route only.
@@ -173,6 +175,20 @@ the pending row lme_top:slack, under which nothing fails any more; electrical
 is open on the same 4 pins (94.7 ps worst at SS, 91.3 ps at FF). The working
 build's lme_quad is from an earlier build of the same quad flow.
 
+Buffers at a quad's corner
+--------------------------
+
+The ECO now gives such a net a BUFx12f at the corner of its L that lies
+outside every macro, if that corner is at least a quarter of the way from
+both ends, in the pre-pass and in the slew pass, ahead of the spaced rule. A
+net straight over a quad has no such corner. Tried as a third round on the
+working build's second round (5_4_eco, run by hand with ECO_INPUT=5_3_eco
+and ECO_STAGE=5_4_eco): 6 corner buffers, 23 nets rerouted, 1,956 s, and on
+its own extraction 0 pins over 80 ps (73.3 ps worst, at wire25949/A), setup
++4.6 ps, hold +5.2 ps at FF and +17.3 ps at SS, 0 router markers. In the
+committed flow the corner buffers come in the first two rounds; that order
+has not been run, and sign-off has not read the third round.
+
 The clean build of 02a099f
 --------------------------
 
@@ -256,7 +272,8 @@ Open after this pass
 
 - lme_top data slew: in the clean build 33 pins over 80 ps; with the
   pre-pass and the second round, 4 in the working build, on nets round a
-  quad's corner (above). Neither change has been through a clean build.
+  quad's corner, and none after a third round with corner buffers (own
+  extraction). None of these changes has been through a clean build.
 - The setup of the long repeater chains built by the tree's and global
   route's repair_design (scan_out[42] in the clean build).
 - lme_top trunk share (93.6%) and clock slew at clock_split6622344/A.

@@ -240,6 +240,16 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - not kept
      - Repeater clusters
+   * - corner buffers, ECO round 3 by hand (working build)
+     - lme_top
+     - ECO
+     - +4.6 (own extraction)
+     - 0
+     - +17.3 / +5.2 (own extraction)
+     - 0
+     - 0
+     - not kept
+     - Repeater clusters
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full

@@ -29,8 +29,10 @@ working build, rebuilt stage by stage, the first round then ended at +0.9 ps
 of setup with 11 pins over 80 ps (from -3.4 ps and 42), and the second round
 at +5.2 ps with 4 (worst 94.7 ps, on nets round a quad's corner), by the ECO's
 own extraction; sign-off's slack and electrical checks on that build agree
-(every timing item passes, 4 slew pins open). That flow has not been through
-a clean build.
+(every timing item passes, 4 slew pins open). A buffer at a quad's corner
+then took those 4 under the limit in a third round by hand (0 pins over 80
+ps, setup +4.6 ps, own extraction), and the ECO now places it in its rounds.
+That flow has not been through a clean build.
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
