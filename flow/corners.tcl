@@ -243,13 +243,126 @@ proc net_worst_slew {net} {
   return $worst
 }
 set ::clock_splits 0
-proc split_slow_clock_nets {target buffer} {
+
+# The point halfway along an L-shaped path between two points (in dbu) that
+# lies outside every macro, searched along both L-shapes outward from the
+# half length in steps of a micron, up to a quarter of the length each way.
+# Where both are blocked that far, as on a net that runs straight across a
+# quad, the result is empty.
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+proc in_macro {x y} {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc free_midpoint {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best {}
+  set best_offset 1e18
+  # The vertical leg first, then the horizontal leg first
+  foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set rest [expr {$length - $first}]
+    for {set offset 0} {$offset <= $length / 4.0 && $offset < $best_offset} {set offset [expr {$offset + $dbu}]} {
+      set found 0
+      foreach distance [list [expr {$length / 2.0 - $offset}] [expr {$length / 2.0 + $offset}]] {
+        if {$distance <= $first} {
+          set t [expr {$first > 0 ? $distance / $first : 0.0}]
+          set x [expr {$x0 + ($cx - $x0) * $t}]
+          set y [expr {$y0 + ($cy - $y0) * $t}]
+        } else {
+          set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
+          set x [expr {$cx + ($x1 - $cx) * $t}]
+          set y [expr {$cy + ($y1 - $cy) * $t}]
+        }
+        if {![in_macro $x $y]} {
+          set best [list $x $y]
+          set best_offset $offset
+          set found 1
+          break
+        }
+      }
+      if {$found} break
+    }
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  return [list [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+}
+
+# The farthest point from the first end, along either L-shape, up to which
+# the path to the second end stays outside every macro, and no farther than
+# halfway
+proc free_start {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best [list $x0 $y0]
+  set best_distance -1
+  foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set rest [expr {$length - $first}]
+    set free [list $x0 $y0]
+    set reach 0
+    for {set distance 0} {$distance <= $length / 2.0} {set distance [expr {$distance + $dbu}]} {
+      if {$distance <= $first} {
+        set t [expr {$first > 0 ? $distance / $first : 0.0}]
+        set x [expr {$x0 + ($cx - $x0) * $t}]
+        set y [expr {$y0 + ($cy - $y0) * $t}]
+      } else {
+        set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
+        set x [expr {$cx + ($x1 - $cx) * $t}]
+        set y [expr {$cy + ($y1 - $cy) * $t}]
+      }
+      if {[in_macro $x $y]} break
+      set free [list $x $y]
+      set reach $distance
+    }
+    if {$reach > $best_distance} {
+      set best $free
+      set best_distance $reach
+    }
+  }
+  return [list [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+}
+
+# With legalize set, a new buffer goes halfway along the net's L-shaped path
+# outside the macros, and each round's buffers are legalised before the next
+# round judges the nets. At lme_top the straight halfway point often lies
+# over a quad, and the legaliser then moved the buffer up to 40.8 um into a
+# channel after the last round: four nets of 115 to 128 um round quad3 read
+# 51 to 64 ps on this estimate after the tree, 47 to 59.8 ps routed, where
+# the rounds had seen them under 35 ps. Such runs also go on until no net is
+# over, for up to eight rounds, and any net left over is named. A net that
+# crosses a quad with no free point is left as it is and named too.
+proc split_slow_clock_nets {target buffer {legalize 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  for {set round 0} {$round < 3} {incr round} {
+  set rounds [expr {$legalize ? 8 : 3}]
+  set crossing {}
+  for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set slow {}
     foreach net [sta::find_all_clk_nets] {
+      if {[lsearch -exact $crossing $net] >= 0} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
       set master [[$driver getInst] getMaster]
@@ -266,17 +379,37 @@ proc split_slow_clock_nets {target buffer} {
       }
     }
     if {![llength $slow]} break
+    if {$round == $rounds} {
+      if {$legalize} {
+        foreach {net loads} $slow {
+          puts [format "cts: clock net %s still over %s ps after %d rounds: %.1f ps" \
+            [$net getName] $target $rounds [net_worst_slew $net]]
+        }
+      }
+      break
+    }
+    set split 0
     foreach {net loads} $slow {
       lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
 
-      # A lone load gets a repeater halfway
+      # A lone load gets a repeater halfway, outside the macros where the
+      # legaliser is asked to
       if {[llength $loads] == 1} {
         lassign [[lindex $loads 0] getAvgXY] - x y
+        if {$legalize} {
+          set location [free_midpoint $driver_x $driver_y $x $y]
+          if {![llength $location]} {
+            lappend crossing $net
+            continue
+          }
+        } else {
+          set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+        }
         set name clock_split[incr ::clock_splits]
         insert_buffer -buffer_cell $buffer -load_pins [get_pins [sta_name [lindex $loads 0]]] \
-          -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
-          -buffer_name $name -net_name ${name}_net
+          -location $location -buffer_name $name -net_name ${name}_net
         incr count
+        incr split
         continue
       }
 
@@ -295,6 +428,7 @@ proc split_slow_clock_nets {target buffer} {
       }
       set keyed [lsort -real -index 0 $keyed]
       set half [expr {[llength $keyed] / 2}]
+      set groups {}
       foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
         set sum_x 0.0
         set sum_y 0.0
@@ -305,15 +439,48 @@ proc split_slow_clock_nets {target buffer} {
           set sum_y [expr {$sum_y + $y}]
           lappend pins $name
         }
-        set location [list [expr {($sum_x / [llength $group] + $driver_x) / 2.0 / $dbu}] \
-          [expr {($sum_y / [llength $group] + $driver_y) / 2.0 / $dbu}]]
+        if {$legalize} {
+          set location [free_midpoint $driver_x $driver_y [expr {$sum_x / [llength $group]}] \
+            [expr {$sum_y / [llength $group]}]]
+        } else {
+          set location [list [expr {($sum_x / [llength $group] + $driver_x) / 2.0 / $dbu}] \
+            [expr {($sum_y / [llength $group] + $driver_y) / 2.0 / $dbu}]]
+        }
+        lappend groups $pins $location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      }
+      # A half with no free halfway point is gathered first by a buffer
+      # among its loads, where its path from them meets the first macro.
+      # A lone load so reached then gets a buffer on the driver's side,
+      # where the path meets the macro, which drives the crossing alone.
+      # When neither half has a free halfway point, the net stays.
+      set blocked [llength [lsearch -all -exact [lmap {pins location centre} $groups {llength $location}] 0]]
+      if {$blocked == 2} {
+        lappend crossing $net
+        continue
+      }
+      foreach {pins location centre} $groups {
+        if {![llength $location]} {
+          if {[llength $pins] > 1} {
+            set location [free_start {*}$centre $driver_x $driver_y]
+          } else {
+            set location [free_start $driver_x $driver_y {*}$centre]
+          }
+        }
         incr count
         set name clock_split[incr ::clock_splits]
         insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] \
           -location $location -buffer_name $name -net_name ${name}_net
       }
+      incr split
     }
-    puts "cts: round $round split [expr {[llength $slow] / 2}] clock nets over $target ps"
+    puts "cts: round $round split $split clock nets over $target ps"
+    if {$legalize} {
+      detailed_placement
+    }
+  }
+  foreach net $crossing {
+    puts [format "cts: clock net %s crosses a macro with no free halfway point and stays: %.1f ps" \
+      [$net getName] [net_worst_slew $net]]
   }
   return $count
 }
@@ -330,10 +497,15 @@ proc split_slow_clock_nets {target buffer} {
 # block's clock pin counts with the block's own latest register insertion
 # added. SRAM pins are left out, since their taps are set by their lead.
 # With an overshoot above 0, a branch short of the latest sink by that
-# fraction of a buffer less than a whole one gets the buffer too.
+# fraction of a buffer less than a whole one gets the buffer too. A plain
+# overshoot, where given, serves the branches that reach no hardened block.
+# A chain cell, where given, makes every buffer of a chain but the last,
+# which drives the branch: each of those drives only the next one, beside
+# it.
 proc clock_tree_children {net offsets} {
   set children {}
   set sinks {}
+  set blocks 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -343,6 +515,7 @@ proc clock_tree_children {net offsets} {
       if {[dict exists $offsets [$master getName]]} {
         lappend sinks [expr {[get_property [get_pins [sta_name $iterm]] arrival_max_rise] \
           + [dict get $offsets [$master getName]]}]
+        set blocks 1
       }
       continue
     }
@@ -361,7 +534,7 @@ proc clock_tree_children {net offsets} {
       lappend children [$output getNet]
     }
   }
-  return [list $children $sinks]
+  return [list $children $sinks $blocks]
 }
 
 # A buffer between a net's driver and all of its loads, made in the database
@@ -385,7 +558,62 @@ proc insert_clock_delay {net loads buffer x y} {
   $inst setPlacementStatus PLACED
   return $output
 }
-proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
+# With sizes given, a branch that needs one buffer delay is slowed first by
+# a weaker driver: each size in turn, strongest first, while the branch's
+# loads stay under max_slew. The size is kept when it comes nearer the need
+# than a buffer would, and the next pass sees what it gave. At lme_top the
+# balance had put in 326 buffers, 179 of them alone on a branch, each with a
+# net of under a micron to its driver on M2 and M3; such nets held about a
+# third of the trunk wire off M6 and M7.
+proc loads_latest {net} {
+  set latest -1e9
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [sta_name $iterm]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} {
+        set latest $arrival
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+      }
+    }
+  }
+  return [list $latest $worst_slew]
+}
+proc slow_by_sizing {net need step sizes max_slew} {
+  set inst [[$net getFirstOutput] getInst]
+  set cell [get_cells [string map {\\ {}} [$inst getName]]]
+  set original [[$inst getMaster] getName]
+  set before [lindex [loads_latest $net] 0]
+  set best ""
+  set best_added 0.0
+  foreach size $sizes {
+    replace_cell $cell $size
+    lassign [loads_latest $net] after slew
+    set added [expr {$after - $before}]
+    if {$slew > $max_slew || $added > $need + abs($step - $need)} break
+    set best $size
+    set best_added $added
+    if {$added >= $need} break
+  }
+  if {$best ne "" && abs($best_added - $need) < abs($step - $need)} {
+    replace_cell $cell $best
+    return $best_added
+  }
+  replace_cell $cell $original
+  return 0.0
+}
+proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0} {sizes {}} {max_slew 35.0}
+                         {plain_overshoot ""} {chain_cell ""}} {
+  if {$chain_cell eq ""} {
+    set chain_cell $buffer
+  }
+  if {$plain_overshoot eq ""} {
+    set plain_overshoot $overshoot
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [[$block findBTerm $port] getNet]
@@ -397,17 +625,22 @@ proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
     set order [list $root]
     set children [dict create]
     set latest [dict create]
+    set has_block [dict create]
     for {set index 0} {$index < [llength $order]} {incr index} {
       set net [lindex $order $index]
-      lassign [clock_tree_children $net $offsets] below sinks
+      lassign [clock_tree_children $net $offsets] below sinks blocks
       dict set children $net $below
       dict set latest $net [expr {[llength $sinks] ? [tcl::mathfunc::max {*}$sinks] : -1e9}]
+      dict set has_block $net $blocks
       lappend order {*}$below
     }
     foreach net [lreverse $order] {
       foreach child [dict get $children $net] {
         if {[dict get $latest $child] > [dict get $latest $net]} {
           dict set latest $net [dict get $latest $child]
+        }
+        if {[dict get $has_block $child]} {
+          dict set has_block $net 1
         }
       }
     }
@@ -416,13 +649,22 @@ proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
     # Delays from the root down, each counted into its branch
     set shift [dict create $root 0.0]
     set count 0
+    set sized 0
     foreach net $order {
       set added [dict get $shift $net]
       set slack [expr {$target - [dict get $latest $net] - $added}]
       set driver [$net getFirstOutput]
       # Nets that reach no balanced sink, such as the SRAM taps, stay
-      set buffers [expr {int($slack / $step + $overshoot)}]
-      if {$net ne $root && $driver ne "NULL" && [dict get $latest $net] > 0 && $buffers > 0} {
+      set buffers [expr {int($slack / $step + ([dict get $has_block $net] ? $overshoot : $plain_overshoot))}]
+      set resized 0.0
+      if {$buffers == 1 && [llength $sizes] && $net ne $root && $driver ne "NULL" && [dict get $latest $net] > 0
+          && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set resized [slow_by_sizing $net $slack $step $sizes $max_slew]
+      }
+      if {$resized > 0} {
+        incr sized
+        set added [expr {$added + $resized}]
+      } elseif {$net ne $root && $driver ne "NULL" && [dict get $latest $net] > 0 && $buffers > 0} {
         lassign [$driver getAvgXY] - x y
         set loads {}
         foreach iterm [$net getITerms] {
@@ -432,7 +674,8 @@ proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
         }
         set tail $net
         for {set index 0} {$index < $buffers} {incr index} {
-          set tail [insert_clock_delay $tail $loads $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+          set cell [expr {$index < $buffers - 1 ? $chain_cell : $buffer}]
+          set tail [insert_clock_delay $tail $loads $cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         }
         incr count $buffers
         set added [expr {$added + $buffers * $step}]
@@ -441,9 +684,10 @@ proc balance_clock_tree {port buffer offsets {step 20.0} {overshoot 0.0}} {
         dict set shift $child $added
       }
     }
-    puts [format "cts: %s balance pass %d, latest sink %.1f ps, %d delay buffers" $port $pass $target $count]
+    puts [format "cts: %s balance pass %d, latest sink %.1f ps, %d delay buffers, %d drivers resized" \
+      $port $pass $target $count $sized]
     incr inserted $count
-    if {$count == 0} break
+    if {$count + $sized == 0} break
   }
   return $inserted
 }

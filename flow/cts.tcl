@@ -138,9 +138,14 @@ estimate_parasitics -placement
 # channels and the south channel read up to 75 ps on the global routes where
 # this estimate gave under 42.
 set split_target [expr {$level eq "lme_top" ? 35 : 42}]
+# At lme_top each round's buffers are legalised before the next round, since
+# its halfway points often lie over a quad (flow/corners.tcl). The quad keeps
+# the splits of its signed-off tree: its legaliser moved no tree cell over
+# 17.1 um, and its clock pins stay under 42.7 ps.
+set split_legalize [expr {$level eq "lme_top"}]
 set_propagated_clock [all_clocks]
 sta::set_cmd_scene [sta::find_scene slow]
-split_slow_clock_nets $split_target $clock_buffer
+split_slow_clock_nets $split_target $clock_buffer $split_legalize
 estimate_parasitics -placement
 
 # Bank clock taps
@@ -229,7 +234,7 @@ foreach {sram original_net} $srams {
 # A tap hangs on a net high in the tree, often far from that net's other
 # loads, so the nets are split once more. A split puts a buffer ahead of
 # the tap and of the registers alike, and the lead stays.
-split_slow_clock_nets $split_target $clock_buffer
+split_slow_clock_nets $split_target $clock_buffer $split_legalize
 
 # Balance, then each tap backed off again, since a delay put in below a
 # tap's net reaches the registers and not the SRAM. At lme_top each quad
@@ -253,7 +258,21 @@ if {$level eq "lme_top"} {
 if {$level eq "lme_top"} {
   # A quad whose pin is early by most of a buffer delay adds that much to
   # the flat skew, so the top takes the buffer from three quarters of it
-  balance_clock_tree core_clk $clock_buffer $block_insertion 20.0 0.25
+  # and a branch that needs one buffer delay gets a weaker driver where
+  # that comes nearer (flow/corners.tcl). A branch that reaches no quad gets
+  # a buffer only when it is early by a whole buffer delay: the three
+  # quarters had made 57 of the 240 delay buffers of a trial tree, each
+  # alone on a branch early by 15 to 28 ps, while the flat skew is set by
+  # the quads' banks, which lead the registers by design. In a chain, each
+  # buffer but the last is a BUFx2: beside the next BUFx12f it gives about
+  # 24 ps at SS by the cell tables, where a BUFx12f gave about 13 in the
+  # balance's passes, so a chain needs fewer nets of under a micron.
+  set sizes {}
+  foreach size {10 8 6f 5 4f 4 3 2} {
+    lappend sizes BUFx${size}_ASAP7_75t_L
+  }
+  balance_clock_tree core_clk $clock_buffer $block_insertion 20.0 0.25 $sizes $split_target 0.0 \
+    BUFx2_ASAP7_75t_L
 } else {
   balance_clock_tree core_clk $clock_buffer $block_insertion
 }
