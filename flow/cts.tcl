@@ -355,7 +355,14 @@ report_bank_leads $build_dir/4_2_tree.rpt
 
 detailed_placement
 
-# Clock trunk: gate drivers against their gates (flow/trunk.tcl)
+# Clock trunk: gate drivers against their gates and, at lme_top, gates
+# beside the buffer that drives them and buffers against the buffers that
+# drive them alone (flow/trunk.tcl). The quad keeps its signed-off
+# placement, whose trunk share passes.
 abut_gate_drivers
+if {$level eq "lme_top"} {
+  gather_gates
+  abut_buffer_pairs
+}
 check_placement
 write_db $build_dir/4_2_tree.odb

@@ -151,6 +151,306 @@ proc abut_gate_drivers {} {
   puts "trunk: $moved gate drivers abutted to their gates, $kept left in place"
 }
 
+# Cells on the trunk nets, which a moved cell must not cover even where
+# they are not yet FIRM, since a later move may make them so in place
+proc trunk_cells {} {
+  set cells [dict create]
+  foreach net [trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      dict set cells [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $cells
+}
+
+# Buffer pairs
+#
+# A trunk net whose only load is a buffer a few microns from its driver,
+# such as a delay buffer that the balance put behind its driver and the
+# legaliser moved aside, is routed on M2 to M5 all the way. In a routed top
+# of commit 150989b's tree, 55 such nets with 1 to 3 um between the pins
+# held 59.9 um of trunk wire off the trunk layers, about 1.1 um each, while
+# the 269 nets of under a micron held 0.18 um each. Such a load is moved
+# against its driver's output side in the driver's row, or else into the
+# row above or below with its input over the driver's output, up to three
+# sites aside, from the root down, so that a chain lines up. Where those
+# sites are taken by a fixed or FIRM cell, a macro, a gate or another clock
+# cell, the load stays. Both cells stay FIRM, as the gate drivers do. The
+# placement must be legal when this runs.
+proc abut_buffer_pairs {{reach 4.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isFixed] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [$inst getPlacementStatus] eq "FIRM"} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+    dict set row_orient [$box yMin] [$row getOrient]
+    set site_width [[$row getSite] getWidth]
+  }
+  set origin_x [lindex [lindex $rows 0] 0]
+
+  set clock_cells [trunk_cells]
+  set moved 0
+  set kept 0
+  foreach net [trunk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]
+        || [$buffer getPlacementStatus] eq "FIRM"} continue
+    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    if {$distance < 1.0 || $distance > $reach} continue
+
+    # The output lies on the cell's east side unless it is flipped in x.
+    # Where that site is taken, the load goes into the row above or below,
+    # its input over or under the driver's output, or up to three sites
+    # aside.
+    lassign [$source getLocation] source_x source_y
+    set orient [$source getOrient]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {$orient in {R0 MX} ? $source_x + [[$source getMaster] getWidth] : $source_x - $width}]
+    set candidates [list [list $x $source_y $orient]]
+    set flipped [expr {$orient in {MY R180}}]
+    foreach step {1 -1} {
+      set y [expr {$source_y + $step * $height}]
+      if {![dict exists $row_orient $y]} continue
+      set row [dict get $row_orient $y]
+      set load_orient [expr {$flipped ? [dict get {R0 MY MX R180} $row] : $row}]
+      # The input pin sits near the west edge of an unflipped buffer
+      set base [expr {$flipped ? $driver_x - $width : $driver_x}]
+      foreach shift {0 -1 1 -2 2 -3 3} {
+        set cx [expr {$base + $shift * $site_width}]
+        set cx [expr {$origin_x + round(($cx - $origin_x) / double($site_width)) * $site_width}]
+        lappend candidates [list $cx $y $load_orient]
+      }
+    }
+    set others [concat $fixed [dict values [dict remove $clock_cells [$buffer getName]]]]
+    set found {}
+    foreach candidate $candidates {
+      lassign $candidate cx cy corient
+      if {[site_free $others $rows [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]]} {
+        set found $candidate
+        break
+      }
+    }
+    if {[llength $found]} {
+      lassign $found x y orient
+      set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      $buffer setPlacementStatus PLACED
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus FIRM
+      dict set clock_cells [$buffer getName] $box
+      if {[$source getPlacementStatus] ne "FIRM" && ![$source isFixed]} {
+        $source setPlacementStatus FIRM
+        set source_box [$source getBBox]
+        lappend fixed [list [$source_box xMin] [$source_box yMin] [$source_box xMax] [$source_box yMax]]
+      }
+      lappend fixed $box
+      incr moved
+    } else {
+      incr kept
+    }
+  }
+  detailed_placement
+  puts "trunk: $moved buffers abutted to their drivers, $kept left in place"
+}
+
+# Gates around their driver
+#
+# The tree builder drives a lane's four configuration gates from one buffer,
+# with the gates a few microns apart. In the same routed top, about 20 such
+# nets with 2 to 5 um between the pins held up to 4.6 um each off the trunk
+# layers, about 60 um in all, on M2 and M3. Each gate, with the buffer abutted to it, is moved into
+# a row next to its driver's, one above, one below, then two and three
+# above and below, so that its clock pin lies under the driver's output pin
+# or up to ten sites aside. Where no such site is free, the gate stays. The
+# placement must be legal, and the gate drivers abutted, when this runs.
+proc gate_pair {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set buffer [lindex $loads 0]
+  lassign [$gate getLocation] - gate_y
+  lassign [$buffer getLocation] - buffer_y
+  if {![string match BUF* [[$buffer getMaster] getName]] || $buffer_y != $gate_y} {
+    return {}
+  }
+  return $buffer
+}
+
+proc gather_gates {{reach 8.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  set row_height 0
+  set site_width 0
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+    dict set row_orient [$box yMin] [$row getOrient]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    set site_width [[$row getSite] getWidth]
+  }
+  set origin_x [lindex [lindex $rows 0] 0]
+
+  proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isFixed] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [$inst getPlacementStatus] eq "FIRM"} {
+      dict set fixed [$inst getName] [box_of $inst]
+    }
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set fixed [dict merge $fixed [trunk_cells]]
+
+  set moved 0
+  set kept 0
+  foreach net [trunk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set gates {}
+    set all_gates 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set all_gates 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      lassign [$driver getAvgXY] - driver_x driver_y
+      lappend gates [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $inst]
+    }
+    if {!$all_gates || [llength $gates] < 2 || [llength $gates] > 4} continue
+    if {[tcl::mathfunc::max {*}[lmap item $gates {lindex $item 0}]] > $reach * $dbu} continue
+    set source [$driver getInst]
+    lassign [$source getLocation] - source_y
+    if {[$source getPlacementStatus] ne "FIRM" && ![$source isFixed]} {
+      $source setPlacementStatus FIRM
+      dict set fixed [$source getName] [box_of $source]
+    }
+    foreach item [lsort -real -index 0 $gates] {
+      set gate [lindex $item 1]
+      set buffer [gate_pair $gate]
+      if {$buffer eq ""} {
+        incr kept
+        continue
+      }
+      set own [list [$gate getName] [$buffer getName]]
+      set gate_orient [$gate getOrient]
+      lassign [$gate getLocation] gate_x gate_y
+      set buffer_orient [$buffer getOrient]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set flipped [expr {$gate_orient in {MY R180}}]
+      set gate_status [$gate getPlacementStatus]
+      set buffer_status [$buffer getPlacementStatus]
+      $gate setPlacementStatus PLACED
+      $buffer setPlacementStatus PLACED
+      set placed 0
+      set others [concat [dict values [dict remove $fixed {*}$own]] $blockages]
+      foreach step {1 -1 2 -2 3 -3} {
+        set y [expr {$source_y + $step * $row_height}]
+        if {![dict exists $row_orient $y]} continue
+        set orient [dict get $row_orient $y]
+        if {$flipped} {
+          set orient [dict get {R0 MY MX R180} $orient]
+        }
+        # Clock pin under the driver's output pin, on the site grid, or up
+        # to ten sites aside
+        $gate setOrient $orient
+        $gate setLocation $gate_x $y
+        lassign [[$gate findITerm CLK] getAvgXY] - clk_x
+        set x [expr {$gate_x + round(($driver_x - $clk_x) / double($site_width)) * $site_width}]
+        set x [expr {$origin_x + round(($x - $origin_x) / double($site_width)) * $site_width}]
+        set width [[$gate getMaster] getWidth]
+        set buffer_width [[$buffer getMaster] getWidth]
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+          set gx [expr {$x + $shift * $site_width}]
+          set bx [expr {$flipped ? $gx - $buffer_width : $gx + $width}]
+          set gate_box [list $gx $y [expr {$gx + $width}] [expr {$y + $row_height}]]
+          set buffer_box [list $bx $y [expr {$bx + $buffer_width}] [expr {$y + $row_height}]]
+          if {[site_free $others $rows $gate_box] && [site_free $others $rows $buffer_box]} {
+            $gate setLocation $gx $y
+            $buffer setOrient $orient
+            $buffer setLocation $bx $y
+            set placed 1
+            break
+          }
+        }
+        if {$placed} break
+      }
+      if {$placed} {
+        $gate setPlacementStatus FIRM
+        $buffer setPlacementStatus FIRM
+        dict set fixed [$gate getName] [box_of $gate]
+        dict set fixed [$buffer getName] [box_of $buffer]
+        incr moved
+      } else {
+        $gate setOrient $gate_orient
+        $gate setLocation $gate_x $gate_y
+        $buffer setOrient $buffer_orient
+        $buffer setLocation $buffer_x $buffer_y
+        $gate setPlacementStatus $gate_status
+        $buffer setPlacementStatus $buffer_status
+        incr kept
+      }
+    }
+  }
+  detailed_placement
+  puts "trunk: $moved gates moved beside their drivers, $kept left in place"
+}
+
 # Gcell rows and columns of the trunk layers that power straps cover by a
 # quarter or more are blocked whole while the trunk is routed globally. The
 # global router saw a few free tracks beside a strap in such a row, but the
