@@ -445,15 +445,14 @@ must be analysed again with the chip's sites.
      - release run (clean build: 1.22%, estimate)
      - 0.67% (estimate)
    * - measured static drop, VSS
-     - release run (clean build: 1.15%, estimate)
+     - release run (clean build: 1.07%, estimate)
      - 0.87% (estimate)
    * - power of the testbench workload at TT
-     - release run (clean build: 175.7 mW, estimate)
+     - release run (clean build: 175.0 mW, estimate)
      - 36.85 mW a quad (estimate)
 
 The quad's figures and the clean build's are from the clean build of commit
-02a099f (run record Repeater clusters, layers by resistance, and a second ECO
-round).
+150989b (run record Clock splits outside the quads, a leaner balance, and the clean build).
 The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
@@ -476,14 +475,14 @@ through an SRAM.
 Sign-off status
 ===============
 
-lme_quad is signed off (SIGNOFF PASS) from a clean build of both levels (commit
-02a099f, run record Repeater clusters, layers by resistance, and a second ECO
-round), and passes the project's own checks that cover it. lme_top is not
-signed off. In the same build it passes every sign-off check except setup at
-SS (-5.8 ps at the scan_out[42] output budget) and data slew at SS (33 pins
-over 80 ps, worst 137.8 ps, mostly on nets that cross a quad); its own checks
-miss the clock slew at one trunk pin (59.8 ps against 50), the trunk-layer
-share (93.6% against 95%) and flat setup (-10.0 ps at SS). signoff/pending
-lists each miss with its figure. No release run has been made; the cells
-marked "release run" wait for it, and the hand-off's LEVEL_signoff.txt lists
-what the last run left open.
+Both levels pass sign-off (SIGNOFF PASS) from one clean build of both levels
+(commit 150989b, run record Clock splits outside the quads, a leaner
+balance, and the clean build): lme_quad with 28 checks, lme_top with 29,
+setup +13.9 and +5.9 ps at SS. Flat timing across the hierarchy passes (setup
++3.2 ps at SS, hold +6.2 and +8.8 ps, core_clk skew 86.2 ps at SS). Two of the
+project's own checks still miss at lme_top: the clock slew at one pin (51.2
+ps at SS against 50, the branch across u_quad2 to u_quad3's clock pin) and the
+trunk-layer share (94.2% against 95%). signoff/pending lists both with their
+figures. No release run has been made; the cells marked "release run" wait
+for it, and the hand-off's LEVEL_signoff.txt lists what the last run left
+open.

@@ -250,6 +250,36 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - not kept
      - Repeater clusters
+   * - splits outside the quads, leaner balance (working build)
+     - lme_top
+     - global route
+     - -89.0 (estimate)
+     - -5,077.3
+     - +15.9 / +6.4 (flow report)
+     - 0
+     - n/a
+     - not kept
+     - Clock splits
+   * - clean build of 150989b, make signoff
+     - lme_quad
+     - sign-off, PASS
+     - +13.9 (sign-off)
+     - 0
+     - +23.1 / +9.5 (sign-off)
+     - 0
+     - 0
+     - 4,278
+     - Clock splits
+   * - clean build of 150989b, make signoff
+     - lme_top
+     - sign-off, PASS
+     - +5.9 (sign-off)
+     - 0
+     - +6.2 / +8.8 (sign-off)
+     - 0
+     - 0
+     - 5,199
+     - Clock splits
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -257,4 +287,5 @@ pass of lme_quad, Second pass of lme_quad, Third pass of lme_quad, Fourth pass o
 lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
 lme_top, Balanced clock trees and the second pass of lme_top, Trunk on its own
 layers, and the clean build, Repeater clusters, layers by resistance, and a second
-ECO round).
+ECO round, Clock splits outside the quads, a leaner balance, and the clean
+build).

@@ -11,28 +11,22 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 ![lme_top after routing](runs/lme_top_route.png)
 
-**Status: lme_quad signed off from a clean build, lme_top not yet.** One `make
-signoff` in a fresh clone with an empty build/ (commit 02a099f, run record
-Repeater clusters, layers by resistance, and a second ECO round) built both
-levels from the RTL and ran sign-off and the own checks in 181 minutes at 8
-threads. lme_quad passes the whole sign-off (SIGNOFF PASS) and every own check
-that covers it. lme_top's verdict is SIGNOFF OPEN: it passes 27 sign-off
-checks, LVS, DRC, IR drop, clocks, routing and hold among them, and misses two
-that stand in signoff/pending: setup at SS (-5.8 ps at the output budget of
-scan_out[42], +9.4 ps inside) and data slew at SS (33 pins over 80 ps, worst
-137.8 ps, mostly nets that cross a quad on about 110 um of M7). Its own checks
-miss the clock slew (59.8 ps at one trunk pin, 2 of 7,856 pins over 50 ps), the
-trunk-layer share (93.6% against 95%) and flat setup (-10.0 ps at SS). Both
-levels' figures from that run stand in runs/signoff.csv. After that commit the
-ECO gained a pre-pass for quad crossings and lme_top a second ECO round; in the
-working build, rebuilt stage by stage, the first round then ended at +0.9 ps
-of setup with 11 pins over 80 ps (from -3.4 ps and 42), and the second round
-at +5.2 ps with 4 (worst 94.7 ps, on nets round a quad's corner), by the ECO's
-own extraction; sign-off's slack and electrical checks on that build agree
-(every timing item passes, 4 slew pins open). A buffer at a quad's corner
-then took those 4 under the limit in a third round by hand (0 pins over 80
-ps, setup +4.6 ps, own extraction), and the ECO now places it in its rounds.
-That flow has not been through a clean build.
+**Status: both levels pass sign-off (SIGNOFF PASS) from one clean build; two
+of the project's own checks still miss at lme_top, so no release run has been
+made.** One `make signoff` in a fresh clone with an empty build/ (commit
+150989b, run record Clock splits outside the quads, a leaner balance, and the
+clean build) built both levels from the RTL, ran sign-off and the own checks
+in 245 minutes at 8 threads. lme_quad passes 28 sign-off checks and lme_top
+29, among them setup (+13.9 and +5.9 ps at SS), hold, data slew, clocks, IR
+drop, DRC, LVS and routing; for lme_top's run the pending rows for slack and
+data slew had been taken out of signoff/pending, which then listed only the
+own checks. Flat timing across the hierarchy, the scan shift and the
+floorplan targets pass. The own checks miss at lme_top the clock slew at one
+pin (51.2 ps at SS against 50, the branch across u_quad2 to u_quad3's pin)
+and the trunk-layer share (94.2% against 95%); both stand in signoff/pending.
+After that commit, the trunk's cells were placed closer together and the
+branches across a quad got a BUFx24 driver; those changes have been through
+trial builds only (the same run record says what they measured).
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
@@ -50,24 +44,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +12.3 ps (sign-off); lme_top +9.4 ps inside and -5.8 ps at the scan_out[42] output budget (sign-off), -10.0 ps flat across the hierarchy (own check) | Repeater clusters, layers by resistance, and a second ECO round |
-| Hold, SS and FF | no violation | lme_quad +9.2 ps (sign-off, FF); lme_top +8.9 ps (sign-off, FF), flat +16.3 ps SS and +8.9 ps FF (own check) | Repeater clusters, layers by resistance, and a second ECO round |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.9 ps (sign-off); lme_top +5.9 ps at the scan_out[42] output budget (sign-off), +3.2 ps flat across the hierarchy (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Hold, SS and FF | no violation | lme_quad +23.1 ps SS, +9.5 ps FF (sign-off); lme_top +6.2 ps SS, +8.8 ps FF (sign-off), the same flat (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
 | Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Repeater clusters, layers by resistance, and a second ECO round |
+| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Clock splits outside the quads, a leaner balance, and the clean build |
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
-| SLVT cells | at most 35% | 1.2% quad, 5.1% top, 2.1% of the whole engine (routed) | own check targets, Repeater clusters, layers by resistance, and a second ECO round |
-| Clock transition | 50 ps | quad: 42.7 ps at SS on all 6,421 tree pins (own check); top: 59.8 ps at SS at clock_split6622344/A, 2 of 7,856 tree pins over (own check) | Repeater clusters, layers by resistance, and a second ECO round |
-| Data transition | 80 ps | quad: none over (73.4 ps worst); top: 33 pins over at SS, worst 137.8 ps at wire28255/A (sign-off) | Repeater clusters, layers by resistance, and a second ECO round |
-| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.15% VSS (sign-off) | Repeater clusters, layers by resistance, and a second ECO round |
-| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Repeater clusters, layers by resistance, and a second ECO round |
-| Core skew across the hierarchy | 100 ps | 83.8 ps at SS, 45.3 ps at FF, SRAM leads included (own flat check) | Repeater clusters, layers by resistance, and a second ECO round |
-| Trunk wire on trunk layers | at least 95% | 95.4% quad, 93.6% top (own check) | Repeater clusters, layers by resistance, and a second ECO round |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Repeater clusters, layers by resistance, and a second ECO round (sign-off) |
+| SLVT cells | at most 35% | 1.2% quad, 5.0% top, 2.1% of the whole engine (routed) | own check targets, Clock splits outside the quads, a leaner balance, and the clean build |
+| Clock transition | 50 ps | quad: 43.1 ps at SS on all 6,421 tree pins (own check); top: 51.2 ps at SS at u_quad3_core_clk_buffer22275/A, 1 of 7,646 tree pins over (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Data transition | 80 ps | both levels: no pin over at any corner (sign-off) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.07% VSS (sign-off) | Clock splits outside the quads, a leaner balance, and the clean build |
+| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Clock splits outside the quads, a leaner balance, and the clean build |
+| Core skew across the hierarchy | 100 ps | 86.2 ps at SS, 50.3 ps at FF, SRAM leads included (own flat check) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 94.2% top (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Clock splits outside the quads, a leaner balance, and the clean build (sign-off) |
 
 ## Layout of the repository
 
