@@ -279,18 +279,22 @@ the two quad branches from 51.7 and 52.2 ps to 47.9 and 48.3 ps.
      - 94.9% (409.8 of 8,109.4 um off)
    * - Pairs and gates, as committed but for the BUFx24
      - 22 / 16
-     - the detailed route had not ended when this record was written
+     - 95.4% (376.6 of 8,145.4 um off), 3 router markers left
 
 The clean build lost 0.3 points of share in its ECO (above), so the trial
-figures after the detailed route are not yet the figures at sign-off.
+figures after the detailed route are not yet the figures at sign-off: 95.4%
+leaves about 0.4 points for the ECO. The trial with pairs and gates took the
+nets of one load 1 to 3 um away from 55 to 24 and their wire off the trunk
+layers from 59.9 to 22.0 um, and left the nets of several loads under 6 um
+about as many (35 to 32) but with 46.2 um off instead of 84.8.
 
 Open after this pass
 --------------------
 
-- lme_top's trunk share, 94.2% at sign-off against 95%: the cells of the
-  trunk nets of a few microns are the lever left; the changes above have not
-  been through a clean build, and the ECO's reroute of clock nets with router
-  markers costs about 0.3 points.
+- lme_top's trunk share, 94.2% at sign-off against 95%; 95.4% after the
+  detailed route of a trial with the changes above, which have not been
+  through a clean build. The ECO's reroute of clock nets with router markers
+  cost 0.3 points in the clean build.
 - The clock pin of u_quad3's branch across u_quad2 (51.2 ps at SS); the
   BUFx24 above has not been through a clean build or routing.
 - lme_top's main global route takes 20 minutes and drops the trunk rule on two
