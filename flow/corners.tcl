@@ -270,6 +270,18 @@ proc in_macro {x y} {
   }
   return 0
 }
+# The point at a distance along the L-shaped path from (x0, y0) through
+# the corner (cx, cy) to (x1, y1)
+proc l_point {x0 y0 cx cy x1 y1 distance} {
+  set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+  set rest [expr {abs($x1 - $cx) + abs($y1 - $cy)}]
+  if {$distance <= $first} {
+    set t [expr {$first > 0 ? $distance / double($first) : 0.0}]
+    return [list [expr {$x0 + ($cx - $x0) * $t}] [expr {$y0 + ($cy - $y0) * $t}]]
+  }
+  set t [expr {$rest > 0 ? ($distance - $first) / double($rest) : 0.0}]
+  return [list [expr {$cx + ($x1 - $cx) * $t}] [expr {$cy + ($y1 - $cy) * $t}]]
+}
 proc free_midpoint {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -278,20 +290,10 @@ proc free_midpoint {x0 y0 x1 y1} {
   # The vertical leg first, then the horizontal leg first
   foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
     lassign $corner cx cy
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    set rest [expr {$length - $first}]
     for {set offset 0} {$offset <= $length / 4.0 && $offset < $best_offset} {set offset [expr {$offset + $dbu}]} {
       set found 0
       foreach distance [list [expr {$length / 2.0 - $offset}] [expr {$length / 2.0 + $offset}]] {
-        if {$distance <= $first} {
-          set t [expr {$first > 0 ? $distance / $first : 0.0}]
-          set x [expr {$x0 + ($cx - $x0) * $t}]
-          set y [expr {$y0 + ($cy - $y0) * $t}]
-        } else {
-          set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
-          set x [expr {$cx + ($x1 - $cx) * $t}]
-          set y [expr {$cy + ($y1 - $cy) * $t}]
-        }
+        lassign [l_point $x0 $y0 $cx $cy $x1 $y1 $distance] x y
         if {![in_macro $x $y]} {
           set best [list $x $y]
           set best_offset $offset
@@ -318,20 +320,10 @@ proc free_start {x0 y0 x1 y1} {
   set best_distance -1
   foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
     lassign $corner cx cy
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    set rest [expr {$length - $first}]
     set free [list $x0 $y0]
     set reach 0
     for {set distance 0} {$distance <= $length / 2.0} {set distance [expr {$distance + $dbu}]} {
-      if {$distance <= $first} {
-        set t [expr {$first > 0 ? $distance / $first : 0.0}]
-        set x [expr {$x0 + ($cx - $x0) * $t}]
-        set y [expr {$y0 + ($cy - $y0) * $t}]
-      } else {
-        set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
-        set x [expr {$cx + ($x1 - $cx) * $t}]
-        set y [expr {$cy + ($y1 - $cy) * $t}]
-      }
+      lassign [l_point $x0 $y0 $cx $cy $x1 $y1 $distance] x y
       if {[in_macro $x $y]} break
       set free [list $x $y]
       set reach $distance

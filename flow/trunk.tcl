@@ -86,13 +86,26 @@ proc site_free {fixed rows box} {
   return 1
 }
 
-proc abut_gate_drivers {} {
-  set block [ord::get_db_block]
+# Input pins on a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 
+# Boxes that a moved clock cell must not cover: fixed cells, macros, gates
+# and blockages, and FIRM cells where asked
+proc placement_obstacles {{with_firm 0}} {
+  set block [ord::get_db_block]
   set fixed {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    if {[$inst isFixed] || [$master isBlock] || [string match ICG* [$master getName]]
+        || ($with_firm && [$inst getPlacementStatus] eq "FIRM")} {
       set box [$inst getBBox]
       lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -101,6 +114,13 @@ proc abut_gate_drivers {} {
     set box [$blockage getBBox]
     lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  return $fixed
+}
+
+proc abut_gate_drivers {} {
+  set block [ord::get_db_block]
+
+  set fixed [placement_obstacles]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -114,12 +134,7 @@ proc abut_gate_drivers {} {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [net_loads $net]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
@@ -184,19 +199,7 @@ proc abut_buffer_pairs {{reach 4.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  set fixed {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst isFixed] || [$master isBlock] || [string match ICG* [$master getName]]
-        || [$inst getPlacementStatus] eq "FIRM"} {
-      set box [$inst getBBox]
-      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set fixed [placement_obstacles 1]
   set rows {}
   set row_orient [dict create]
   foreach row [$block getRows] {
@@ -215,12 +218,7 @@ proc abut_buffer_pairs {{reach 4.0}} {
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
     if {![string match BUF* [[$source getMaster] getName]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [net_loads $net]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]

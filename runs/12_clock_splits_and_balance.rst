@@ -263,7 +263,13 @@ caught the overlap.
 
 flow/corners.tcl, lme_top only: a clock net that crosses a quad with no free
 halfway point gets a BUFx24 driver. On the tree stage's estimate this took
-the two quad branches from 51.7 and 52.2 ps to 47.9 and 48.3 ps.
+the two quad branches from 51.7 and 52.2 ps to 47.9 and 48.3 ps. The point
+where a half's path meets the first macro was computed in integer
+arithmetic, which returned the path's start, so in the clean build such
+buffers stood at their loads' centre or at the driver instead; for the
+straight crossings there that is within about a micron of the intended
+point. The arithmetic is fixed, and the split and point procedures share one
+helper for a point along an L-shaped path.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +287,10 @@ the two quad branches from 51.7 and 52.2 ps to 47.9 and 48.3 ps.
      - 22 / 16
      - 95.4% (376.6 of 8,145.4 um off), 3 router markers left
 
-The clean build lost 0.3 points of share in its ECO (above), so the trial
-figures after the detailed route are not yet the figures at sign-off: 95.4%
+The trials' trees were built before the arithmetic fix above, and without
+the BUFx24. The clean build lost 0.3 points of share in its ECO (above), so
+the trial figures after the detailed route are not yet the figures at
+sign-off: 95.4%
 leaves about 0.4 points for the ECO. The trial with pairs and gates took the
 nets of one load 1 to 3 um away from 55 to 24 and their wire off the trunk
 layers from 59.9 to 22.0 um, and left the nets of several loads under 6 um
