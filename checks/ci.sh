@@ -33,6 +33,9 @@ step tools bash checks/tools.sh
 step model_tests python3 -m unittest discover -s tests/model -t .
 step workload_case python3 tests/cases/gen_workload.py --check
 
+# hand-off timing model: the shifter sets and shifts arcs and refuses a max tree arc below the min
+step model_tree python3 tests/cases/model_tree.py
+
 # lock, design and bench at both levels, then mutants
 for level in lme_top lme_quad; do
     step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"

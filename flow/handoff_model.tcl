@@ -33,8 +33,6 @@ set_clock_latency -source 0 [all_clocks]
 # and without them.
 proc port_figures {} {
   set figures {}
-  set early {}
-  set late {}
   foreach port [all_inputs] {
     foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
       dict set figures [get_full_name $port] $property [get_property $port $property]
@@ -46,17 +44,33 @@ proc port_figures {} {
       dict set figures [get_full_name $port] $property [get_property $pin $property]
     }
   }
-  foreach pin [all_registers -clock_pins] {
-    foreach clock [get_property $pin clocks] {
-      dict lappend early [get_name $clock] [get_property $pin arrival_min_rise]
-      dict lappend late [get_name $clock] [get_property $pin arrival_max_rise]
-    }
-  }
-  foreach clock [dict keys $late] {
-    dict set figures $clock tree_min [tcl::mathfunc::min {*}[dict get $early $clock]]
-    dict set figures $clock tree_max [tcl::mathfunc::max {*}[dict get $late $clock]]
+  foreach clock [all_clocks] {
+    dict set figures [get_name $clock] tree [clock_insertion $clock]
   }
   return $figures
+}
+
+# Insertion delay of a clock from its port to every sequential clock pin,
+# earliest and latest, for each edge, as report_clock_latency gives it with
+# the quads' own tree (the min and max clock tree arcs of their models)
+# added at their clock pins. write_timing_model's max_clock_tree_path leaves
+# that internal latency out, so that an arc to a quad's pin can come out
+# below the min arc; the model's tree arcs are set to these figures instead.
+proc clock_insertion {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -clock $clock -digits 3
+  set text [sta::redirect_string_end]
+  set totals {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      lappend totals $early $late
+    }
+  }
+  if {[llength $totals] != 4} {
+    error "handoff: report_clock_latency of [get_name $clock] gave [expr {[llength $totals] / 2}] latency lines, not 2 (rise, fall):\n$text"
+  }
+  lassign $totals rise_min rise_max fall_min fall_max
+  return [dict create min_rise $rise_min max_rise $rise_max min_fall $fall_min max_fall $fall_max]
 }
 
 # Unconstrained figures read INF, which Tcl takes for a number
@@ -69,9 +83,9 @@ unset_timing_derate
 set plain [port_figures]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts [format "handoff: %s reaches the registers at %.1f to %.1f ps, %.1f to %.1f ps derated" $name \
-    [dict get $plain $name tree_min] [dict get $plain $name tree_max] \
-    [dict get $derated $name tree_min] [dict get $derated $name tree_max]]
+  puts [format "handoff: %s reaches its sequential pins at %.1f to %.1f ps, %.1f to %.1f ps derated (rising edge)" $name \
+    [dict get $plain $name tree min_rise] [dict get $plain $name tree max_rise] \
+    [dict get $derated $name tree min_rise] [dict get $derated $name tree max_rise]]
 }
 write_timing_model -library_name ${level}_$role -cell_name $level $work_dir/${level}_${role}_plain.lib
 
@@ -94,10 +108,11 @@ dict for {name values} $derated {
       lappend lines output $edge [dict get $values $property] [dict get $plain $name $property]
     }
   }
-  foreach {kind property} {min_tree tree_min max_tree tree_max} {
-    if {[dict exists $values $property]} {
+  # The tree arcs take the derated insertion itself, written as "=VALUE"
+  if {[dict exists $values tree]} {
+    foreach kind {min max} {
       foreach edge {rise fall} {
-        lappend lines $kind $edge [dict get $values $property] [dict get $plain $name $property]
+        puts $shifts [format "%s %s_tree %s =%.5f" $name $kind $edge [dict get $values tree ${kind}_$edge]]
       }
     }
   }

@@ -5,8 +5,10 @@ Usage: shift_model.py PLAIN.lib SHIFTS.txt OUT.lib [--area UM2]
 
 SHIFTS.txt has one line per pin, arc kind and edge: "pin kind edge ps". The
 kinds are setup, hold, output (clock to output), min_tree and max_tree (clock
-insertion). Transition tables stay as they are. An arc without a shift stops
-the script, so that no arc leaves unshifted.
+insertion). A figure written "=ps" replaces the table's values instead of
+shifting them. Transition tables stay as they are. An arc without a shift
+stops the script, so that no arc leaves unshifted, and so does a clock pin
+whose max_tree figure for an edge comes out below its min_tree figure.
 """
 import argparse
 import re
@@ -33,13 +35,18 @@ for number, line in enumerate(open(shifts_path), 1):
     fields = line.split()
     if len(fields) != 4:
         sys.exit(f"shift_model: bad line {number} of {shifts_path}: {line.rstrip()}")
-    shifts[tuple(fields[:3])] = float(fields[3])
+    figure = fields[3]
+    try:
+        shifts[tuple(fields[:3])] = ("set", float(figure[1:])) if figure.startswith("=") else ("shift", float(figure))
+    except ValueError:
+        sys.exit(f"shift_model: bad figure on line {number} of {shifts_path}: {line.rstrip()}")
 
 pin = None
 kind = None
 edge = None
 shifted = 0
 largest = 0.0
+written = {}
 output = []
 lines = open(plain_path).read().split("\n")
 index = 0
@@ -67,13 +74,22 @@ while index < len(lines):
         key = (pin, kind, edge)
         if key not in shifts:
             sys.exit(f"shift_model: no shift for the {kind} {edge} arc of {pin}")
-        amount = shifts[key]
+        how, amount = shifts[key]
         text = "\n".join(block)
-        text = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
-            lambda number: f"{float(number.group(0)) + amount:.5f}", quoted.group(0)), text)
+        if how == "set":
+            text = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
+                lambda number: f"{amount:.5f}", quoted.group(0)), text)
+            written.setdefault(key, set()).update(float(value) for value in NUMBER.findall(
+                " ".join(re.findall(r'"[^"]*"', text))))
+        else:
+            text = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
+                lambda number: f"{float(number.group(0)) + amount:.5f}", quoted.group(0)), text)
+            largest = max(largest, abs(amount))
+            if kind in ("min_tree", "max_tree"):
+                written.setdefault(key, set()).update(float(value) for value in NUMBER.findall(
+                    " ".join(re.findall(r'"[^"]*"', text))))
         output.extend(text.split("\n"))
         shifted += 1
-        largest = max(largest, abs(amount))
         edge = None
         index += 1
         continue
@@ -84,5 +100,17 @@ while index < len(lines):
     output.append(line)
     index += 1
 
+# A clock pin's insertion: the latest figure of each edge may not come out
+# below the earliest
+for (pin_name, kind_name, edge_name), values in sorted(written.items()):
+    if kind_name != "max_tree":
+        continue
+    earliest = written.get((pin_name, "min_tree", edge_name))
+    if earliest is None:
+        sys.exit(f"shift_model: {pin_name} has a max_tree {edge_name} arc and no min_tree arc")
+    if min(values) < max(earliest):
+        sys.exit(f"shift_model: {pin_name} max_tree {edge_name} {min(values):.2f} ps is below its "
+                 f"min_tree {max(earliest):.2f} ps")
+    print(f"shift_model: {pin_name} clock insertion, {edge_name} edge, {max(earliest):.1f} to {min(values):.1f} ps")
 open(out_path, "w").write("\n".join(output))
 print(f"shift_model: {shifted} tables shifted, by at most {largest:.1f} ps, in {out_path}")
