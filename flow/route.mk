@@ -202,3 +202,18 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
+
+# Release: the sign-off command's release run at each level, on the databases
+# that make signoff built, each in a folder of its own, then the hand-off of
+# each level from its release report. Nothing may be open at a release run.
+RELEASE_DIR = $(BUILD)/release
+.PHONY: release release-lme_quad release-lme_top
+release-lme_quad release-lme_top: release-%:
+	@mkdir -p $(RELEASE_DIR)
+	@echo "release $*: log in $(RELEASE_DIR)/$*.txt"
+	@$(SIGNOFF) run signoff/$*.toml --release -j $(ROUTE_THREADS) --out $(RELEASE_DIR)/$* > $(RELEASE_DIR)/$*.txt 2>&1; \
+		status=$$?; tail -n 1 $(RELEASE_DIR)/$*.txt; exit $$status
+
+release: release-lme_quad release-lme_top
+	$(MAKE) handoff LEVEL=lme_quad HANDOFF_REPORT=$(RELEASE_DIR)/lme_quad/report.json
+	$(MAKE) handoff LEVEL=lme_top HANDOFF_REPORT=$(RELEASE_DIR)/lme_top/report.json

@@ -77,7 +77,8 @@ def check(args):
 
 
 def summary_lines(level, report_path, report):
-    lines = [f"Sign-off of {level}: SIGNOFF {report['verdict']} (signoff {report.get('version', '?')}, {report_path})", ""]
+    kind = "release run" if report.get("release") else "sign-off run"
+    lines = [f"Sign-off of {level}: SIGNOFF {report['verdict']} (signoff {report.get('version', '?')}, {kind}, {report_path})", ""]
     for name, result in report["checks"].items():
         items = result.get("items", [])
         passed = sum(1 for item in items if item.get("status") == "pass")

@@ -91,9 +91,12 @@ project's sign-off command, which judges what the flow builds.
     make signoff                     # every level to GDS, then signoff and the own checks
     make own-checks                  # the own checks alone, on the final databases
     make handoff LEVEL=lme_top       # also lme_quad: the signed-off views, report and checks for integration
+    make release                     # signoff's release run at each level, then the hand-off of both from it
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
-tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+tests, a case for the hand-off's timing model shifter (which must refuse a
+model whose latest clock insertion is below its earliest),
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 four-state reset check, lme_quad through placement with its floorplan check,
 and `signoff run --early` on the placed lme_quad and the synthesized lme_top.
 Build results go to build/, which the flow fills from the committed files alone.
