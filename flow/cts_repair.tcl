@@ -1,6 +1,7 @@
 # Timing repair on the built tree, at the slow and fast corners
 
 source flow/corners.tcl
+source flow/repeaters.tcl
 set started [clock seconds]
 read_corners {slow fast}
 read_db $build_dir/4_3_scan.odb
@@ -46,6 +47,24 @@ read_constraints
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
+
+# At lme_top those chain wires cross the quads, and the repeaters that
+# repair_design lays over a quad are moved to its edge by the legalizer. In
+# the clean build of c4a2408 the wire from chain 40's last flop in the rsp
+# slice to scan_out[40] on the north edge had stacks of 5 and 4 abutting
+# BUFx2 at the two edges of u_quad3, about 18 ps each, and its path missed
+# the port's setup budget by 15.1 ps in func mode at SS. The clusters go as
+# at placement (flow/repeaters.tcl), before setup and hold repair.
+if {$level eq "lme_top"} {
+  detailed_placement
+  collapse_repeater_clusters
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  collapse_repeater_clusters
+  estimate_parasitics -placement
+  repair_design
+}
 set_case_analysis 0 $test_ports
 
 # Setup, then hold
@@ -66,6 +85,9 @@ set_nets_dont_touch $merge_nets 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$level eq "lme_top"} {
+  collapse_repeater_clusters 0
+}
 global_connect
 
 write_db $build_dir/4_cts.odb

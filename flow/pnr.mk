@@ -66,7 +66,7 @@ $(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/pdn.sha256 $(BUILD)/$(1)/1_floorplan.odb
 
 $(BUILD)/$(1)/place.sha256: FORCE
 	@$$(STAMP) $$@ --var 'DENSITY=$$(PNR_DENSITY_$(1))' --var 'DONT_USE=$$(DONT_USE_CELLS)' --var 'CHECKS=$$(PLACE_CHECKS)' \
-		flow/common.tcl flow/place.tcl $$(PNR_SDC_$(1))
+		flow/common.tcl flow/place.tcl flow/repeaters.tcl $$(PNR_SDC_$(1))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha256 $(BUILD)/$(1)/2_pdn.odb $$(GRADE_TCL) | $$(LIB_COPIES)
 	@echo "place $(1): log in $$(@D)/3_place.log"

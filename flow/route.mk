@@ -76,7 +76,7 @@ $(BUILD)/$(1)/4_3_scan.odb: $(BUILD)/$(1)/4_2_tree.odb
 	@grep '^scan:' $$(@D)/4_3_scan.log
 
 $(BUILD)/$(1)/cts.sha256: FORCE
-	@$$(STAMP) $$@ --var 'DONT_USE=$$(DONT_USE_CELLS)' $$(ROUTE_COMMON) flow/cts_repair.tcl $$(PNR_SDC_$(1))
+	@$$(STAMP) $$@ --var 'DONT_USE=$$(DONT_USE_CELLS)' $$(ROUTE_COMMON) flow/repeaters.tcl flow/cts_repair.tcl $$(PNR_SDC_$(1))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha256 $(BUILD)/$(1)/4_3_scan.odb | $$(ALL_ROLE_LIBS)
 	@echo "cts repair $(1): log in $$(@D)/4_cts.log"
