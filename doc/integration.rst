@@ -21,7 +21,9 @@ Hand-off views
 ``make handoff LEVEL=lme_quad`` and ``make handoff LEVEL=lme_top`` package a
 routed level into build/handoff/LEVEL/. They package the layout that the last
 ``make signoff`` judged, with that run's report and the output of the project's
-checks (``make own-checks`` runs them alone), and remake nothing. A missing input, a sign-off report of another GDS or database,
+checks (``make own-checks`` runs them alone), and remake nothing. ``make
+release`` runs the sign-off command's release run at each level into
+build/release/LEVEL/ and then packages both levels with the release reports. A missing input, a sign-off report of another GDS or database,
 a report of a partial run, or a file written before the final database stops
 the target with the file's name.
 
@@ -72,7 +74,13 @@ and 10% in place of the 5% on the typical-only SRAM views (1.166 at SS). The
 chip must not derate lme_top's arcs again. The models are written by OpenROAD,
 which leaves every derate out, and each arc is then shifted by what the
 derates add at its port, measured in the same session. At the fast corner the
-outputs take the early arrival, since that view serves hold. The quad's models
+outputs take the early arrival, since that view serves hold. The min and max
+clock tree arcs of lme_top's models give each clock's insertion delay from its
+pin to every sequential clock pin, the quads' own trees included, derated, and
+without the driving cell at the port: OpenROAD's max arc leaves a macro's own
+tree out, so both arcs are set to the figures that the same session measures
+(report_clock_latency with each quad's internal latency), and the model is
+refused if a max arc comes out below its min arc. The quad's models
 carry no derate, because lme_top derates them like every cell it times. The
 model's area is the outline's.
 
@@ -442,17 +450,18 @@ must be analysed again with the chip's sites.
      - 4.0 mW a 256x128 (2), 1.5 mW the 256x32
      - 4.0 mW a 256x128 (4)
    * - measured static drop, VDD
-     - release run (clean build: 1.22%, estimate)
+     - release run (clean build of c4a2408: 1.26%, estimate)
      - 0.67% (estimate)
    * - measured static drop, VSS
-     - release run (clean build: 1.07%, estimate)
+     - release run (clean build of c4a2408: 1.09%, estimate)
      - 0.87% (estimate)
    * - power of the testbench workload at TT
-     - release run (clean build: 175.0 mW, estimate)
+     - release run (clean build of c4a2408: 175.1 mW, estimate)
      - 36.85 mW a quad (estimate)
 
 The quad's figures and the clean build's are from the clean build of commit
-150989b (run record Clock splits outside the quads, a leaner balance, and the clean build).
+c4a2408 (run record The clean build of c4a2408, and repeater clusters after
+the clock tree).
 The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
@@ -475,14 +484,15 @@ through an SRAM.
 Sign-off status
 ===============
 
-Both levels pass sign-off (SIGNOFF PASS) from one clean build of both levels
-(commit 150989b, run record Clock splits outside the quads, a leaner
-balance, and the clean build): lme_quad with 28 checks, lme_top with 29,
-setup +13.9 and +5.9 ps at SS. Flat timing across the hierarchy passes (setup
-+3.2 ps at SS, hold +6.2 and +8.8 ps, core_clk skew 86.2 ps at SS). Two of the
-project's own checks still miss at lme_top: the clock slew at one pin (51.2
-ps at SS against 50, the branch across u_quad2 to u_quad3's clock pin) and the
-trunk-layer share (94.2% against 95%). signoff/pending lists both with their
-figures. No release run has been made; the cells marked "release run" wait
-for it, and the hand-off's LEVEL_signoff.txt lists what the last run left
-open.
+In the last clean build of both levels (commit c4a2408, run record The clean
+build of c4a2408, and repeater clusters after the clock tree), lme_quad
+passes sign-off (SIGNOFF PASS, 28 checks, setup +13.3 ps at SS) and lme_top
+fails it on one endpoint: setup -15.1 ps at scan_out[40] in func mode at SS,
+against the 100 ps output budget of the scan ports in that mode; its other 28
+checks pass. The project's flat timing check misses on the same path (-16.2
+ps at SS); its skew (81.4 ps at SS, 52.8 ps at FF) and hold (+5.3 and +5.9
+ps) pass, and so do the clock slew, trunk-layer, scan shift and floorplan
+checks. signoff/pending lists both misses with their figures. The block is
+not signed off: no release run has been made, the cells marked "release run"
+wait for it, and the hand-off's LEVEL_signoff.txt lists what the last run
+left open.

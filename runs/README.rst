@@ -280,6 +280,36 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 5,199
      - Clock splits
+   * - clean build of c4a2408, make signoff
+     - lme_quad
+     - sign-off, PASS
+     - +13.3 (sign-off)
+     - 0
+     - +23.1 / +9.7 (sign-off)
+     - 0
+     - 0
+     - 4,278
+     - The clean build of c4a2408
+   * - clean build of c4a2408, make signoff
+     - lme_top
+     - sign-off, FAIL (slack)
+     - -15.1 (sign-off, scan_out[40])
+     - -15.1
+     - +9.2 / +7.5 (sign-off)
+     - 0
+     - 0
+     - 5,199
+     - The clean build of c4a2408
+   * - clusters removed after the tree (trial on the clean build's copy)
+     - lme_top
+     - global route
+     - -17.9 (estimate)
+     - -86.4
+     - +19.4 / +7.5 (flow report)
+     - 0
+     - n/a
+     - not kept
+     - The clean build of c4a2408
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -288,4 +318,4 @@ lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
 lme_top, Balanced clock trees and the second pass of lme_top, Trunk on its own
 layers, and the clean build, Repeater clusters, layers by resistance, and a second
 ECO round, Clock splits outside the quads, a leaner balance, and the clean
-build).
+build, The clean build of c4a2408, and repeater clusters after the clock tree).

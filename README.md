@@ -11,22 +11,22 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 ![lme_top after routing](runs/lme_top_route.png)
 
-**Status: both levels pass sign-off (SIGNOFF PASS) from one clean build; two
-of the project's own checks still miss at lme_top, so no release run has been
-made.** One `make signoff` in a fresh clone with an empty build/ (commit
-150989b, run record Clock splits outside the quads, a leaner balance, and the
-clean build) built both levels from the RTL, ran sign-off and the own checks
-in 245 minutes at 8 threads. lme_quad passes 28 sign-off checks and lme_top
-29, among them setup (+13.9 and +5.9 ps at SS), hold, data slew, clocks, IR
-drop, DRC, LVS and routing; for lme_top's run the pending rows for slack and
-data slew had been taken out of signoff/pending, which then listed only the
-own checks. Flat timing across the hierarchy, the scan shift and the
-floorplan targets pass. The own checks miss at lme_top the clock slew at one
-pin (51.2 ps at SS against 50, the branch across u_quad2 to u_quad3's pin)
-and the trunk-layer share (94.2% against 95%); both stand in signoff/pending.
-After that commit, the trunk's cells were placed closer together and the
-branches across a quad got a BUFx24 driver; those changes have been through
-trial builds only (the same run record says what they measured).
+**Status: lme_quad passes sign-off (SIGNOFF PASS); lme_top misses it by one
+endpoint, so no release run has been made.** One `make signoff` in a fresh
+clone with an empty build/ (commit c4a2408, run record The clean build of
+c4a2408, and repeater clusters after the clock tree) built both levels from
+the RTL, ran sign-off and the own checks in 205 minutes at 8 threads.
+lme_quad passes 28 sign-off checks (setup +13.3 ps at SS). lme_top passes 28
+of its 29 checks, among them hold, data slew, clocks, IR drop, DRC, LVS and
+routing, and fails slack: setup -15.1 ps at scan_out[40] in func mode at SS,
+one endpoint of 821, on a path through stacks of abutting repeaters at the
+edges of u_quad3. The own checks pass: clock slew at every tree pin (38.4 ps
+worst at SS), the trunk-layer share (95.3% at lme_top, 95.4% in the quad),
+scan shift and floorplan targets, except flat timing, which misses on the
+same path (-16.2 ps; skew and hold pass). signoff/pending lists both misses.
+After that commit, the repair after the clock tree removes such repeater
+clusters at lme_top as placement does; that change has been through a trial
+of lme_top only (the same run record says what it measured).
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
@@ -34,8 +34,10 @@ the first response word).
 Beyond signoff, `make signoff` runs the project's own checks: clock slew at
 every pin of the trees, trunk wire on the trunk layers, flat timing and skew
 across the hierarchy, the scan shift through every chain and the floorplan
-targets. It also writes each level's figures into runs/signoff.csv (signoff
---record). No release run (`signoff run --release`) has been made.
+targets. It also writes the figures of each level that passes into
+runs/signoff.csv (signoff --record); lme_top's rows there are from the clean
+build of 150989b, the last in which it passed. No release run (`signoff run
+--release`) has been made.
 
 ## Targets and results
 
@@ -44,24 +46,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.9 ps (sign-off); lme_top +5.9 ps at the scan_out[42] output budget (sign-off), +3.2 ps flat across the hierarchy (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
-| Hold, SS and FF | no violation | lme_quad +23.1 ps SS, +9.5 ps FF (sign-off); lme_top +6.2 ps SS, +8.8 ps FF (sign-off), the same flat (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.3 ps (sign-off); lme_top -15.1 ps at the scan_out[40] output budget in func mode, 1 of 821 endpoints (sign-off), -16.2 ps flat across the hierarchy (own check); +5.9 ps in the clean build of 150989b | The clean build of c4a2408, and repeater clusters after the clock tree; Clock splits outside the quads, a leaner balance, and the clean build |
+| Hold, SS and FF | no violation | lme_quad +23.1 ps SS, +9.7 ps FF (sign-off); lme_top +9.2 ps SS, +7.5 ps FF (sign-off), +5.3 ps and +5.9 ps flat (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
 | Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, Clock splits outside the quads, a leaner balance, and the clean build |
+| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, The clean build of c4a2408, and repeater clusters after the clock tree |
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
-| SLVT cells | at most 35% | 1.2% quad, 5.0% top, 2.1% of the whole engine (routed) | own check targets, Clock splits outside the quads, a leaner balance, and the clean build |
-| Clock transition | 50 ps | quad: 43.1 ps at SS on all 6,421 tree pins (own check); top: 51.2 ps at SS at u_quad3_core_clk_buffer22275/A, 1 of 7,646 tree pins over (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
-| Data transition | 80 ps | both levels: no pin over at any corner (sign-off) | Clock splits outside the quads, a leaner balance, and the clean build |
-| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.22% VDD, 1.07% VSS (sign-off) | Clock splits outside the quads, a leaner balance, and the clean build |
-| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | Clock splits outside the quads, a leaner balance, and the clean build |
-| Core skew across the hierarchy | 100 ps | 86.2 ps at SS, 50.3 ps at FF, SRAM leads included (own flat check) | Clock splits outside the quads, a leaner balance, and the clean build |
-| Trunk wire on trunk layers | at least 95% | 95.4% quad, 94.2% top (own check) | Clock splits outside the quads, a leaner balance, and the clean build |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | Clock splits outside the quads, a leaner balance, and the clean build (sign-off) |
+| SLVT cells | at most 35% | 1.2% quad, 5.0% top, 2.1% of the whole engine (routed) | own check targets, The clean build of c4a2408, and repeater clusters after the clock tree |
+| Clock transition | 50 ps | quad: 43.8 ps at SS on all 6,421 tree pins (own check); top: 38.4 ps at SS on all 7,598 tree pins (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Data transition | 80 ps | both levels: no pin over at any corner (sign-off) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.26% VDD, 1.09% VSS (sign-off) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Core skew across the hierarchy | 100 ps | 81.4 ps at SS, 52.8 ps at FF, SRAM leads included (own flat check) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 95.3% top (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | The clean build of c4a2408, and repeater clusters after the clock tree (sign-off) |
 
 ## Layout of the repository
 
