@@ -161,8 +161,66 @@ again at 8 threads.
 At global route the scan_out[41] path still passes 15 BUFx2 and BUFx3 spaced
 12 to 14 um apart along the east channel (wire22550 to wire22536), about 26 ps
 each: repair_design's chain for a long wire, not a cluster. Why it spaces
-them so closely on the M6 and M7 wire model has not been found. The trial
-went on through routing and both ECO rounds; see the section below.
+them so closely has not been found: on the same wire model, the resizer
+gives 63 ps for a BUFx2 driving 100 um and a longest wire of 301 um.
+
+The trial went on through the detailed route, both ECO rounds and the final
+stage, and was judged by ``signoff run --only slack,electrical,clocks`` with
+its own output folder and by the flat timing and clock slew checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lme_top
+     - Clean build of c4a2408
+     - Trial
+   * - Detailed route: router markers, trunk share
+     - 3 (two clock nets at quad edges), 95.3%
+     - 3 (the same two nets), 95.3%
+   * - First ECO round, routed: setup, pins over 80 ps
+     - +0.1 ps, 5
+     - +4.6 ps, 9
+   * - Second ECO round, routed: setup, pins over 80 ps
+     - -8.7 ps, 0
+     - +13.1 ps, 0
+   * - Sign-off slack at SS (func)
+     - -15.1 ps at scan_out[40], fail
+     - +5.9 ps at scan_out[40], 42 of 42 items pass
+   * - Sign-off electrical
+     - 13 of 13
+     - 13 of 13
+   * - Flat timing, SS: setup, hold, skew
+     - -16.2 ps, +5.3 ps, 81.4 ps
+     - +3.5 ps, +7.8 ps, 81.2 ps: pass
+   * - Flat timing, FF: hold, skew
+     - +5.9 ps, 52.8 ps
+     - +6.2 ps, 53.7 ps
+   * - Trunk share after the final stage
+     - 95.3%
+     - 95.3%
+   * - Clock slew, worst tree pin at SS (own check)
+     - 38.4 ps, pass
+     - 54.7 ps, 14 of 7,598 pins over 50 ps: fail
+   * - Sign-off clocks (slew at TT, port skew)
+     - pass (32.1 ps, 36.3 ps)
+     - fail: 51.2 ps at TT, 8 pins over; port skew 37.4 ps
+
+The trial closes the setup miss but fails the clock slew check on one leaf
+net: all 14 pins over 50 ps hang on clock_delay146_net (30 registers of
+u_copy_arbiter and the copy port, driven by a BUFx12f at 140.3, 267.0 um),
+54.7 ps at SS, 51.2 ps at TT, 50.8 ps at FF. The net is the same in both
+builds (47.4 um routed in the clean build, 47.7 um in the trial, with a
+little more of it on M6 and M7 in the trial), its driver has not moved, its
+30 loads are the same SDFHx1 cells, and its driver's input comes from the same
+clkbuf_leaf_69_core_clk_regs with one load; the repair pass removed no clock
+tree cell (844 tree cells in both databases after the tree repair).
+Why its pins read 16 ps slower has not been found: the slew arriving at the
+driver's input and the coupling of the wires around it have not been
+compared. Sign-off's clock check fails on the same net: slew/func/TT 51.2 ps
+at the same pin, 8 of 5,663 pins over (clean build of c4a2408: 32.1 ps worst;
+clean build of 150989b: 37.9 ps at this pin, the worst then too). So the
+trial, as it stands, would not sign off either; the leaf must be understood
+before the next clean build. Port skew in the trial: 37.4 ps at SS (limit 47).
 
 Weaknesses and open points
 --------------------------
@@ -175,4 +233,5 @@ Weaknesses and open points
 - The main global route of lme_top still takes 22 minutes and drops the trunk
   rule on two channel nets; the cause has not been found.
 - The change above has been through a trial of lme_top only, not a clean
-  build and not sign-off.
+  build and not a whole sign-off run, and in that trial one leaf net of the
+  clock tree misses the clock slew limit (above).

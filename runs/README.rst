@@ -310,6 +310,16 @@ figures are estimates. Hold is given where the run had a clock tree.
      - n/a
      - not kept
      - The clean build of c4a2408
+   * - the same trial, routed
+     - lme_top
+     - final; sign-off slack, electrical, clocks only: FAIL (clock slew)
+     - +5.9 (sign-off)
+     - 0
+     - +9.2 / +7.6 (flow report)
+     - 0
+     - 0
+     - not kept
+     - The clean build of c4a2408
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full

@@ -25,8 +25,11 @@ worst at SS), the trunk-layer share (95.3% at lme_top, 95.4% in the quad),
 scan shift and floorplan targets, except flat timing, which misses on the
 same path (-16.2 ps; skew and hold pass). signoff/pending lists both misses.
 After that commit, the repair after the clock tree removes such repeater
-clusters at lme_top as placement does; that change has been through a trial
-of lme_top only (the same run record says what it measured).
+clusters at lme_top as placement does; in a trial of lme_top only, on a copy
+of the clean build, setup then passes (+5.9 ps at scan_out[40], sign-off
+slack) but one leaf net of the clock tree misses the clock slew limit (51.2
+ps at TT in sign-off, 54.7 ps at SS in the own check), cause not found (same
+run record).
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
