@@ -100,16 +100,12 @@ with tempfile.TemporaryDirectory() as folder:
         failures += 1
     else:
         print("model_tree: good case passes, tree arcs set, setup arc shifted")
-    code, text, _ = run(folder, "bad", BAD)
-    if code == 0 or "clk max_tree fall 170.00 ps is below its min_tree 305.00 ps" not in text:
-        print(f"model_tree: the bad case did not fail as expected (exit {code}):\n{text}")
-        failures += 1
-    else:
-        print("model_tree: bad case fails: " + text.strip().splitlines()[-1])
-    code, text, _ = run(folder, "unread", UNREAD)
-    if code == 0 or "bad figure" not in text:
-        print(f"model_tree: the unread figure was not refused (exit {code}):\n{text}")
-        failures += 1
-    else:
-        print("model_tree: unread figure refused: " + text.strip().splitlines()[-1])
+    for name, shifts, message in (("bad", BAD, "clk max_tree fall 170.00 ps is below its min_tree 305.00 ps"),
+                                  ("unread", UNREAD, "bad figure")):
+        code, text, _ = run(folder, name, shifts)
+        if code == 0 or message not in text:
+            print(f"model_tree: the {name} case was not refused as expected (exit {code}):\n{text}")
+            failures += 1
+        else:
+            print(f"model_tree: {name} case refused: " + text.strip().splitlines()[-1])
 sys.exit(1 if failures else 0)
