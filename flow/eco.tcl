@@ -103,6 +103,17 @@ proc eco_figures {phase} {
   }
   dict set figures data_slew_ps_$phase [format "%.1f at %s" $worst $worst_pin]
   dict set figures data_slew_over_$phase $over
+  set worst 0.0
+  set worst_pin none
+  foreach pin [get_pins -hierarchical *] {
+    if {![llength [get_property $pin clocks]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  dict set figures clock_slew_ps_$phase [format "%.1f at %s" $worst $worst_pin]
   dict set figures setup_wns_ps_slow_$phase \
     [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
   foreach corner {fast slow} {
@@ -294,6 +305,123 @@ set_nets_dont_touch $guarded_nets 1
 puts "eco: [llength $guarded_nets] crossing nets over [format %.0f $slew_limit] ps before repair, $slew_resized drivers\
   resized ([join [dict keys $spaced_nets] {, }]), $corner_buffers buffers at a corner round a quad"
 
+# Clock leaves over the clock slew limit
+#
+# A leaf net whose pins read over 45 ps at SS on the extraction (90% of the
+# clock limit) is split: its driver, where a buffer, gets a twin of the same
+# master on the same input net, placed at the middle of the loads on the far
+# half of the net's longer side, and those loads move to the twin's own net.
+# Both halves keep one buffer stage from the leaf, so the arrival moves by
+# the driver's lighter load only. In a trial of lme_top with the tree's
+# repeater clusters removed, clock_delay146_net (a BUFx12f and 30 SDFHx1
+# over an area of 8 by 13 um) was routed as a chain that ran up to M6 and M7
+# and down again between its loads: 1,549 ohm from the driver to the far
+# pin, against 861 ohm in the clean build before with the same cells and
+# wire length, and 51.2 ps at TT at its far pins where the driver's output
+# slew was 21 ps.
+set clock_slew_limit [expr {0.9 * $::grade_max_transition_clock}]
+proc clock_nets_over {limit} {
+  sta::set_cmd_scene [sta::find_scene slow]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] <= $limit} continue
+    # By handle: the database escapes the brackets in register names, so
+    # findITerm misses the name that sta gives
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  return [dict keys $nets]
+}
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clock_splits {}
+set clock_left {}
+foreach name [clock_nets_over $clock_slew_limit] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] || [llength $loads] < 4} {
+    lappend clock_left $name
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} [$master getName]] || $input eq "NULL"
+      || [$input getNet] eq "NULL"} {
+    lappend clock_left $name
+    continue
+  }
+  set blocked 0
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    lappend clock_left $name
+    continue
+  }
+  # Loads ordered along the longer side of their box, split at the middle
+  set xs {}
+  set ys {}
+  set placed {}
+  foreach iterm $loads {
+    lassign [iterm_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $iterm $x $y]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set half [expr {[llength $placed] / 2}]
+  set halves [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+  # The half whose centre lies further from the driver goes to the twin
+  lassign [iterm_centre $driver] dx dy
+  set distances {}
+  set centres {}
+  foreach group $halves {
+    set sx 0
+    set sy 0
+    foreach item $group {
+      incr sx [lindex $item 1]
+      incr sy [lindex $item 2]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    lappend centres [list $cx $cy]
+    lappend distances [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  }
+  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+  lassign [lindex $centres $far] cx cy
+  set twin_name [$inst getName]_split
+  set twin [odb::dbInst_create $block $master $twin_name]
+  set twin_net [odb::dbNet_create $block ${name}_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [$input getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach item [lindex $halves $far] {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation $cx $cy
+  $twin setPlacementStatus PLACED
+  lappend clock_splits "$name ([llength $loads] loads, [llength [lindex $halves $far]] to $twin_name)"
+}
+puts "eco: [llength $clock_splits] clock nets over [format %.0f $clock_slew_limit] ps split\
+  ([join $clock_splits {, }]), [llength $clock_left] left ([join $clock_left {, }])"
+
 # Slew and capacitance, with the test ports freed
 #
 # A 10% margin asks for 72 ps. It is meant for the changed nets, whose
@@ -349,8 +477,14 @@ for {set round 1} {$round <= 2} {incr round} {
       set net [$port getNet]
       set load_box [$port getBBox]
     } else {
+      # The database escapes brackets in names, so a register's pin is not
+      # found by the name that sta gives, and is left to the list
       set load [$block findITerm $name]
-      if {$load eq "NULL" || ![$load isInputSignal]} continue
+      if {$load eq "NULL"} {
+        lappend slew_left $name
+        continue
+      }
+      if {![$load isInputSignal]} continue
       set net [$load getNet]
       set load_box [$load getBBox]
     }

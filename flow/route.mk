@@ -105,7 +105,7 @@ $(BUILD)/$(1)/eco.sha256: FORCE
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_route.odb | $$(ALL_ROLE_LIBS)
 	@echo "eco $(1): log in $$(@D)/5_2_eco.log"
 	@$$(call pnr_run,$$(@D)/5_2_eco.log,$$(call route_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	@grep -E '^(cells_added|nets_rerouted|data_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_2_eco.rpt
+	@grep -E '^(cells_added|nets_rerouted|data_slew|clock_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_2_eco.rpt
 
 # A second round on the first round's routing, whose extraction now covers
 # the nets that the first round changed and could only estimate
@@ -113,7 +113,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha256 $(BUILD)/$(1)/5_2_eco.odb | 
 	@echo "eco round 2 $(1): log in $$(@D)/5_3_eco.log"
 	@$$(call pnr_run,$$(@D)/5_3_eco.log,$$(call route_env,$(1)) ECO_INPUT=5_2_eco ECO_STAGE=5_3_eco \
 		$$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	@grep -E '^(cells_added|nets_rerouted|data_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_3_eco.rpt
+	@grep -E '^(cells_added|nets_rerouted|data_slew|clock_slew|setup_wns|hold_wns|drc_markers)' $$(@D)/5_3_eco.rpt
 
 # Fill, final database, netlist, DEF and parasitics, then the GDS
 $(BUILD)/$(1)/final.sha256: FORCE
