@@ -94,11 +94,11 @@ keep the results. Bench runs are the testbench's +test= runs.
      - The bank clock pins run about 40 ps early, remaining hold delay goes on
        the select and clear nets at their registers and never on the merge to
        wd_in nets, and each bank pair keeps a channel of at least 8 um of rows.
-     - routed lme_quad with hold repair off the merge nets, clean build of
-       c4a2408: the bank path keeps +13.3 ps of setup at SS after sign-off
-       extraction, the quad's worst path, with hold +9.7 ps at FF (run record
-       The clean build of c4a2408, and repeater clusters after the clock
-       tree); the
+     - routed lme_quad with hold repair off the merge nets, release run of
+       02184a4: the bank path keeps +11.3 ps of setup at SS after sign-off
+       extraction, the quad's worst path, with hold +9.4 ps at FF (run record
+       A clock leaf routed as a chain, split by the ECO, and the clean build
+       of 02184a4); the
        SRAM clock pins led their registers by 40.8 to 43.3 ps at SS in the
        clean build of a3ccae8, the last run that measured them (run record
        Trunk on its own layers, and the clean build)
@@ -110,11 +110,11 @@ keep the results. Bench runs are the testbench's +test= runs.
      - Each bump is a pad-wide set of feed points on M9, which brings the SRAMs to
        about 1.0% (estimate), and the M8 and M9 mesh is made as dense as needed.
        The split stays 1.0% per quad and 1.5% at the top.
-     - ir check at each level, clean build of c4a2408: lme_quad 0.67% on VDD
-       and 0.87% on VSS against its 1.0% share, lme_top 1.26% on VDD and
+     - ir check at each level, release run of 02184a4: lme_quad 0.67% on
+       VDD and 0.87% on VSS against its 1.0% share, lme_top 1.28% on VDD and
        1.09% on VSS against its 1.5% share, with bumps on every site of the
-       die (run record The clean build of c4a2408, and repeater clusters
-       after the clock tree)
+       die (run record A clock leaf routed as a chain, split by the ECO, and
+       the clean build of 02184a4)
    * - R11
      - Turning the top macros rested on wrong aspect figures. With 12 um side
        channels the block is 191 um wide and upright macros give 1:2.86, and

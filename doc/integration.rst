@@ -10,9 +10,11 @@ Port functions and protocols are given in the *Alkalurops-LME interface*, and
 the design behind them in the *Alkalurops-LME specification*.
 
 The slow corner is SS at 0.63 V and 100 C, the typical corner TT and the fast
-corner FF. Cells marked "release run" are filled from the record of the final
-sign-off run. Every other measured figure names the run record in runs/ that
-gives it.
+corner FF. The figures of the clock, scan and power tables come from the
+build of release 1.0, commit 02184a4: its release run, its own checks and the
+timing models of its hand-off (run record A clock leaf routed as a chain,
+split by the ECO, and the clean build of 02184a4). Every other measured figure
+names the run record in runs/ that gives it.
 
 
 Hand-off views
@@ -178,29 +180,28 @@ quads' clock pins and the top's own registers, derated as the models are.
      - TT
      - FF
    * - core_clk insertion delay, flat, earliest to latest pin
-     - release run
+     - 491.4 to 572.1 ps
      - not measured
-     - release run
+     - 282.3 to 335.5 ps
    * - core_clk skew, flat (limit 100 ps)
-     - release run
+     - 80.7 ps
      - not measured
-     - release run
+     - 53.2 ps
    * - core_clk insertion delay in the timing model, min to max
-     - release run
-     - release run
-     - release run
+     - 393.9 to 559.1 ps
+     - 296.6 to 393.3 ps
+     - 241.4 to 322.3 ps
    * - phy_clk insertion delay in the timing model, min to max
-     - release run
-     - release run
-     - release run
+     - 143.2 to 233.4 ps
+     - 109.1 to 173.8 ps
+     - 90.1 to 144.6 ps
    * - core_clk skew at the port registers (limit 47 ps)
-     - release run
-     - release run
-     - release run
+     - 36.1 ps
+     - 22.9 ps
+     - 16.1 ps
 
-For lme_quad the port register skew on core_clk is 12.2 ps at SS against the
-same 47 ps (run record Repeater clusters, layers by resistance, and a second
-ECO round). Its insertion
+For lme_quad the port register skew on core_clk is 12.1 ps at SS against the
+same 47 ps (release run). Its insertion
 delays stand in the min and max clock tree arcs of its timing models, and the
 quad's own skew is part of the flat figure above.
 
@@ -384,17 +385,17 @@ scan_en is 1.
      - u_quad q
      - core_clk
      - about 538
-     - release run
+     - 530 to 544
    * - 10q+9
      - u_quad q
      - phy_clk
      - 80
-     - release run
+     - 80
    * - 40 to 49
      - the top's own logic
      - core_clk
      - about 553
-     - release run
+     - 552 to 588
 
 The quad's own ports are scan_in[9:0] and scan_out[9:0], chains 0 to 8 on
 core_clk and chain 9 on phy_clk, which the top passes straight through. The
@@ -450,18 +451,18 @@ must be analysed again with the chip's sites.
      - 4.0 mW a 256x128 (2), 1.5 mW the 256x32
      - 4.0 mW a 256x128 (4)
    * - measured static drop, VDD
-     - release run (clean build of c4a2408: 1.26%, estimate)
+     - 1.28% (release run, estimate)
      - 0.67% (estimate)
    * - measured static drop, VSS
-     - release run (clean build of c4a2408: 1.09%, estimate)
+     - 1.09% (release run, estimate)
      - 0.87% (estimate)
    * - power of the testbench workload at TT
-     - release run (clean build of c4a2408: 175.1 mW, estimate)
+     - 175.1 mW (release run, estimate)
      - 36.85 mW a quad (estimate)
 
-The quad's figures and the clean build's are from the clean build of commit
-c4a2408 (run record The clean build of c4a2408, and repeater clusters after
-the clock tree).
+Both levels' figures are from the release run of commit 02184a4 (run record
+A clock leaf routed as a chain, split by the ECO, and the clean build of
+02184a4).
 The 19 SRAMs take 73.5 mW in all, about 0.10 mm2 of the block.
 
 
@@ -484,15 +485,17 @@ through an SRAM.
 Sign-off status
 ===============
 
-In the last clean build of both levels (commit c4a2408, run record The clean
-build of c4a2408, and repeater clusters after the clock tree), lme_quad
-passes sign-off (SIGNOFF PASS, 28 checks, setup +13.3 ps at SS) and lme_top
-fails it on one endpoint: setup -15.1 ps at scan_out[40] in func mode at SS,
-against the 100 ps output budget of the scan ports in that mode; its other 28
-checks pass. The project's flat timing check misses on the same path (-16.2
-ps at SS); its skew (81.4 ps at SS, 52.8 ps at FF) and hold (+5.3 and +5.9
-ps) pass, and so do the clock slew, trunk-layer, scan shift and floorplan
-checks. signoff/pending lists both misses with their figures. The block is
-not signed off: no release run has been made, the cells marked "release run"
-wait for it, and the hand-off's LEVEL_signoff.txt lists what the last run
-left open.
+Release 1.0 is from commit 02184a4 (run record A clock leaf routed as a
+chain, split by the ECO, and the clean build of 02184a4). One ``make signoff``
+in a fresh clone with an empty build folder built both levels and gave
+SIGNOFF PASS at both, and every own check passed: clock slew, trunk layers,
+flat timing and skew, scan shift and floorplan targets. The sign-off
+command's release run then gave SIGNOFF PASS for lme_quad (29 checks) and
+lme_top (30 checks) on the same databases, with nothing on the pending list.
+The clock, scan and power tables above carry that build's figures, and each
+level's hand-off folder holds its release report (LEVEL_signoff.txt and
+LEVEL_signoff.json) and the own checks' output.
+
+What the release does not settle: every figure on a path through an SRAM,
+the IR drop and the power are estimates (Estimates, above); lme_top's setup at
+the scan outputs holds by +9.2 ps against their 100 ps func-mode budget.

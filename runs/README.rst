@@ -320,6 +320,36 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - not kept
      - The clean build of c4a2408
+   * - clock leaf split by the ECO (second trial, from the first ECO round)
+     - lme_top
+     - final; sign-off slack, electrical, clocks only: pass
+     - +5.4 (sign-off)
+     - 0
+     - +9.2 / +5.6 (flow report, ECO)
+     - 0
+     - 0
+     - not kept
+     - A clock leaf
+   * - clean build of 02184a4, make signoff and release run
+     - lme_quad
+     - release run, PASS
+     - +11.3 (sign-off)
+     - 0
+     - +23.0 / +9.4 (sign-off)
+     - 0
+     - 0
+     - 4,278
+     - A clock leaf
+   * - clean build of 02184a4, make signoff and release run
+     - lme_top
+     - release run, PASS
+     - +9.2 (sign-off, scan_out[30])
+     - 0
+     - +9.6 / +9.5 (sign-off)
+     - 0
+     - 0
+     - 5,188
+     - A clock leaf
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -328,4 +358,8 @@ lme_quad: signed off, Reset stage and wire model of lme_top, First full pass of
 lme_top, Balanced clock trees and the second pass of lme_top, Trunk on its own
 layers, and the clean build, Repeater clusters, layers by resistance, and a second
 ECO round, Clock splits outside the quads, a leaner balance, and the clean
-build, The clean build of c4a2408, and repeater clusters after the clock tree).
+build, The clean build of c4a2408, and repeater clusters after the clock tree,
+A clock leaf routed as a chain, split by the ECO, and the clean build of
+02184a4). lme_top_route_small.png, the picture that README shows, is
+lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
+-resize 320x runs/lme_top_route_small.png.

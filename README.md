@@ -9,27 +9,28 @@ area. It is built in the ASAP7 kit at 1.0625 GHz at the slow corner with an agin
 derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 19 SRAM macros.
 
-![lme_top after routing](runs/lme_top_route.png)
+![lme_top after routing](runs/lme_top_route_small.png)
 
-**Status: lme_quad passes sign-off (SIGNOFF PASS); lme_top misses it by one
-endpoint, so no release run has been made.** One `make signoff` in a fresh
-clone with an empty build/ (commit c4a2408, run record The clean build of
-c4a2408, and repeater clusters after the clock tree) built both levels from
-the RTL, ran sign-off and the own checks in 205 minutes at 8 threads.
-lme_quad passes 28 sign-off checks (setup +13.3 ps at SS). lme_top passes 28
-of its 29 checks, among them hold, data slew, clocks, IR drop, DRC, LVS and
-routing, and fails slack: setup -15.1 ps at scan_out[40] in func mode at SS,
-one endpoint of 821, on a path through stacks of abutting repeaters at the
-edges of u_quad3. The own checks pass: clock slew at every tree pin (38.4 ps
-worst at SS), the trunk-layer share (95.3% at lme_top, 95.4% in the quad),
-scan shift and floorplan targets, except flat timing, which misses on the
-same path (-16.2 ps; skew and hold pass). signoff/pending lists both misses.
-After that commit, the repair after the clock tree removes such repeater
-clusters at lme_top as placement does; in a trial of lme_top only, on a copy
-of the clean build, setup then passes (+5.9 ps at scan_out[40], sign-off
-slack) but one leaf net of the clock tree misses the clock slew limit (51.2
-ps at TT in sign-off, 54.7 ps at SS in the own check), cause not found (same
-run record).
+**Release 1.0, from commit 02184a4. Both levels are signed off:** the sign-off
+command's release run (`signoff run --release`) gives SIGNOFF PASS for
+lme_quad (29 checks) and lme_top (30 checks), on the databases that one `make
+signoff` built from the RTL in a fresh clone with an empty build/ (run record
+A clock leaf routed as a chain, split by the ECO, and the clean build of
+02184a4). That run gave SIGNOFF PASS at both levels and passed every own
+check, in 206 minutes to both layouts at 8 threads and 42 minutes more for
+sign-off and the own checks. signoff/pending is empty.
+
+Closed: timing at SS with the aging derate (lme_quad setup +11.3 ps, lme_top
++9.2 ps at the scan_out[30] output budget, +11.0 ps flat across the
+hierarchy), hold at every corner, clock and data transition, static IR drop,
+DRC, LVS and routing, the clock skew across the hierarchy, the trunk-layer
+share, scan shift and the floorplan targets. Open: nothing that sign-off or
+the own checks judge. The weaknesses that the run records list stay open;
+the nearest to a limit is lme_top's setup at the scan outputs, which rests on
+a 100 ps func-mode budget over paths of up to 540 um and has been within 16
+ps of zero either way in the clean builds. The SRAM macros have typical
+timing views only, so every figure on a path through an SRAM, the IR drop and
+the power are estimates (doc/integration.rst, Estimates).
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
@@ -38,9 +39,9 @@ Beyond signoff, `make signoff` runs the project's own checks: clock slew at
 every pin of the trees, trunk wire on the trunk layers, flat timing and skew
 across the hierarchy, the scan shift through every chain and the floorplan
 targets. It also writes the figures of each level that passes into
-runs/signoff.csv (signoff --record); lme_top's rows there are from the clean
-build of 150989b, the last in which it passed. No release run (`signoff run
---release`) has been made.
+runs/signoff.csv (signoff --record), which the release run's record check
+compares with its own. `make release` then runs the release run at each level
+and builds the hand-off of both levels from its reports.
 
 ## Targets and results
 
@@ -49,24 +50,24 @@ placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +13.3 ps (sign-off); lme_top -15.1 ps at the scan_out[40] output budget in func mode, 1 of 821 endpoints (sign-off), -16.2 ps flat across the hierarchy (own check); +5.9 ps in the clean build of 150989b | The clean build of c4a2408, and repeater clusters after the clock tree; Clock splits outside the quads, a leaner balance, and the clean build |
-| Hold, SS and FF | no violation | lme_quad +23.1 ps SS, +9.7 ps FF (sign-off); lme_top +9.2 ps SS, +7.5 ps FF (sign-off), +5.3 ps and +5.9 ps flat (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
+| Core clock, SS 0.63 V 100 C with aging | 941.17 ps | lme_quad setup +11.3 ps; lme_top +9.2 ps at the scan_out[30] output budget in func mode, +12.0 ps between registers (release run); +11.0 ps flat across the hierarchy (own check) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Hold, SS and FF | no violation | lme_quad +23.0 ps SS, +9.4 ps FF; lme_top +9.6 ps SS, +9.5 ps FF (release run); +7.0 ps and +7.6 ps flat (own check) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
 | Lane latency, port to port | at most 4, equal on all lanes | 4 cycles, spread 0 | bench, workload run |
 | Result latency | at most 1,500 cycles | 570 (workload), 1,405 (corner case in the latency run) | bench, workload and latency runs |
 | Stall at the minimum dwell | none | 0 cycles | bench, workload run |
 | Accepted words | every word | ratio 1.0 | bench, workload run |
-| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, The clean build of c4a2408, and repeater clusters after the clock tree |
+| Partition utilization | 52% | 53.6% placed, 56.2% routed | own check targets, A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
 | Partition outline | about 1.6:1 | 169.344 x 105.84 um (1.60:1) | own check targets |
 | Block outline | about 1:2.8 | 192.672 x 546.48 um (1:2.84) | own check targets |
 | Top channels | at most 12 um | 10.8 um | own check targets |
-| SLVT cells | at most 35% | 1.2% quad, 5.0% top, 2.1% of the whole engine (routed) | own check targets, The clean build of c4a2408, and repeater clusters after the clock tree |
-| Clock transition | 50 ps | quad: 43.8 ps at SS on all 6,421 tree pins (own check); top: 38.4 ps at SS on all 7,598 tree pins (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
-| Data transition | 80 ps | both levels: no pin over at any corner (sign-off) | The clean build of c4a2408, and repeater clusters after the clock tree |
-| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.26% VDD, 1.09% VSS (sign-off) | The clean build of c4a2408, and repeater clusters after the clock tree |
-| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations | The clean build of c4a2408, and repeater clusters after the clock tree |
-| Core skew across the hierarchy | 100 ps | 81.4 ps at SS, 52.8 ps at FF, SRAM leads included (own flat check) | The clean build of c4a2408, and repeater clusters after the clock tree |
-| Trunk wire on trunk layers | at least 95% | 95.4% quad, 95.3% top (own check) | The clean build of c4a2408, and repeater clusters after the clock tree |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 17 of 20; quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | The clean build of c4a2408, and repeater clusters after the clock tree (sign-off) |
+| SLVT cells | at most 35% | 1.2% quad, 4.9% top, 2.0% of the whole engine (routed) | own check targets, A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Clock transition | 50 ps | quad: 43.7 ps at SS on all 6,421 tree pins; top: 44.4 ps at SS on all 7,592 tree pins (own check); 37.6 ps and 32.3 ps at TT (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Data transition | 80 ps | both levels: no pin over at any corner (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.28% VDD, 1.09% VSS (release run, estimate) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Core skew across the hierarchy | 100 ps | 80.7 ps at SS, 53.2 ps at FF, SRAM leads included (own flat check); port skew 12.1 ps quad, 36.1 ps top at SS against 47 ps (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 95.4% top (own check) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 18 of 20 (17 of 20 in the sign-off run of make signoff); quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 (release run) |
 
 ## Layout of the repository
 
