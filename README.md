@@ -18,19 +18,35 @@ signoff` built from the RTL in a fresh clone with an empty build/ (run record
 A clock leaf routed as a chain, split by the ECO, and the clean build of
 02184a4). That run gave SIGNOFF PASS at both levels and passed every own
 check, in 206 minutes to both layouts at 8 threads and 42 minutes more for
-sign-off and the own checks. signoff/pending is empty.
+sign-off and the own checks. signoff/pending was empty at the release; it
+now holds the two rows below.
+
+**A clean rebuild of release 1.0 failed one own check, and the release's
+layout is not repeatable.** A clean `make signoff` of commit 663233c (whose
+flow inputs are those of 02184a4) in a fresh clone with an empty build/ at 8
+threads gave another layout at both levels. At lme_top the trunk-layer check
+failed: 94.8% of the trunk wire on M6 and M7 (7,771.5 of 8,195.4 um; core_clk
+94.5%, with 413 um on M2 to M5) against 95%, where the release build read
+95.4%. Sign-off passed lme_quad again (29 checks; wire 229,835 um against
+229,868 um in the release build), and lme_top's setup read +8.2 ps against
++9.2 ps. So the released GDS cannot be rebuilt from its commit, although the
+hand-off's MANIFEST implies it, and a figure a few tenths of a percent or a
+few picoseconds from its limit passes or fails by build. Both stay open, as
+rows of signoff/pending, until release 1.0.1.
 
 Closed: timing at SS with the aging derate (lme_quad setup +11.3 ps, lme_top
 +9.2 ps at the scan_out[30] output budget, +11.0 ps flat across the
 hierarchy), hold at every corner, clock and data transition, static IR drop,
 DRC, LVS and routing, the clock skew across the hierarchy, the trunk-layer
-share, scan shift and the floorplan targets. Open: nothing that sign-off or
-the own checks judge. The weaknesses that the run records list stay open;
+share, scan shift and the floorplan targets, in the release build. Open: the
+trunk-layer share at lme_top, which a clean rebuild failed, and the
+repeatability of the build (above). The weaknesses that the run records list stay open;
 the nearest to a limit is lme_top's setup at the scan outputs, which rests on
 a 100 ps func-mode budget over paths of up to 540 um and has been within 16
 ps of zero either way in the clean builds. The SRAM macros have typical
 timing views only, so every figure on a path through an SRAM, the IR drop and
 the power are estimates (doc/integration.rst, Estimates).
+
 The RTL was frozen at commit 3e2936c (specification, RTL freeze) and changed
 once since, with its reason in the commit (lme_command, the constant bit 31 of
 the first response word).
@@ -66,7 +82,7 @@ placer's wire estimates and ideal clocks.
 | Static IR drop | 1.0% a quad, 1.5% top | quad 0.67% VDD, 0.87% VSS; top 1.28% VDD, 1.09% VSS (release run, estimate) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
 | DRC, LVS, routing | clean | both levels: DRC deck, LVS and routing pass, 0 router violations (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
 | Core skew across the hierarchy | 100 ps | 80.7 ps at SS, 53.2 ps at FF, SRAM leads included (own flat check); port skew 12.1 ps quad, 36.1 ps top at SS against 47 ps (release run) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
-| Trunk wire on trunk layers | at least 95% | 95.4% quad, 95.4% top (own check) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
+| Trunk wire on trunk layers | at least 95% | 95.4% quad, 95.4% top (own check); a clean rebuild of 663233c: top 94.8%, FAIL (open) | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.8%, 99.6%, mutants 30 of 30 and 18 of 20 (17 of 20 in the sign-off run of make signoff); quad 99.4%, 98.7%, 28 of 30 and 17 of 20 | A clock leaf routed as a chain, split by the ECO, and the clean build of 02184a4 (release run) |
 
 ## Layout of the repository
