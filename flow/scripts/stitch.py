@@ -189,9 +189,13 @@ for port, (clock, chain) in chains.items():
             scan_out.disconnect()
         scan_out.connect(source)
 
-# Tie cells left without a load
+# Tie cells left without a load, removed in name order: the database reuses
+# the freed entries for the next cells it makes, so an order that changed
+# from run to run (a set of strings, whose order follows Python's per-process
+# string hash) changed the order in which every later stage visits the
+# clock tree's cells
 removed = 0
-for name in dead_ties:
+for name in sorted(dead_ties):
     net = block.findNet(name)
     if net is None or net.getITermCount() != 1:
         continue

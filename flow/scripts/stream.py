@@ -81,5 +81,10 @@ missing = [name for name in empty if not name.startswith(EMPTY_ALLOWED)]
 if missing:
     raise RuntimeError(f"gds: {len(missing)} cells have no layout, first {missing[:5]}")
 instances = sum(1 for _ in output_top.each_inst())
-output.write(out_file)  # noqa: F821
+# Without the GDS library and structure dates, which would otherwise be the
+# time of writing, so that one layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)  # noqa: F821
 print(f"gds: {out_file} with {instances} instances, {len(empty)} empty SRAM cells")  # noqa: F821
