@@ -345,6 +345,19 @@ proc free_start {x0 y0 x1 y1} {
 # the rounds had seen them under 35 ps. Such runs also go on until no net is
 # over, for up to eight rounds, and any net left over is named. A net that
 # crosses a quad with no free point is left as it is and named too.
+# The clock nets in name order. STA gives them as a set ordered by address,
+# and the splits below take their names and their turn from this order.
+proc clock_nets_by_name {} {
+  set named {}
+  foreach net [sta::find_all_clk_nets] {
+    lappend named [list [$net getName] $net]
+  }
+  set nets {}
+  foreach item [lsort -index 0 $named] {
+    lappend nets [lindex $item 1]
+  }
+  return $nets
+}
 proc split_slow_clock_nets {target buffer {legalize 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
@@ -353,7 +366,7 @@ proc split_slow_clock_nets {target buffer {legalize 0}} {
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set slow {}
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets_by_name] {
       if {[lsearch -exact $crossing $net] >= 0} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getBTerms]]} continue

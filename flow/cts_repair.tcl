@@ -34,6 +34,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $scan_buffers scan input buffers"
 
+# Scan chain ends at lme_top, as planned repeater lines (flow/repeaters.tcl)
+if {$level eq "lme_top"} {
+  estimate_parasitics -placement
+  scan_end_repeaters
+}
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -83,7 +89,11 @@ set_case_analysis 0 $scan_enable
 set_nets_dont_touch $merge_nets 0
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it does not repeat. In two clean builds of lme_quad
+# whose databases were equal up to here, it mirrored bank_clock_tap6 in one
+# and bank_clock_tap7 in the other, two equal buffers in adjacent rows whose
+# nets gain the same from a flip, so its choice between equal nets follows
+# the order of the cells in memory, not in the database.
 check_placement -verbose
 if {$level eq "lme_top"} {
   collapse_repeater_clusters 0

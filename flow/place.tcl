@@ -397,7 +397,11 @@ set_case_analysis 0 $test_ports
 # Setup repair by sizing, threshold swap and buffering
 repair_timing -setup -skip_last_gasp
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it does not repeat. In two clean builds of lme_quad
+# whose databases were equal up to here, it mirrored bank_clock_tap6 in one
+# and bank_clock_tap7 in the other, two equal buffers in adjacent rows whose
+# nets gain the same from a flip, so its choice between equal nets follows
+# the order of the cells in memory, not in the database.
 check_placement
 if {$level eq "lme_top"} {
   collapse_repeater_clusters 0

@@ -508,6 +508,20 @@ proc block_strap_gcells {layers} {
   return $blocked
 }
 
+# Output nets of the scan end repeaters, which are routed with the trunk
+# (flow/repeaters.tcl, scan_end_repeaters)
+proc scan_end_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^scan_end\d+_\d+$} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Trunk route
 #
 # The trunk is routed globally and in detail on its own, ahead of the signal
@@ -526,6 +540,11 @@ proc route_trunk {drc_report} {
   global level trunk_layers
   set block [ord::get_db_block]
   set trunk [trunk_nets]
+  if {$level eq "lme_top"} {
+    set scan_ends [scan_end_nets]
+    puts "trunk: [llength $scan_ends] scan end nets routed with the trunk"
+    lappend trunk {*}$scan_ends
+  }
   set in_trunk [dict create]
   foreach net $trunk {
     dict set in_trunk [$net getName] 1

@@ -143,6 +143,8 @@ for clock, ports in CHAINS[level].items():
         bands[min(count - 1, placed * count // total)].append(group)
         placed += len(group.flops)
     for port, band in zip(ports, bands):
+        if block.findBTerm(f"scan_out[{port}]") is None:
+            sys.exit(f"stitch: chain {port} has no scan_out port")
         chain = order_band(band)
 
         # Both ends of a chain are port registers and must be clocked with
@@ -154,10 +156,24 @@ for clock, ports in CHAINS[level].items():
             if not gated(inst):
                 chain.insert(0, chain.pop(position))
                 break
-        ends = [position for position in range(len(chain) - 1, 0, -1) if FIRST_STAGE not in chain[position].getName()]
+        #
+        # The last flop is the one nearest the chain's scan_out pin, so that
+        # the wire from the chain's end to its port is as short as the
+        # placement allows. In func mode scan_out has only a 100 ps budget
+        # outside, and a chain that ended by band order could end far from
+        # its port: at lme_top, chain 40 ended in the rsp slice at the south
+        # edge, about 540 um from its port on the north edge.
+        port_box = block.findBTerm(f"scan_out[{port}]").getBBox()
+        port_point = ((port_box.xMin() + port_box.xMax()) / 2, (port_box.yMin() + port_box.yMax()) / 2)
+
+        def distance(position):
+            x, y = centre(chain[position])
+            return abs(x - port_point[0]) + abs(y - port_point[1])
+
+        ends = [position for position in range(1, len(chain)) if FIRST_STAGE not in chain[position].getName()]
         free_ends = [position for position in ends if not gated(chain[position])]
         if free_ends or ends:
-            chain.append(chain.pop((free_ends or ends)[0]))
+            chain.append(chain.pop(min(free_ends or ends, key=lambda position: (distance(position), -position))))
         chains[port] = (clock, chain)
 
 # Stitch
