@@ -9,8 +9,8 @@ in the order build A wrote them) this reads both and compares, in sorted
 form, what decides the layout:
 
 - each instance: master, origin, orientation and placement status;
-- each net: its pins, its routed wire (every path, point, via and pin of the
-  wire encoding, by layer and via name) and its global-route guides;
+- each net: its pins, its routed wire (every opcode and operand of the
+  wire encoding) and its global-route guides;
 - the order of the instances and nets in the database, which decides the
   order in which later stages visit them.
 
@@ -72,39 +72,14 @@ for folder in (level_a, level_b):
 
 
 def wire_ops(wire):
-    """The wire encoding as names: layers, vias and pins by name, not by id."""
-    ops = []
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-            ops.append(("path", op, layer.getName() if layer else "", decoder.getWireType()))
-        elif op == odb.dbWireDecoder.POINT:
-            ops.append(("point", *decoder.getPoint()))
-        elif op == odb.dbWireDecoder.POINT_EXT:
-            ops.append(("point_ext", *decoder.getPoint_ext()))
-        elif op == odb.dbWireDecoder.VIA:
-            ops.append(("via", decoder.getVia().getName()))
-        elif op == odb.dbWireDecoder.TECH_VIA:
-            ops.append(("tech_via", decoder.getTechVia().getName()))
-        elif op == odb.dbWireDecoder.RECT:
-            ops.append(("rect", *decoder.getRect()))
-        elif op == odb.dbWireDecoder.ITERM:
-            iterm = decoder.getITerm()
-            ops.append(("iterm", iterm.getInst().getName(), iterm.getMTerm().getName()))
-        elif op == odb.dbWireDecoder.BTERM:
-            ops.append(("bterm", decoder.getBTerm().getName()))
-        elif op == odb.dbWireDecoder.RULE:
-            rule = decoder.getRule()
-            ops.append(("rule", rule.getName() if rule else ""))
-        else:
-            ops.append(("op", op))
-    return ops
+    """The wire encoding: each opcode and its operand, in order.
+
+    Layer and via operands are ids of the technology, which both builds
+    share. Pin operands are ids of the block's pins, which are equal where
+    the instance order is equal; a difference in that order is reported on
+    its own.
+    """
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
 def digest(value):

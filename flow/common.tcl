@@ -42,3 +42,21 @@ proc set_level_wire_rc {{corners {}}} {
     set_wire_rc -signal -layers {M6 M7}
   }
 }
+
+# SPEF without the time of writing
+#
+# write_spef puts the time of writing into the header's *DATE, so that two
+# builds of one layout gave different files. The header keeps the field, as
+# the format asks, with a fixed text.
+proc write_spef_undated {path} {
+  write_spef $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*DATE "[^"]*"$} $text {*DATE "not recorded"} text]} {
+    error "write_spef_undated: no *DATE line in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}

@@ -17,7 +17,7 @@ set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_2_e
 if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
   read_db $build_dir/$eco_input.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(ECO_EXTRACT_SPEF)
+  write_spef_undated $::env(ECO_EXTRACT_SPEF)
   exit
 }
 
@@ -729,7 +729,7 @@ write_db $build_dir/${eco_stage}.odb
 # Result on its own extraction, now that the database is written
 if {[llength $changed_nets]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/${eco_stage}_routed.spef
+  write_spef_undated $build_dir/${eco_stage}_routed.spef
   read_parasitics $build_dir/${eco_stage}_routed.spef
 }
 eco_figures routed

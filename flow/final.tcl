@@ -29,7 +29,7 @@ write_verilog $build_dir/6_final.v
 # Parasitics and the hand-off constraints. Timing is reported from a session
 # for each corner (final_report.tcl).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef_undated $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_constraints
-write_sdc $build_dir/6_final.sdc
+write_sdc -no_timestamp $build_dir/6_final.sdc

@@ -12,7 +12,7 @@ read_corners [list $role]
 read_db $build_dir/6_final.odb
 set cells_before [count_cells]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final_$role.spef
+write_spef_undated $build_dir/6_final_$role.spef
 read_spef $build_dir/6_final_$role.spef
 
 set ::env(SIGNOFF_MODE) func

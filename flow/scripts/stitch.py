@@ -156,25 +156,46 @@ for clock, ports in CHAINS[level].items():
             if not gated(inst):
                 chain.insert(0, chain.pop(position))
                 break
-        #
-        # The last flop is the one nearest the chain's scan_out pin, so that
-        # the wire from the chain's end to its port is as short as the
-        # placement allows. In func mode scan_out has only a 100 ps budget
-        # outside, and a chain that ended by band order could end far from
-        # its port: at lme_top, chain 40 ended in the rsp slice at the south
-        # edge, about 540 um from its port on the north edge.
-        port_box = block.findBTerm(f"scan_out[{port}]").getBBox()
-        port_point = ((port_box.xMin() + port_box.xMax()) / 2, (port_box.yMin() + port_box.yMax()) / 2)
-
-        def distance(position):
-            x, y = centre(chain[position])
-            return abs(x - port_point[0]) + abs(y - port_point[1])
-
-        ends = [position for position in range(1, len(chain)) if FIRST_STAGE not in chain[position].getName()]
-        free_ends = [position for position in ends if not gated(chain[position])]
-        if free_ends or ends:
-            chain.append(chain.pop(min(free_ends or ends, key=lambda position: (distance(position), -position))))
         chains[port] = (clock, chain)
+
+    # Chain ends
+    #
+    # Each chain ends on the eligible flop of its clock nearest its scan_out
+    # pin, taken from whichever chain holds it, so that the wire from the
+    # chain's end to its port is only a few microns. In func mode scan_out
+    # has a budget of 100 ps outside. The quad's scan pins lie together in
+    # the corridor at the south of its east edge, while its chains run in
+    # bands over its whole height with the banks in the east half, so a
+    # chain that ended in its own band ended 57 to 201 um from its pin in a
+    # clean build of lme_quad. Eligible: not behind a clock gate where an
+    # ungated flop is left, not a synchroniser's first stage, not the first
+    # flop of a chain and not already an end. Ties go by name.
+    owner = {}
+    for port in ports:
+        for inst in chains[port][1]:
+            owner[inst.getName()] = port
+    ends = set()
+    for port in ports:
+        port_box = block.findBTerm(f"scan_out[{port}]").getBBox()
+        port_x = (port_box.xMin() + port_box.xMax()) / 2
+        port_y = (port_box.yMin() + port_box.yMax()) / 2
+        starts = {chains[other][1][0].getName() for other in ports}
+        candidates = [inst for inst in domains[clock] if inst.getName() not in starts
+                      and inst.getName() not in ends and FIRST_STAGE not in inst.getName()]
+        free = [inst for inst in candidates if not gated(inst)]
+        if not (free or candidates):
+            continue
+
+        def distance(inst):
+            x, y = centre(inst)
+            return (abs(x - port_x) + abs(y - port_y), inst.getName())
+
+        end = min(free or candidates, key=distance)
+        source = chains[owner[end.getName()]][1]
+        source.remove(end)
+        chains[port][1].append(end)
+        owner[end.getName()] = port
+        ends.add(end.getName())
 
 # Stitch
 dead_ties = set()
