@@ -345,15 +345,17 @@ proc free_start {x0 y0 x1 y1} {
 # the rounds had seen them under 35 ps. Such runs also go on until no net is
 # over, for up to eight rounds, and any net left over is named. A net that
 # crosses a quad with no free point is left as it is and named too.
-# The clock nets in name order. STA gives them as a set ordered by address,
-# and the splits below take their names and their turn from this order.
-proc clock_nets_by_name {} {
-  set named {}
+# The clock nets in the order of their database ids, which is the order in
+# which they were made. STA gives them as a set ordered by address, which
+# mostly follows the same order but is not bound to it, and the splits
+# below take their turn and their names from this order.
+proc clock_nets_in_order {} {
+  set numbered {}
   foreach net [sta::find_all_clk_nets] {
-    lappend named [list [$net getName] $net]
+    lappend numbered [list [$net getId] $net]
   }
   set nets {}
-  foreach item [lsort -index 0 $named] {
+  foreach item [lsort -integer -index 0 $numbered] {
     lappend nets [lindex $item 1]
   }
   return $nets
@@ -366,7 +368,7 @@ proc split_slow_clock_nets {target buffer {legalize 0}} {
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set slow {}
-    foreach net [clock_nets_by_name] {
+    foreach net [clock_nets_in_order] {
       if {[lsearch -exact $crossing $net] >= 0} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
