@@ -34,8 +34,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $scan_buffers scan input buffers"
 
-# Scan chain ends at lme_top, as planned repeater lines (flow/repeaters.tcl)
+# Scan chain ends at lme_top, as planned repeater lines (flow/scan_ends.tcl)
 if {$level eq "lme_top"} {
+  source flow/scan_ends.tcl
   estimate_parasitics -placement
   scan_end_repeaters
 }

@@ -37,6 +37,10 @@ LAYOUT_GDS_lme_top := $(CELL_GDS) $(BUILD)/lme_quad/6_final.gds
 
 ROUTE_COMMON := flow/common.tcl flow/corners.tcl flow/trunk.tcl
 
+# Scripts of the repair after the tree that only one level runs
+CTS_SCRIPTS_lme_quad :=
+CTS_SCRIPTS_lme_top := flow/scan_ends.tcl
+
 # Environment of every OpenROAD stage from the clock tree on
 route_env = LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) SDC=$(PNR_SDC_$(1)) QT_QPA_PLATFORM=offscreen \
 	SLOW_LIBS='$(call level_libs,$(1),slow)' FAST_LIBS='$(call level_libs,$(1),fast)' \
@@ -76,7 +80,7 @@ $(BUILD)/$(1)/4_3_scan.odb: $(BUILD)/$(1)/4_2_tree.odb
 	@grep '^scan:' $$(@D)/4_3_scan.log
 
 $(BUILD)/$(1)/cts.sha256: FORCE
-	@$$(STAMP) $$@ --var 'DONT_USE=$$(DONT_USE_CELLS)' $$(ROUTE_COMMON) flow/repeaters.tcl flow/cts_repair.tcl $$(PNR_SDC_$(1))
+	@$$(STAMP) $$@ --var 'DONT_USE=$$(DONT_USE_CELLS)' $$(ROUTE_COMMON) flow/repeaters.tcl flow/cts_repair.tcl $$(CTS_SCRIPTS_$(1)) $$(PNR_SDC_$(1))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha256 $(BUILD)/$(1)/4_3_scan.odb | $$(ALL_ROLE_LIBS)
 	@echo "cts repair $(1): log in $$(@D)/4_cts.log"

@@ -509,7 +509,7 @@ proc block_strap_gcells {layers} {
 }
 
 # Output nets of the scan end repeaters, which are routed with the trunk
-# (flow/repeaters.tcl, scan_end_repeaters)
+# (flow/scan_ends.tcl)
 proc scan_end_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
