@@ -330,6 +330,35 @@ foreach name $trunk_layers($level) {
 }
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+# Only trunk nets whose pins span 10 um or more get the rule. The spacing
+# is there for the coupling along a long run, which a net of a few microns
+# between abutted clock cells does not have, and at lme_top such nets made
+# the first global route overflow: after 25 extra iterations on the tree of
+# a trial build, five gcells still overflowed, each holding short ruled
+# nets of a delay chain or a split (clock_delay29 to 39 at x = 99 to 100 um,
+# y = 310 to 311 um; clock_split225 and 385 at x = 46 um, y = 255 um), and
+# the router went on to drop the rule from nets one round at a time. With
+# the rule only on nets of 10 um or more (127 of the 745), the same route
+# ended in 7 extra iterations with no overflow, and with it on none in 3.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set ruled_span [expr {10 * $dbu}]
+set short_nets 0
 set trunk_nets 0
 foreach net [sta::find_all_clk_nets] {
   set trunk [expr {![behind_gate $net]}]
@@ -340,11 +369,15 @@ foreach net [sta::find_all_clk_nets] {
     }
   }
   if {$trunk && [$net getITermCount] > 0} {
+    if {[pin_span $net] < $ruled_span} {
+      incr short_nets
+      continue
+    }
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
   }
 }
-puts "cts: $trunk_nets trunk nets on rule clock_trunk"
+puts "cts: $trunk_nets trunk nets on rule clock_trunk, $short_nets trunk nets under [expr {$ruled_span / $dbu}] um without it"
 
 # Constraints against the built tree
 set ::clock_tree_built 1
