@@ -14,9 +14,12 @@
 # the line leaves at the port's row. At 80 um on M7 (12.5 ohm/um) a stage is
 # about 1 kohm and 20 fF, which a BUFx12f drives in well under the slew
 # limit, so that a line costs about 40 ps a stage, against about 1 ps/um
-# before. The repeaters are kept from later repair, and their output nets
-# are routed with the clock trunk on M6 and M7 (flow/trunk.tcl). Returns
-# the number of repeaters added.
+# before. The nets that the repeaters drive are kept from later repair, and
+# are routed with the clock trunk on M6 and M7 (flow/trunk.tcl). The
+# repeaters themselves are not kept: the first of a line is a load of its
+# source net, which repair may need to buffer for its other loads, and
+# repair cannot insert a buffer ahead of a kept cell (RSZ-3006 in a trial
+# of lme_top). Returns the number of repeaters added.
 proc scan_end_repeaters {{spacing_um 80.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -162,10 +165,9 @@ proc scan_end_repeaters {{spacing_um 80.0}} {
       incr index -1
       incr added
     }
-    # Kept from later repair once the line stands: a buffer cannot be
-    # inserted ahead of a cell that is kept
+    # The line's own nets are kept from later repair once it stands
     foreach inst $line {
-      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
     incr lines
   }
