@@ -190,6 +190,14 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# Two builds of one commit, compared stage by stage and file by file
+# (checks/repeat_build.py): make repeat LEVEL=lme_quad OTHER_BUILD=DIR, with
+# DIR the other build's folder (the one that holds LEVEL/)
+.PHONY: repeat
+repeat:
+	@test -n "$(OTHER_BUILD)" || { echo "repeat: set OTHER_BUILD to the other build's folder"; exit 1; }
+	@./checks/repeat_build.py $(LEVEL) $(BUILD) $(OTHER_BUILD)
+
 # Every level to GDS, then the sign-off command and the project's checks.
 # Each step runs even when an earlier one failed, and the target fails at the
 # end if any did. The sign-off runs write their figures into runs/signoff.csv,

@@ -51,7 +51,8 @@ of every file that leaves the level. It names the first stage that differs.
        take their turn and names from the nets' names rather than from
        STA's set of clock nets, which is ordered by address.
    * - 3439d72
-     - none: every stage database equal (1_1_outline to 6_final)
+     - none: every stage database of lme_quad equal (1_1_outline to
+       6_final)
      - 6_final.sdc and the SPEF files differ only in their date lines; DEF,
        GDS, netlist, abstract and every timing view equal
      - write_sdc and write_spef write the time of writing; the GDS writer
@@ -94,9 +95,174 @@ of lme_quad (the 4_1_scan database of a build of 663233c), cts.tcl gave:
      - 67 + 44
      - 353.8 ps
 
-By name, the tree of lme_quad had 454 trunk nets with 1,302 pins where the
+By name, the tree of lme_quad had 454 trunk nets with 1,302 cell pins where the
 release flow had 360 with 1,113, and its trunk share fell to 94.2% in the
 builds of 21174aa (below). The splits now take their turn from the
 database id, the order in which the nets were made, which the address
 order followed in these builds by chance. That a split's outcome depends on
 this turn at all is listed as a weakness.
+
+Two builds of 21174aa
+~~~~~~~~~~~~~~~~~~~~~
+
+With these fixes, two builds of commit 21174aa side by side at 8 threads gave
+the same lme_quad: checks/repeat_build.py passed every stage (1_1_outline,
+1_floorplan, 2_pdn, 3_place, 4_1_scan, 4_2_tree, 4_3_scan, 4_cts, 5_1_grt,
+5_route, 5_2_eco, 6_final) and all 18 files that leave the level, among
+them 6_final.gds (sha256 03e9baab...3855), 6_final.def (0e16dade...a17e),
+6_final.v, the three SPEF files, the abstract and the three timing views.
+lme_top, built on that quad in both clones, was equal at every stage that
+both reached (1_1_outline to 4_cts); the builds were then stopped, because
+their scan-out lines (below) stopped the repair after global route. A
+second pair of lme_top builds, of the commit with that fixed, is recorded
+under The full flow at lme_top below.
+
+checks/repeat_build.py was seen to fail: on the two builds of 663233c (first
+stage 4_2_tree) and of 425063c (first stage 4_cts), as the table says.
+``make repeat LEVEL=... OTHER_BUILD=DIR`` runs it.
+
+Chain ends at their pins
+------------------------
+
+The worst setup path of lme_top in the release build ran from u_quad3's
+clock pin to its scan_out[0] pin in 658 ps and then over about 480 um to
+scan_out[30]. In a build of 3439d72 (4_1_scan database), the chains' last
+flops lay 57 to 201 um from their scan_out pins, chain 0 at 57 um: the
+quad's ten scan pins lie together at y = 20.3 to 21.6 um on the east edge,
+in the corridor south of the banks, while the chains fill bands over the
+whole height and the east half of the upper bands is SRAM. The quad's
+insertion and its clock-to-output are the rest of the 658 ps.
+
+The stitch now ends each chain on the eligible flop of its clock nearest
+its scan_out pin, taken from whichever chain holds it (not gated where an
+ungated one is left, not a synchroniser's first stage, not a chain's first
+flop; ties by name). The nine core_clk chains of lme_quad then end 8.4 to
+34.1 um from their pins, on forwarded-word registers of the corridor; the
+phy_clk chain still ends 156.8 um away, since every phy_clk flop lies at
+the west edge. At lme_top the ten top chains end on the top's flops nearest
+the north-east ports, 224 to 245 um away (two in the channel between
+u_quad0 and u_quad1, eight at the strip's north-east corner).
+
+Scan-out lines at lme_top
+-------------------------
+
+Each scan_out wire of lme_top longer than 80 um is now a planned line
+(flow/scan_ends.tcl, in the repair after the tree): the repeaters that
+repair had left on it are removed, and BUFx12f go 2 um from the source and
+then at equal steps of at most 80 um along the path through the east side
+channel; the lines' nets are kept from later repair and are routed with the
+trunk on M6 and M7. In a build of 21174aa with this change: 50 lines, 194
+buffers added, 80 earlier repeaters removed. On the placement estimate
+(M6 and M7 wire, routed quad views) scan_out[30], from u_quad3's
+scan_out[0], read 465 ps from the quad's clock pin to its scan_out pin,
+then six stages of 27 to 43 ps, 998 ps in all, and +439 ps of slack at
+SS; the same port's path had 12 buffers and 478 ps of wire in the release
+build. Routed figures are under The full flow at lme_top.
+
+Global route of lme_top
+-----------------------
+
+The first global route of lme_top was read with flow/scripts/grt_probe.tcl
+on the 4_cts database of a trial top (21174aa's tree, 745 trunk nets with
+the double-spacing rule), with -allow_congestion and a congestion report
+after 25 iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule on
+     - Extra iterations
+     - Overflow at the end
+     - Runtime
+   * - all 745 trunk nets (as before)
+     - 50, then a second round of 50; at iteration 25 five gcells over
+       (usage 200 to 600 against 18 to 26), the rule dropped from
+       clock_split9_net22276 (GRT-0273)
+     - not reached: the probe was stopped in its second round
+     - stopped after 14 min
+   * - none
+     - 3
+     - 0
+     - 1 min 55 s
+   * - nets whose pins span 4 um or more (263)
+     - 9
+     - 0
+     - 2 min 47 s
+   * - nets whose pins span 10 um or more (127)
+     - 7
+     - 0
+     - 2 min 9 s
+
+The five gcells at iteration 25 held nothing but short ruled nets, each
+counted at 200: clock_split385_net22652 and clock_split225_net22492 at
+x = 45.6 to 47.3 um, y = 254.8 um, and clknet_3_4_0_core_clk_regs with the
+delay chain clock_delay29 to 39 at x = 99.2 to 100.3 um, y = 310.1 to
+311.2 um, all in the strip. The rule's extra spacing is for the coupling of
+a long run, which a net of a few microns between abutted clock cells does
+not have, so the tree now gives the rule only to trunk nets that span
+10 um or more (commit 55133c6).
+
+Trunk share
+-----------
+
+flow/scripts/trunk_where.py reads a routed database and splits the trunk
+wire off the trunk layers by where it lies (within 1.5 um of a pin of its
+net, or a stretch of the route) and by the span of the net's pins. For
+lme_quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, database
+     - Trunk nets, pins
+     - Trunk wire, off M5-M6
+     - Share
+     - Nets under 6 um: wire, off
+   * - 21174aa (splits by name), 5_route
+     - 454, 1,304
+     - 5,410.0 um, 312.4 um (297.2 at pins)
+     - 94.2%
+     - 271 nets, 264.8 um, 130.3 um off
+   * - same, 6_final
+     - 454
+     - 5,422.7 um, 313.1 um
+     - 94.2%
+     - 271 nets
+   * - same, trunk routed alone from 5_1_grt (route_trunk only)
+     - 454
+     - 5,410.2 um, 311.2 um
+     - 94.2%
+     - 271 nets
+   * - 96cdd1f (splits by id), 5_route
+     - 360, 1,115
+     - 5,221.3 um, 240.9 um (239.9 at pins)
+     - 95.4%
+     - 211 nets, 133.2 um, 76.8 um off
+   * - 96cdd1f, trunk alone, rule off nets under 10 um
+     - 360
+     - 5,219.1 um, 236.7 um
+     - 95.5%
+     - 211 nets, 128.0 um, 77.0 um off
+
+So the wire off the trunk layers is almost all pin access, about 0.21 to
+0.24 um for each trunk pin (on M2, M3 and M4 between the cell's M1 pin and
+the first trunk layer), and the trunk route itself leaves it: the main
+detailed route and the ECO do not add to it. It does not follow the power
+straps: binned by the distance of each pin from the nearest M5 strap edge
+(0 to 2.25 um and beyond, a scratch walk of the 21174aa database), the
+pins carried 0.31 to 0.51 um each with no trend. The share is therefore set
+by the number of trunk pins against the trunk's length, and the short nets
+between adjacent clock cells (delay chains of the balance, splits, taps,
+gated-branch roots and the tree builder's single-load buffer pairs) are
+about half off the trunk layers. The splits by name had added 94 trunk
+nets and 189 pins, which took the share from 95.4% to 94.2%; by id it is
+back at the release's 95.4%, still within half a percent of the limit. Taking
+the rule off the short nets does not move it (95.5%).
+
+This item stays open: the share holds only as long as the tree keeps its
+number of short nets. Fixes that would act at this cause, not yet tried: a
+slower cell for the balance's delay chains, so that a chain needs fewer
+cells; a gated branch's root buffer and single-load buffer pairs removed
+where the gate or the upper buffer can drive the loads; and the balance's
+common delay put above a fork rather than in each of its branches. The
+figures for lme_top are under The full flow at lme_top.
