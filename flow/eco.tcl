@@ -617,10 +617,18 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized, [llength $cha
 # routes at its moved pins (GRT-0703). The mode reroutes only the nets whose
 # pins differ from those that it saw on opening, so one pin of each changed
 # net is held off while it opens.
+# A net kept from repair, such as a scan-out line's (flow/scan_ends.tcl),
+# refuses the disconnect (ODB-0372), so it is let go for the moment and kept
+# again once its pin is back.
 set held_pins {}
+set kept_nets {}
 foreach net $changed_nets {
   set pins [concat [$net getITerms] [$net getBTerms]]
   if {[llength $pins] < 2} continue
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
   set pin [lindex $pins 0]
   $pin disconnect
   lappend held_pins $pin $net
@@ -632,6 +640,9 @@ set edge_blockages [block_quad_edges]
 global_route -start_incremental
 foreach {pin net} $held_pins {
   $pin connect $net
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
 }
 
 # The changed nets' layers are chosen by resistance at lme_top, as at

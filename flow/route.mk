@@ -96,7 +96,7 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha256 $(BUILD)/$(1)/4_cts.odb | $$
 
 # Detailed route
 $(BUILD)/$(1)/route.sha256: FORCE
-	@$$(STAMP) $$@ $$(ROUTE_COMMON) flow/route.tcl
+	@$$(STAMP) $$@ $$(ROUTE_COMMON) flow/quad_edges.tcl flow/route.tcl
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sha256 $(BUILD)/$(1)/5_1_grt.odb | $$(ALL_ROLE_LIBS)
 	@echo "route $(1): log in $$(@D)/5_route.log"

@@ -1,6 +1,7 @@
 # Detailed route and antenna check
 
 source flow/corners.tcl
+source flow/quad_edges.tcl
 source flow/trunk.tcl
 set started [clock seconds]
 read_corners {slow fast}

@@ -121,13 +121,27 @@ proc scan_end_repeaters {{spacing_um 80.0}} {
       incr removed_total [llength $old]
     }
 
-    # Stages: one at the source, then equal steps of at most spacing_um
-    set first [expr {2.0 * $dbu}]
-    set rest [expr {$length - $first}]
-    set steps [expr {int(ceil($rest / $spacing))}]
+    # Stages: one near the source, one at the corner where the path turns
+    # into the east channel, and equal steps of at most spacing_um along
+    # each leg, so that every net of the line runs straight along a channel
+    # rather than up over a quad. In a trial that alone did not keep the
+    # trunk route from taking some line nets over a quad's east part
+    # (flow/trunk.tcl blocks M6 over the quads for that route). A source
+    # within 10 um of the channel has its first stage at the corner.
+    set corner [expr {abs($channel_x - $sx)}]
+    set first [expr {$corner <= 10.0 * $dbu ? $corner : 2.0 * $dbu}]
     set distances [list $first]
-    for {set step 1} {$step < $steps} {incr step} {
-      lappend distances [expr {$first + $rest * $step / double($steps)}]
+    foreach {from to} [list $first $corner $corner $length] {
+      set leg [expr {$to - $from}]
+      if {$leg <= 0} continue
+      set steps [expr {int(ceil($leg / $spacing))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set distance [expr {$from + $leg * $step / double($steps)}]
+        # The path's far end is the port buffer itself
+        if {$distance < $length - $dbu} {
+          lappend distances $distance
+        }
+      }
     }
     set load_iterm $target
     set line {}

@@ -567,6 +567,17 @@ proc route_trunk {drc_report} {
 
   set blocked [block_strap_gcells $trunk_layers($level)]
 
+  # At lme_top, M7 is blocked at the quads' east and west edges for this
+  # global route too, as in the global route stage (flow/quad_edges.tcl).
+  # Without it, in a trial with the scan-out lines, the trunk's detailed
+  # route left 34 M6 shorts after three iterations, each up to
+  # 6.1 um inside a quad's edge on its M6 and its supply pins: 32 on the
+  # lines along the east channel, 2 on a delay net at u_quad2's west edge.
+  # With it, 14 shorts were left, all on lines (cause not found).
+  if {$level eq "lme_top"} {
+    lappend blocked {*}[block_quad_edges]
+  }
+
   # Half the trunk layers' capacity is held back, so that the router spreads
   # the trunk where it runs together. In the west channel of lme_top, where
   # many branches run side by side, the detailed router otherwise ran a 56 um

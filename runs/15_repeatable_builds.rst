@@ -111,6 +111,13 @@ the same lme_quad: checks/repeat_build.py passed every stage (1_1_outline,
 5_route, 5_2_eco, 6_final) and all 18 files that leave the level, among
 them 6_final.gds (sha256 03e9baab...3855), 6_final.def (0e16dade...a17e),
 6_final.v, the three SPEF files, the abstract and the three timing views.
+The flow's final report of that quad read setup +16.7 ps at SS and hold
++22.6 ps SS and +10.6 ps FF, with 0 router markers. Sign-off of it in the
+first clone was stopped part-way, when the build was stopped: every check
+that had finished passed (lock, placement, grid, size, structure, macros,
+design, crossings, parasitics, electrical, corners, slack, lvs, equiv,
+routing, bench, coverage, exceptions, clocks, constrained, sdc), and the
+rest did not run, so it is no sign-off.
 lme_top, built on that quad in both clones, was equal at every stage that
 both reached (1_1_outline to 4_cts); the builds were then stopped, because
 their scan-out lines (below) stopped the repair after global route. A
@@ -266,3 +273,68 @@ cells; a gated branch's root buffer and single-load buffer pairs removed
 where the gate or the upper buffer can drive the loads; and the balance's
 common delay put above a fork rather than in each of its branches. The
 figures for lme_top are under The full flow at lme_top.
+
+The full flow at lme_top
+------------------------
+
+Two builds of lme_top of commit 4401678 side by side at 8 threads, on the
+lme_quad of the builds of 21174aa (copied, with its stage stamps held, since
+the quad's flow files changed in between only where the quad does not run
+them; the quad there has the splits by name), each from an empty lme_top
+folder. The second was stopped after global route to give the first the
+machine; the two were equal at every stage up to then (1_1_outline to
+5_1_grt).
+
+- Tree (ID order): splits in eight rounds 29, 15, 3, 1, 1, 1, 1, 1 (52),
+  where the builds of 21174aa with splits by name took 29, 15, 23, 37, 61,
+  68, 68, 68 (369) and a latest sink of 631.9 ps against 571.1 ps; of the
+  303 nets that the rule may take, the 113 of 10 um or more have it.
+- Global route: 9 extra iterations, no overflow, no rule dropped, 2 min 44
+  s; the whole stage with its repairs 7 min 37 s, against 22 to 39 minutes
+  in the clean builds of c4a2408 and 02184a4. Setup on the global routes
+  -23.5 ps before the stage's repair and -114.8 ps after it (the reset
+  path from core_rst_n to u_rsp_slice.reset_stage, and u_core_reset.stage2
+  to the cfg slice), hold +21.8 ps SS and +7.8 ps FF.
+- Trunk route: the lines and the trunk left 28 M6 shorts for 45 iterations
+  and 5 at the end. A separate run of the trunk route alone on the same
+  global route, stopped after three iterations, listed 34 shorts on M6
+  with a quad and its supply pins, up to 6.1 um inside its east or west
+  edge (32 on the scan-out lines, 2 on clock_delay46_net at u_quad2's west
+  edge). The global route stage blocks M7 at the quads' edges, and the
+  trunk route did not. Its trunk share there was 95.1% (7,624.0 um, 373.7 um off M6 and
+  M7, 622 trunk nets).
+- Main detailed route: it ended with 3 router markers, on
+  clock_delay46_net, scan_end40_2_net and scan_end49_3_net.
+- ECO: its first round stopped (ODB-0372) when it held a pin of each net to
+  reroute off its net and a line's net, kept from repair, refused it. The
+  ECO now lets such a net go for that moment and keeps it again after. Its
+  repair before the stop read +3.4 ps setup at SS on its own estimate, hold
+  +13.1 ps SS and +5.4 ps FF, 22 data pins over 80 ps (126.5 ps worst at
+  _22093_/A1) and 37.9 ps worst clock pin.
+
+Trunk route shorts at the quads' edges, three trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial ran the trunk route alone (flow/trunk.tcl, route_trunk) with its
+detailed route stopped after three iterations, and counted the markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk route
+     - Markers after three iterations
+   * - as in 4401678, on the trial's global route
+     - 44: 34 M6 shorts with a quad (32 on lines, 2 on clock_delay46_net),
+       10 at the core_clk port on M4 and V3
+   * - M7 blocked at the quads' edges
+     - 22: 14 M6 shorts on lines at 0.3 to 6.4 um inside u_quad0 and
+       u_quad1, 8 at the core_clk port
+   * - and the lines cut at their corners, so that every line net is
+       straight (4_cts and global route run again)
+     - 22: 14 M6 shorts on lines, now on nets whose pins both lie in the
+       east channel, at 0.3 to 6.1 um inside u_quad0 and u_quad1
+   * - and M6 blocked over each quad, 0.3 um inside its edges, for the
+       trunk's global route
+     - 22, the same 14 shorts at the same places: the blockage changed
+       nothing, so the global route had not put those nets on M6 over the
+       quads; the change was not kept

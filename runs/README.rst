@@ -350,6 +350,36 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 5,188
      - A clock leaf
+   * - two clean builds of 663233c side by side, 8 threads
+     - lme_quad
+     - repair after the tree (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Repeatable builds
+   * - two builds of 21174aa side by side, 8 threads, equal at every stage
+     - lme_quad
+     - final (sign-off stopped part-way, every check run passed)
+     - +16.7 (flow's final report)
+     - 0
+     - +22.6 / +10.6 (flow's final report)
+     - 0
+     - 0
+     - n/a
+     - Repeatable builds
+   * - two builds of 4401678 on that quad, equal through global route
+     - lme_top
+     - ECO (first build; second stopped after global route)
+     - -114.8 (global route, after its repair)
+     - -8,553.6
+     - +21.8 / +7.8 (global route)
+     - 0 (9 extra iterations)
+     - 3 markers after the main route
+     - n/a
+     - Repeatable builds
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -360,6 +390,7 @@ layers, and the clean build, Repeater clusters, layers by resistance, and a seco
 ECO round, Clock splits outside the quads, a leaner balance, and the clean
 build, The clean build of c4a2408, and repeater clusters after the clock tree,
 A clock leaf routed as a chain, split by the ECO, and the clean build of
-02184a4). lme_top_route_small.png, the picture that README shows, is
+02184a4, Repeatable builds, chain ends at their ports, and the top's scan-out
+lines). lme_top_route_small.png, the picture that README shows, is
 lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
 -resize 320x runs/lme_top_route_small.png.

@@ -34,6 +34,29 @@ hand-off's MANIFEST implies it, and a figure a few tenths of a percent or a
 few picoseconds from its limit passes or fails by build. Both stay open, as
 rows of signoff/pending, until release 1.0.1.
 
+**Since release 1.0: the flow only, with the same RTL; release 1.0.1 is not
+made yet.** The causes of the unrepeatable build were found and fixed: the
+scan stitch removed tie cells in the order of a Python set, so that the
+tree's cells took other database entries in each build; optimize_mirroring
+chose between equal flips by memory address and is no longer run; the
+tree's clock-net splits took their turn from STA's address-ordered set and
+now take it from the nets' database ids; SPEF, the final SDC and the GDS
+carried the time of writing. Two builds of one commit side by side at 8
+threads then gave the same lme_quad at every stage and the same GDS, DEF,
+netlist, SPEF, abstract and timing views, and two builds of lme_top were
+equal through global route (checks/repeat_build.py, `make repeat`). Each
+scan chain now ends on the flop nearest its scan_out pin, and each of
+lme_top's scan_out wires over 80 um is a planned line of BUFx12f through the
+east channel, routed with the trunk on M6 and M7 (+439 ps at scan_out[30]
+on the placement estimate, where the release build had +9.2 ps routed).
+lme_top's first global route now ends in 9 extra iterations with no
+overflow and no rule dropped, in 2 min 44 s, since the trunk's spacing rule
+stays off trunk nets under 10 um. Still open: the trunk-layer share, about
+95.1% to 95.5% at both levels in trial builds, which rests on the number of
+short trunk nets; a clean build of the final commit, twice, with sign-off;
+and release 1.0.1. Run record: Repeatable builds, chain ends at their
+ports, and the top's scan-out lines.
+
 Closed: timing at SS with the aging derate (lme_quad setup +11.3 ps, lme_top
 +9.2 ps at the scan_out[30] output budget, +11.0 ps flat across the
 hierarchy), hold at every corner, clock and data transition, static IR drop,
