@@ -338,3 +338,37 @@ detailed route stopped after three iterations, and counted the markers.
      - 22, the same 14 shorts at the same places: the blockage changed
        nothing, so the global route had not put those nets on M6 over the
        quads; the change was not kept
+
+Other trials
+------------
+
+- optimize_mirroring and the trunk share: the repair after the tree was run
+  again on the 4_3_scan database of a build of 3439d72 with
+  optimize_mirroring put back, and then global route and the detailed
+  route at 4 threads. The short two-pin trunk nets' pins came 0.88 um apart
+  on average against 0.97 um without it, and 340 of the 850 trunk cells
+  were mirrored against 36, but the trunk share after routing was 94.3%
+  against 94.2%: mirroring was not what held the release build at 95.4%.
+
+Weaknesses found here
+---------------------
+
+- How many splits the tree takes depends on the turn in which each round's
+  buffers are placed and legalised; the turn is now fixed, but a small
+  change elsewhere can still move the count a long way (369 splits against
+  52 at lme_top with the same tree and another turn).
+- The scan-out lines' nets are kept from repair, so a line net routed badly
+  would not be repaired by the flow or the ECO.
+- The trunk route still leaves M6 shorts with the quads on some scan-out
+  line nets near the quads' east edges (14 after three iterations in a
+  trial); the main detailed route and the ECO reroute them, and their
+  cause is not found.
+- The repair in the global route stage of the trial top took setup at SS
+  from -23.5 ps to -114.8 ps on the global routes (reset paths and the cfg
+  slice); not read further.
+- The lme_top trials were built on a quad copied from another build with
+  its stage stamps held, not from a clean checkout; the repeatability of a
+  clean build of the final commit at both levels is not shown.
+- Repeatability was shown at 8 threads on one machine, with two clones of
+  the same path length; builds in folders of other path lengths, or at
+  other thread counts, were not compared.

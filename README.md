@@ -53,8 +53,10 @@ lme_top's first global route now ends in 9 extra iterations with no
 overflow and no rule dropped, in 2 min 44 s, since the trunk's spacing rule
 stays off trunk nets under 10 um. Still open: the trunk-layer share, about
 95.1% to 95.5% at both levels in trial builds, which rests on the number of
-short trunk nets; a clean build of the final commit, twice, with sign-off;
-and release 1.0.1. Run record: Repeatable builds, chain ends at their
+short trunk nets; M6 shorts that the trunk route leaves on some scan-out
+line nets at the quads' east edges, for the main route and the ECO to
+clear; a clean build of the final commit, twice, with sign-off; and release
+1.0.1. Run record: Repeatable builds, chain ends at their
 ports, and the top's scan-out lines.
 
 Closed: timing at SS with the aging derate (lme_quad setup +11.3 ps, lme_top
