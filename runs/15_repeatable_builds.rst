@@ -312,8 +312,21 @@ machine; the two were equal at every stage up to then (1_1_outline to
   +13.1 ps SS and +5.4 ps FF, 22 data pins over 80 ps (126.5 ps worst at
   _22093_/A1) and 37.9 ps worst clock pin.
 
-Trunk route shorts at the quads' edges, three trials
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- Scan outputs, routed: on the ECO's extraction of the routed trial top
+  (5_route with 5_2_eco_input.spef, slow corner, func mode, before the ECO's
+  repair), every scan_out port met its 100 ps budget by +354.9 ps or more
+  (scan_out[38] worst, then [37], [33], [32], [31]); scan_out[30] read
+  +402.7 ps, with 465.0 ps from u_quad3's clock pin to its scan_out[0] and
+  six line stages of 25.8 to 50.7 ps, where the release build's sign-off
+  read +9.2 ps at the same port. The worst setup path of the design on that
+  extraction was -77.8 ps before the ECO's repair, +3.4 ps after it on the
+  ECO's own estimate. These are the flow's figures, not sign-off's.
+- Picture: runs/lme_top_route_trial_4401678.png, the route stage's picture
+  of the trial top scaled to 600 pixels wide by ImageMagick (convert
+  route.png -resize 600x).
+
+Trunk route shorts at the quads' edges, four trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each trial ran the trunk route alone (flow/trunk.tcl, route_trunk) with its
 detailed route stopped after three iterations, and counted the markers.
