@@ -47,8 +47,9 @@ netlist, SPEF, abstract and timing views, and two builds of lme_top were
 equal through global route (checks/repeat_build.py, `make repeat`). Each
 scan chain now ends on the flop nearest its scan_out pin, and each of
 lme_top's scan_out wires over 80 um is a planned line of BUFx12f through the
-east channel, routed with the trunk on M6 and M7 (+439 ps at scan_out[30]
-on the placement estimate, where the release build had +9.2 ps routed).
+east channel, routed with the trunk on M6 and M7: on the flow's extraction
+of a routed trial top, every scan_out port met its budget by +354.9 ps or
+more (scan_out[30] +402.7 ps, where release 1.0's sign-off read +9.2 ps).
 lme_top's first global route now ends in 9 extra iterations with no
 overflow and no rule dropped, in 2 min 44 s, since the trunk's spacing rule
 stays off trunk nets under 10 um. Still open: the trunk-layer share, about
