@@ -264,7 +264,8 @@ gated-branch roots and the tree builder's single-load buffer pairs) are
 about half off the trunk layers. The splits by name had added 94 trunk
 nets and 189 pins, which took the share from 95.4% to 94.2%; by id it is
 back at the release's 95.4%, still within half a percent of the limit. Taking
-the rule off the short nets does not move it (95.5%).
+the rule off the short nets does not move it (95.5%). lme_top, routed in the
+trial below, reads 94.98% and fails.
 
 This item stays open: the share holds only as long as the tree keeps its
 number of short nets. Fixes that would act at this cause, not yet tried: a
@@ -312,6 +313,11 @@ machine; the two were equal at every stage up to then (1_1_outline to
   +13.1 ps SS and +5.4 ps FF, 22 data pins over 80 ps (126.5 ps worst at
   _22093_/A1) and 37.9 ps worst clock pin.
 
+- Trunk share of the routed trial top (5_route, checks/trunk_layers.py
+  with --database): 94.98% (printed 95.0%), 7,235.6 of 7,618.4 um on M6 and M7, a FAIL
+  (core_clk 94.6% over 604 trunk nets, phy_clk 98.4% over 18).
+  trunk_where.py: 382.7 um off, 364.4 um of it at pins; the 394 nets under
+  6 um hold 187.6 um of trunk wire, 130.0 um of it off the trunk layers.
 - Scan outputs, routed: on the ECO's extraction of the routed trial top
   (5_route with 5_2_eco_input.spef, slow corner, func mode, before the ECO's
   repair), every scan_out port met its 100 ps budget by +354.9 ps or more

@@ -52,9 +52,10 @@ of a routed trial top, every scan_out port met its budget by +354.9 ps or
 more (scan_out[30] +402.7 ps, where release 1.0's sign-off read +9.2 ps).
 lme_top's first global route now ends in 9 extra iterations with no
 overflow and no rule dropped, in 2 min 44 s, since the trunk's spacing rule
-stays off trunk nets under 10 um. Still open: the trunk-layer share, about
-95.1% to 95.5% at both levels in trial builds, which rests on the number of
-short trunk nets; M6 shorts that the trunk route leaves on some scan-out
+stays off trunk nets under 10 um. Still open: the trunk-layer share, which
+rests on the number of short trunk nets: lme_quad 95.4%, and lme_top 94.98%
+in the routed trial top, where the own check fails it (7,235.6 of 7,618.4
+um); M6 shorts that the trunk route leaves on some scan-out
 line nets at the quads' east edges, for the main route and the ECO to
 clear; a clean build of the final commit, twice, with sign-off; and release
 1.0.1. Run record: Repeatable builds, chain ends at their
