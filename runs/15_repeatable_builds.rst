@@ -1,5 +1,5 @@
 Repeatable builds, chain ends at their ports, and the top's scan-out lines
-=========================================================================
+==========================================================================
 
 A clean ``make signoff`` of release 1.0's commit 663233c, whose flow inputs
 are those of 02184a4, did not give the release's layout at either level, and
@@ -58,7 +58,7 @@ of every file that leaves the level. It names the first stage that differs.
      - write_sdc and write_spef write the time of writing; the GDS writer
        wrote its dates too, without them since 425063c
      - The final SDC is written with -no_timestamp and every SPEF with the
-       fixed header text *DATE "not recorded" (commit 21174aa).
+       fixed header text ``*DATE "not recorded"`` (commit 21174aa).
 
 The other candidates were ruled out from the scripts: no stage reads the
 clock except for its own run time in a report, no step of the flow iterates
