@@ -311,7 +311,13 @@ machine; the two were equal at every stage up to then (1_1_outline to
   ECO now lets such a net go for that moment and keeps it again after. Its
   repair before the stop read +3.4 ps setup at SS on its own estimate, hold
   +13.1 ps SS and +5.4 ps FF, 22 data pins over 80 ps (126.5 ps worst at
-  _22093_/A1) and 37.9 ps worst clock pin.
+  _22093_/A1) and 37.9 ps worst clock pin. Run again with that change, the
+  first round, after its reroute and on its own extraction, read setup
+  -3.5 ps at SS, hold +13.0 ps SS and +5.4 ps FF, 7 data pins over 80 ps
+  (88.3 ps worst at wire23326/A), 38.0 ps worst clock pin and 0 router
+  markers: the three markers of the main route, two of them on line nets,
+  were cleared. The second round was still running when this was written,
+  and the trial has had no sign-off run.
 
 - Trunk share of the routed trial top (5_route, checks/trunk_layers.py
   with --database): 94.98% (printed 95.0%), 7,235.6 of 7,618.4 um on M6 and M7, a FAIL
