@@ -41,8 +41,8 @@ tree's cells took other database entries in each build; optimize_mirroring
 chose between equal flips by memory address and is no longer run; the
 tree's clock-net splits took their turn from STA's address-ordered set and
 now take it from the nets' database ids; SPEF, the final SDC and the GDS
-carried the time of writing. Two builds of one commit side by side at 8
-threads then gave the same lme_quad at every stage and the same GDS, DEF,
+carried the time of writing. Two builds of one commit (21174aa) side by
+side at 8 threads then gave the same lme_quad at every stage and the same GDS, DEF,
 netlist, SPEF, abstract and timing views, and two builds of lme_top were
 equal through global route (checks/repeat_build.py, `make repeat`). Each
 scan chain now ends on the flop nearest its scan_out pin, and each of
@@ -55,11 +55,11 @@ overflow and no rule dropped, in 2 min 44 s, since the trunk's spacing rule
 stays off trunk nets under 10 um. Still open: the trunk-layer share, which
 rests on the number of short trunk nets: lme_quad 95.4%, and lme_top 94.98%
 in the routed trial top, where the own check fails it (7,235.6 of 7,618.4
-um); M6 shorts that the trunk route leaves on some scan-out
-line nets at the quads' east edges, for the main route and the ECO to
-clear; a clean build of the final commit, twice, with sign-off; and release
-1.0.1. Run record: Repeatable builds, chain ends at their
-ports, and the top's scan-out lines.
+um); M6 shorts that the trunk route leaves on some scan-out line nets at
+the quads' east edges, cause not found, which the ECO cleared in the trial;
+a clean build of the final commit, twice, with sign-off; and release
+1.0.1. Run record: Repeatable builds, chain ends at their ports, and the
+top's scan-out lines.
 
 Closed: timing at SS with the aging derate (lme_quad setup +11.3 ps, lme_top
 +9.2 ps at the scan_out[30] output budget, +11.0 ps flat across the
@@ -67,8 +67,8 @@ hierarchy), hold at every corner, clock and data transition, static IR drop,
 DRC, LVS and routing, the clock skew across the hierarchy, the trunk-layer
 share, scan shift and the floorplan targets, in the release build. Open: the
 trunk-layer share at lme_top, which a clean rebuild failed, and the
-repeatability of the build (above). The weaknesses that the run records list stay open;
-the nearest to a limit is lme_top's setup at the scan outputs, which rests on
+repeatability of the build (above). The weaknesses that the run records
+list stay open; in release 1.0 the nearest to a limit is lme_top's setup at the scan outputs, which rests on
 a 100 ps func-mode budget over paths of up to 540 um and has been within 16
 ps of zero either way in the clean builds. The SRAM macros have typical
 timing views only, so every figure on a path through an SRAM, the IR drop and
