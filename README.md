@@ -141,6 +141,7 @@ project's sign-off command, which judges what the flow builds.
     make own-checks                  # the own checks alone, on the final databases
     make handoff LEVEL=lme_top       # also lme_quad: the signed-off views, report and checks for integration
     make release                     # signoff's release run at each level, then the hand-off of both from it
+    make repeat LEVEL=lme_quad OTHER_BUILD=DIR   # compare this build with another build of the same commit, stage by stage
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
 tests, a case for the hand-off's timing model shifter (which must refuse a
