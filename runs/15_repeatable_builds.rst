@@ -316,8 +316,11 @@ machine; the two were equal at every stage up to then (1_1_outline to
   -3.5 ps at SS, hold +13.0 ps SS and +5.4 ps FF, 7 data pins over 80 ps
   (88.3 ps worst at wire23326/A), 38.0 ps worst clock pin and 0 router
   markers: the three markers of the main route, two of them on line nets,
-  were cleared. The second round was still running when this was written,
-  and the trial has had no sign-off run.
+  were cleared. The second round, on its own extraction after its reroute,
+  read setup +6.6 ps at SS, hold +13.1 ps SS and +5.5 ps FF, no data pin
+  over 80 ps (74.6 ps worst at wire18274/A), 38.0 ps worst clock pin and 0
+  router markers.
+  The trial has had no final stage and no sign-off run.
 
 - Trunk share of the routed trial top (5_route, checks/trunk_layers.py
   with --database): 94.98% (printed 95.0%), 7,235.6 of 7,618.4 um on M6 and M7, a FAIL
