@@ -380,6 +380,26 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 3 markers after the main route
      - n/a
      - Repeatable builds
+   * - clean make signoff of 4b7883e, twice (release 1.0.1)
+     - lme_quad
+     - sign-off and release run
+     - +15.5
+     - 0
+     - +9.4 worst
+     - 0
+     - 0
+     - 4,275.88
+     - Release 1.0.1
+   * - clean make signoff of 4b7883e, twice (release 1.0.1)
+     - lme_top
+     - sign-off and release run
+     - +6.0
+     - 0
+     - +10.5 / +8.7
+     - 0 (12 extra iterations)
+     - 0
+     - 5,233.68
+     - Release 1.0.1
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -391,6 +411,6 @@ ECO round, Clock splits outside the quads, a leaner balance, and the clean
 build, The clean build of c4a2408, and repeater clusters after the clock tree,
 A clock leaf routed as a chain, split by the ECO, and the clean build of
 02184a4, Repeatable builds, chain ends at their ports, and the top's scan-out
-lines). lme_top_route_small.png, the picture that README shows, is
+lines, Release 1.0.1: two clean builds of one commit). lme_top_route_small.png, the picture that README shows, is
 lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
 -resize 320x runs/lme_top_route_small.png.
