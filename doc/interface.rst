@@ -442,6 +442,18 @@ Each lane moves the PHY's shadow sampler with a four-phase handshake at mrg_*:
    falls. It raises mrg_req again only for a new point, or for the same point
    after a PHY reset, and never while mrg_ack reads high.
 
+Within a measurement the lane requests the points of its window sweep by sweep.
+The point at row i and step j has the phase code phase_start + j × phase_step
+and the offset code offset_start + i × offset_step (ctl_desc fields). In release
+1.1 the rows of a sweep run in order, even rows from step 0 up to phase_count - 1
+and odd rows from phase_count - 1 down to step 0. So within a sweep each request
+differs from the one before in one code only, the phase code by exactly
+phase_step or the offset code by exactly offset_step (no change where that step
+is 0), and every sweep starts at row 0, step 0. A repeated point keeps its
+codes and its place in this order. Releases 1.0 and 1.0.1 run every row from
+step 0 up. The *Alkalurops-LME specification* gives an example under Sweep
+sequencer.
+
 The codes change only in the cycle in which mrg_req rises and are held until the
 next rise. They are not changed by either reset, and are undefined from power-up
 until the first request. The PHY must raise mrg_ack only while mrg_req is high,
@@ -864,7 +876,8 @@ For example, a lane is halfway through the dwell of point (row 3, step 7) when
 phy_rst_n pulses for 10 phy_clk cycles. Its sums for the point are dropped. Once
 the reset has ended and mrg_ack reads low, mrg_req rises again with the codes of
 the same point, and after the handshake, settle and a full dwell the point's
-update is pushed once.
+update is pushed once. Row 3 is odd, so the next request is for step 6 of the
+same row (release 1.1).
 
 
 Requests that meet on one resource

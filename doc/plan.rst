@@ -277,6 +277,57 @@ offset_step and column j the phase code phase_start + j × phase_step, for i bel
 offset_count and j below phase_count. The top refuses a window that leaves the
 6-bit code range, so the codes never wrap.
 
+In release 1.1 the raster is serpentine. Within a sweep the rows run in order,
+and even rows (0, 2, ...) run from column 0 up to phase_count - 1, while odd
+rows run from phase_count - 1 down to column 0. Between two points of one sweep
+only one code moves, by exactly one step: the phase code by phase_step along a
+row, or the offset code by offset_step from one row to the next, with the phase
+code held. A step of 0 is allowed, and then that code does not move at all.
+Every sweep starts at row 0, column 0, so the move from the last point of a
+sweep to the first point of the next is the only larger one. We do this to keep
+the PHY's shadow sampler from jumping across the window between two points. The
+point index is still row × 32 + column, so the map, the walk and the results do
+not depend on the order. Releases 1.0 and 1.0.1 run every row from column 0 up.
+
+For example, take phase_start 10, phase_step 4 and phase_count 3, offset_start
+40, offset_step 2 and offset_count 3, and two sweeps. The lane requests its
+points in this order:
+
+.. csv-table::
+   :header: "Sweep", "Row", "Column", "Phase code", "Offset code", "Point index"
+   :widths: 15, 15, 15, 18, 18, 19
+
+   0, 0, 0, 10, 40, 0
+   0, 0, 1, 14, 40, 1
+   0, 0, 2, 18, 40, 2
+   0, 1, 2, 18, 42, 34
+   0, 1, 1, 14, 42, 33
+   0, 1, 0, 10, 42, 32
+   0, 2, 0, 10, 44, 64
+   0, 2, 1, 14, 44, 65
+   0, 2, 2, 18, 44, 66
+   1, 0, 0, 10, 40, 0
+   1, 0, 1, 14, 40, 1
+   1, 0, 2, 18, 40, 2
+   1, 1, 2, 18, 42, 34
+   1, 1, 1, 14, 42, 33
+   1, 1, 0, 10, 42, 32
+   1, 2, 0, 10, 44, 64
+   1, 2, 1, 14, 44, 65
+   1, 2, 2, 18, 44, 66
+
+With three rows the first sweep ends at the far corner (phase code 18, offset
+code 44), and the return to (10, 40) moves both codes. With an even number of
+rows a sweep ends at column 0 of its last row, and the return moves only the
+offset code. With phase_count 1 or offset_count 1 both orders are the same.
+
+The sequencer keeps a direction bit, which is cleared at START and at the end of
+a sweep and toggles at the end of each row before the last. With it, the end
+column and the signed phase increment (phase_step or its negative) of the
+current row are held in registers, so the row-end compare and the code adder
+start from registers as in release 1.0, and a turn adds no logic in front of
+them. The column counter counts down in odd rows.
+
 For each point the sequencer:
 
 1. hands the codes to lme_margin_port and waits for the handshake to complete,
@@ -310,6 +361,11 @@ core_clk edges to pass the synchroniser, and the counts lag the sample port by
 two stages, so the push waits until such a reset would have been seen. A PHY
 reset during step 1 needs no repeat, because the margin port issues the request
 again after the reset.
+
+A stall or a repeat holds the point and so the direction of its row, and the
+next point pushed is the next one in the order above. Every measurement starts
+at row 0, column 0, whatever row a STOP or a core reset ended the previous one
+in.
 
 After the last point of the last sweep has been pushed, the lane waits until its
 queue is empty and no update of the lane is left in the bank pipeline, then
@@ -1172,7 +1228,9 @@ The RTL is frozen at commit 3e2936c, whose only change to rtl/ gave the packet
 slices their reset stage (see Reset scheme), after the first full pass of both
 levels. The testbench, the flow and the constraints still change. Any later
 change to rtl/ needs a reason from a report, a review finding or a failing
-test, and its commit names that reason.
+test, and its commit names that reason. Release 1.1 leaves rtl/ as frozen. Its
+change to the sweep sequencer is the patch eco/serpentine/rtl.patch, which
+make eco-rtl applies to a copy of rtl/ in build/eco/serpentine/rtl.
 
 Open points
 ===========
