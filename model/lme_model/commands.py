@@ -63,9 +63,11 @@ class Engine:
 
     Every lane begins in CLEAR; finish_clears() ends those jobs. A measurement runs
     as measure(), grant() and finish_walk(), or all three through run().
+    serpentine selects the point order of release 1.1 (see raster()).
     """
 
-    def __init__(self):
+    def __init__(self, serpentine=False):
+        self.serpentine = serpentine
         self.lanes = [Lane() for _ in range(LANES)]
         self.pending_notice = {}
         self.last_notice = LANES - 1
@@ -146,7 +148,7 @@ class Engine:
         lane = self.lanes[index]
         if lane.state != MEASURE:
             raise RuntimeError("lane %d is not measuring" % index)
-        for update in updates(lane.descriptor, point_sums):
+        for update in updates(lane.descriptor, point_sums, self.serpentine):
             lane.map.apply(update)
         lane.state = COPY
 

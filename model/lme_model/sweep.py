@@ -65,11 +65,19 @@ class Descriptor(namedtuple("Descriptor", [name for name, _ in DESCRIPTOR_FIELDS
         return cls(**fields)
 
 
-def raster(descriptor):
+def raster(descriptor, serpentine=False):
+    """Points in request order.
+
+    Releases 1.0 and 1.0.1 run every row from column 0 up. Release 1.1 is
+    serpentine: odd rows run from the last column down to column 0.
+    """
     for sweep in range(descriptor.sweeps):
         for row in range(descriptor.offset_count):
             offset = descriptor.offset_start + row * descriptor.offset_step
-            for column in range(descriptor.phase_count):
+            columns = range(descriptor.phase_count)
+            if serpentine and row % 2:
+                columns = reversed(columns)
+            for column in columns:
                 phase = descriptor.phase_start + column * descriptor.phase_step
                 yield Point(sweep, row, column, phase, offset, row * 32 + column)
 
@@ -94,9 +102,9 @@ def dwell_sums(counts, dwell):
     return errors, transitions
 
 
-def updates(descriptor, point_sums):
+def updates(descriptor, point_sums, serpentine=False):
     """Updates in push order; point_sums(point) gives the dwell sums of one point."""
-    for point in raster(descriptor):
+    for point in raster(descriptor, serpentine):
         errors, transitions = point_sums(point)
         yield Update(point.index, sat16(errors), sat16(transitions))
 

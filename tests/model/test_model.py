@@ -195,6 +195,74 @@ class SweepTest(unittest.TestCase):
         self.assertEqual([p.index for p in points[:6]], [0, 1, 2, 32, 33, 34])
         self.assertEqual(points[6:], [p._replace(sweep=1) for p in points[:6]])
 
+    def test_serpentine_three_rows(self):
+        # the worked example of the specification's sweep sequencer section
+        descriptor = Descriptor.from_config(config(phase=(10, 4, 3), offset=(40, 2, 3), ber=(1, 1, 2)))
+        points = list(raster(descriptor, serpentine=True))
+        self.assertEqual(len(points), 18)
+        self.assertEqual(
+            [(p.row, p.column, p.phase, p.offset, p.index) for p in points[:9]],
+            [
+                (0, 0, 10, 40, 0),
+                (0, 1, 14, 40, 1),
+                (0, 2, 18, 40, 2),
+                (1, 2, 18, 42, 34),
+                (1, 1, 14, 42, 33),
+                (1, 0, 10, 42, 32),
+                (2, 0, 10, 44, 64),
+                (2, 1, 14, 44, 65),
+                (2, 2, 18, 44, 66),
+            ],
+        )
+        self.assertEqual(points[9:], [p._replace(sweep=1) for p in points[:9]])
+
+        # the release order of the same window
+        points = list(raster(descriptor))
+        self.assertEqual([(p.row, p.column) for p in points[3:6]], [(1, 0), (1, 1), (1, 2)])
+
+    def test_serpentine_even_rows(self):
+        descriptor = Descriptor.from_config(config(phase=(0, 1, 4), offset=(0, 1, 2), ber=(1, 1, 2)))
+        points = list(raster(descriptor, serpentine=True))
+        self.assertEqual([p.sweep for p in points], [0] * 8 + [1] * 8)
+        self.assertEqual([p.row for p in points], ([0] * 4 + [1] * 4) * 2)
+        self.assertEqual([p.column for p in points], [0, 1, 2, 3, 3, 2, 1, 0] * 2)
+        self.assertEqual([p.phase for p in points], [p.column for p in points])
+
+    def test_single_column_and_single_row(self):
+        one_column = Descriptor.from_config(config(phase=(7, 5, 1), offset=(3, 1, 3), ber=(1, 1, 2)))
+        one_row = Descriptor.from_config(config(phase=(3, 2, 4), offset=(9, 1, 1), ber=(1, 1, 2)))
+        for serpentine in (False, True):
+            points = list(raster(one_column, serpentine))
+            self.assertEqual([(p.sweep, p.row, p.column, p.phase, p.offset) for p in points[:3]], [(0, 0, 0, 7, 3), (0, 1, 0, 7, 4), (0, 2, 0, 7, 5)])
+            self.assertEqual(points[3:], [p._replace(sweep=1) for p in points[:3]])
+            points = list(raster(one_row, serpentine))
+            self.assertEqual([(p.sweep, p.column, p.phase, p.index) for p in points], [(s, c, 3 + 2 * c, c) for s in (0, 1) for c in range(4)])
+
+    def test_serpentine_moves_one_code_by_one_step(self):
+        for phase_count in (1, 2, 3, 32):
+            for offset_count in (1, 2, 3, 4, 32):
+                descriptor = Descriptor.from_config(config(phase=(0, 1, phase_count), offset=(1, 2, offset_count), ber=(1, 1, 2)))
+                points = list(raster(descriptor, serpentine=True))
+                for sweep in (0, 1):
+                    in_sweep = [p for p in points if p.sweep == sweep]
+                    self.assertEqual((in_sweep[0].row, in_sweep[0].column), (0, 0))
+                    self.assertEqual(sorted(p.index for p in in_sweep), [p.index for p in raster(descriptor) if p.sweep == sweep])
+                    for before, after in zip(in_sweep, in_sweep[1:]):
+                        move = (after.phase - before.phase, after.offset - before.offset)
+                        self.assertIn(move, [(1, 0), (-1, 0), (0, 2)], (phase_count, offset_count, before, after))
+
+    def test_orders_give_one_map(self):
+        descriptor = Descriptor.from_config(config(phase=(0, 2, 32), offset=(0, 2, 8), dwell=61, ber=(1, 4, 3)))
+        point_sums = eye_sums(Eye(30, 8, 6, 2), 10, 61)
+        maps = []
+        for serpentine in (False, True):
+            lane_map = LaneMap()
+            for update in updates(descriptor, point_sums, serpentine):
+                lane_map.apply(update)
+            maps.append(lane_map.words())
+        self.assertEqual(maps[0], maps[1])
+        self.assertNotEqual(maps[0], [0] * 256)
+
     def test_descriptor_fields(self):
         descriptor = Descriptor.from_config(config(phase=(1, 2, 3), offset=(4, 5, 6), dwell=0x1234, settle=0xABCD, ber=(0xFF, 31, 0x81)))
         value = descriptor.ctl_desc()
@@ -224,10 +292,11 @@ class SweepTest(unittest.TestCase):
                 # one idle cycle in every 17, as at the nominal word rate
                 yield word, shadow_word(word, errors), cycle % 17 != 16
 
-        self.assertEqual(
-            list(updates(descriptor, word_sums(descriptor, words_at))),
-            list(updates(descriptor, eye_sums(eye, 6, 7))),
-        )
+        for serpentine in (False, True):
+            self.assertEqual(
+                list(updates(descriptor, word_sums(descriptor, words_at), serpentine)),
+                list(updates(descriptor, eye_sums(eye, 6, 7), serpentine)),
+            )
 
     def test_settle_words_not_counted(self):
         descriptor = Descriptor.from_config(config(phase=(0, 1, 1), offset=(0, 1, 1), dwell=2, settle=2))
@@ -424,6 +493,21 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.status_word(9), 0x7704)
         self.assertEqual(engine.next_notice(), packets.notice(9, 0x77))
         self.assertIsNone(engine.next_notice())
+
+    def test_point_order_of_each_release(self):
+        for serpentine, second_row in ((False, [32, 33]), (True, [33, 32])):
+            engine = Engine(serpentine)
+            engine.finish_clears()
+            configure(engine, 4, config(phase=(0, 1, 2), offset=(0, 1, 2), ber=(1, 4, 1)))
+            engine.handle(packets.start(4, 0x21))
+            visited = []
+
+            def point_sums(point):
+                visited.append(point.index)
+                return 0, 0
+
+            engine.measure(4, point_sums)
+            self.assertEqual(visited, [0, 1] + second_row)
 
     def test_stop_discards_measurement(self):
         engine = ready_engine()
