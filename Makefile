@@ -134,3 +134,4 @@ ci:
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include eco/eco.mk
