@@ -135,3 +135,4 @@ ci:
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/tb.mk

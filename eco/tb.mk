@@ -1,0 +1,69 @@
+# Serpentine raster: the testbench patch on a copy of tb/, run on the patched and on the release RTL
+
+SERPENTINE_TB_PATCH := eco/serpentine/tb.patch
+SERPENTINE_TB_ROOT := $(BUILD)/eco/serpentine
+SERPENTINE_SIM_DIR := $(SERPENTINE_TB_ROOT)/sim
+SERPENTINE_TESTS ?= workload packets starts descriptor latency saturate core_reset phy_reset reset_min serpentine
+SERPENTINE_SIM_THREADS ?= 2
+SERPENTINE_CORE_PERIOD := 0.94117
+VERILATOR ?= verilator
+VERILATOR_VERSION := $(shell $(VERILATOR) --version 2>/dev/null)
+
+# The bench sees the design as sign-off does: lme_top's file list, the
+# project's macro and clock gate models, and the patched bench
+SERPENTINE_TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lme_top.json"))["files"]))')
+SERPENTINE_BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+SERPENTINE_BENCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module lme_tb
+
+$(SERPENTINE_TB_ROOT)/tb.sha256: FORCE
+	@$(STAMP) $@ $(SERPENTINE_TB_PATCH) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.sh))
+
+# tb/ stays as frozen, since the release is still signed off with it. The
+# patch must apply exactly, as for the RTL.
+$(SERPENTINE_TB_ROOT)/tb.patched: $(SERPENTINE_TB_ROOT)/tb.sha256
+	@rm -rf $(SERPENTINE_TB_ROOT)/tb
+	@cp -R tb $(SERPENTINE_TB_ROOT)/tb
+	@echo "eco-tb: $(SERPENTINE_TB_PATCH) onto a copy of tb/ in $(SERPENTINE_TB_ROOT)/tb"
+	@patch -d $(SERPENTINE_TB_ROOT) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+		-i $(abspath $(SERPENTINE_TB_PATCH)) > $(SERPENTINE_TB_ROOT)/tb_patch.log 2>&1; \
+	status=$$?; cat $(SERPENTINE_TB_ROOT)/tb_patch.log; \
+	if [ $$status -ne 0 ] || grep -qv '^patching file ' $(SERPENTINE_TB_ROOT)/tb_patch.log; then \
+		echo "eco-tb: $(SERPENTINE_TB_PATCH) does not apply cleanly to tb/"; exit 1; \
+	fi
+	@touch $@
+
+# Bench on the patched RTL (eco) and on the frozen rtl/ (release)
+$(SERPENTINE_SIM_DIR)/release.sha256: FORCE
+	@$(STAMP) $@ --var 'VERILATOR=$(VERILATOR_VERSION)' $(SERPENTINE_TOP_FILES) $(SERPENTINE_BENCH_MODELS)
+
+$(SERPENTINE_SIM_DIR)/eco.sha256: FORCE
+	@$(STAMP) $@ --var 'VERILATOR=$(VERILATOR_VERSION)' $(SERPENTINE_BENCH_MODELS)
+
+$(SERPENTINE_SIM_DIR)/eco/lme_tb: $(SERPENTINE_SIM_DIR)/eco.sha256 $(SERPENTINE_TB_ROOT)/tb.patched $(SERPENTINE_TB_ROOT)/rtl.patched
+$(SERPENTINE_SIM_DIR)/eco/lme_tb: SERPENTINE_BENCH_RTL := $(patsubst rtl/%,$(SERPENTINE_TB_ROOT)/rtl/%,$(SERPENTINE_TOP_FILES))
+
+$(SERPENTINE_SIM_DIR)/release/lme_tb: $(SERPENTINE_SIM_DIR)/release.sha256 $(SERPENTINE_TB_ROOT)/tb.patched
+$(SERPENTINE_SIM_DIR)/release/lme_tb: SERPENTINE_BENCH_RTL := $(SERPENTINE_TOP_FILES)
+
+$(SERPENTINE_SIM_DIR)/eco/lme_tb $(SERPENTINE_SIM_DIR)/release/lme_tb:
+	@mkdir -p $(@D)
+	@echo "eco-sim: building $@, log in $(@D)/build.log"
+	@$(VERILATOR) $(SERPENTINE_BENCH_FLAGS) -j $(SERPENTINE_SIM_THREADS) --Mdir $(@D)/obj -o $(abspath $@) \
+		$(SERPENTINE_BENCH_RTL) $(SERPENTINE_BENCH_MODELS) $(SERPENTINE_TB_ROOT)/tb/lme_tb.sv > $(@D)/build.log 2>&1 \
+		|| { tail -n 30 $(@D)/build.log; exit 1; }
+
+# The release runs every row upward, so the step check must fail at the
+# first row change: from the last column of row 0 the release goes back to
+# column 0 of row 1 and moves both codes, where the serpentine order moves
+# only the offset. The run passes only if its first failure says so.
+SERPENTINE_RELEASE_FAILURE := serpentine order: lane [0-9]+ tag [0-9]+: request [0-9]+/[0-9]+ after [0-9]+/[0-9]+ changes both codes .*; expected [0-9]+/[0-9]+ at sweep 0 row 1 column
+
+.PHONY: eco-tb eco-sim eco-sim-release
+eco-tb: $(SERPENTINE_TB_ROOT)/tb.patched
+
+eco-sim: $(SERPENTINE_SIM_DIR)/eco/lme_tb
+	bash eco/serpentine/bench.sh $< $(SERPENTINE_SIM_DIR)/eco $(SERPENTINE_CORE_PERIOD) $(SERPENTINE_TESTS)
+
+eco-sim-release: $(SERPENTINE_SIM_DIR)/release/lme_tb
+	bash eco/serpentine/bench.sh --expect-fail '$(SERPENTINE_RELEASE_FAILURE)' $< $(SERPENTINE_SIM_DIR)/release \
+		$(SERPENTINE_CORE_PERIOD) serpentine
