@@ -34,3 +34,23 @@ eco-rtl: $(SERPENTINE_DIR)/rtl.patched
 
 eco-lint: $(SERPENTINE_DIR)/rtl.patched
 	$(VERILATOR) --lint-only -Wall --top-module lme_quad $(SERPENTINE_QUAD_FILES) $(SERPENTINE_LINT_MODELS)
+
+# Synthesis of the patched RTL, with the release's script and settings
+SERPENTINE_RTL_FILES := $(patsubst rtl/%,$(SERPENTINE_DIR)/rtl/%,$(RTL_FILES))
+SERPENTINE_SYNTH := $(SERPENTINE_DIR)/lme_quad.synth.v
+
+$(SERPENTINE_DIR)/synth.sha256: FORCE | $(SERPENTINE_DIR)/rtl.patched
+	@$(STAMP) $@ --var 'LEVEL=lme_quad' --var 'BLACKBOXES=$(SYNTH_BLACKBOXES_lme_quad)' \
+		--var 'DONT_USE_CELLS=$(DONT_USE_CELLS)' --var 'ABC=$(ABC_DRIVER_CELL) $(ABC_LOAD_FF)' \
+		--var 'YOSYS=$(YOSYS_VERSION)' flow/synth/synth.tcl $(SERPENTINE_RTL_FILES) $(KIT_LVT_LIBS) $(KIT_ICG_LIB) $(KIT_MACRO_LIBS)
+
+$(SERPENTINE_SYNTH): $(SERPENTINE_DIR)/synth.sha256 | $(LIB_COPIES)
+	@echo "eco-synth: log in $(@D)/yosys.log"
+	@LEVEL=lme_quad NUM_THREADS=$(NUM_THREADS) SYNTH_DIR=$(@D) RTL_FILES='$(SERPENTINE_RTL_FILES)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_lme_quad)' \
+	SYNTH_CELL_LIBS='$(SYNTH_CELL_LIBS)' SYNTH_SEQ_LIB='$(SYNTH_SEQ_LIB)' SYNTH_VIEW_LIBS='$(SYNTH_VIEW_LIBS)' \
+	SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+		$(YOSYS) -q -l $(@D)/yosys.log -c flow/synth/synth.tcl || { tail -n 30 $(@D)/yosys.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(SERPENTINE_SYNTH)
