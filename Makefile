@@ -135,4 +135,5 @@ ci:
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/layout.mk
 -include eco/tb.mk

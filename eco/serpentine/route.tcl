@@ -1,0 +1,141 @@
+# Legalisation of the patch's new cells and a route of the nets that it touched
+
+source flow/corners.tcl
+set started [clock seconds]
+read_db $build_dir/eco_1_patch.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [join $trunk_layers($level) -]
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+
+proc read_names {path} {
+  set file [open $path]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  return $names
+}
+set new_cells [dict create]
+foreach name [read_names $build_dir/eco_1_patch_cells.txt] {
+  dict set new_cells $name 1
+}
+
+# New cells only
+#
+# Every other cell is locked while the legaliser runs, so that the new ones
+# take the nearest free sites and nothing else moves.
+set locked {}
+set origins [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]] || [$inst isFixed]} continue
+  lappend locked $inst [$inst getPlacementStatus]
+  dict set origins [$inst getName] [$inst getOrigin]
+  $inst setPlacementStatus LOCKED
+}
+set before [dict create]
+foreach name [dict keys $new_cells] {
+  dict set before $name [[$block findInst $name] getOrigin]
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement
+
+set moved_others 0
+foreach {inst status} $locked {
+  if {[$inst getOrigin] ne [dict get $origins [$inst getName]]} {
+    incr moved_others
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set displacement 0.0
+set worst 0.0
+foreach name [dict keys $new_cells] {
+  lassign [dict get $before $name] x0 y0
+  lassign [[$block findInst $name] getOrigin] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set displacement [expr {$displacement + $distance}]
+  set worst [expr {max($worst, $distance)}]
+}
+if {$moved_others} {
+  error "eco route: $moved_others cells other than the new ones moved in legalisation"
+}
+puts [format "eco route: %d new cells legalised, %.2f um mean and %.2f um worst move, no other cell moved" \
+  [dict size $new_cells] [expr {$displacement / [dict size $new_cells]}] $worst]
+
+# Nets that the patch touched
+set touched {}
+foreach name [read_names $build_dir/eco_1_patch_nets.txt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: net $name of the patch is not in the database"
+  }
+  lappend touched $net
+}
+set destroyed 0
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+
+# The trunk's rule comes off for the incremental global route, as in the
+# flow's own ECO stage, and goes back on for the detailed route
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The incremental router takes as changed only the nets whose pins differ
+# from what it saw on opening, so one pin of each is held off meanwhile
+# A net kept from repair refuses the disconnect, so it is let go meanwhile.
+set held {}
+set kept {}
+foreach net $touched {
+  set pins [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $pins] < 2} continue
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept $net
+  }
+  set pin [lindex $pins 0]
+  $pin disconnect
+  lappend held $pin $net
+}
+global_route -start_incremental
+foreach {pin net} $held {
+  $pin connect $net
+}
+foreach net $kept {
+  $net setDoNotTouch 1
+}
+global_route -end_incremental -congestion_report_file $build_dir/eco_2_route_congestion.rpt
+foreach {net rule} $trunk_nets {
+  $net setNonDefaultRule $rule
+}
+
+detailed_route -output_drc $build_dir/eco_2_route_drc.rpt -output_maze $build_dir/eco_2_route_maze.log \
+  -drc_report_iter_step 10 -verbose 1
+set markers 0
+if {[file exists $build_dir/eco_2_route_drc.rpt]} {
+  set report [open $build_dir/eco_2_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+check_placement
+global_connect
+write_db $build_dir/eco_2_route.odb
+
+set summary [open $build_dir/eco_2_route.rpt w]
+puts $summary [format "%-28s %s" cells_legalised [dict size $new_cells]]
+puts $summary [format "%-28s %.2f" mean_move_um [expr {$displacement / [dict size $new_cells]}]]
+puts $summary [format "%-28s %.2f" worst_move_um $worst]
+puts $summary [format "%-28s %s" nets_rerouted [llength $touched]]
+puts $summary [format "%-28s %s" wires_destroyed $destroyed]
+puts $summary [format "%-28s %s" drc_markers $markers]
+puts $summary [format "%-28s %s" runtime_s [expr {[clock seconds] - $started}]]
+close $summary
+exec cat $build_dir/eco_2_route.rpt >@ stdout
