@@ -1,0 +1,164 @@
+# Release 1.1 of lme_quad: the serpentine raster as an ECO on the routed
+# database of release 1.0.1 (make eco-final). Modes, ports, macros and
+# crossings are those of signoff/lme_quad.toml.
+include = "signoff/lme_quad.limits.toml"
+design = "designs/lme_quad_eco.json"
+
+[files]
+synth = "build/eco/serpentine/lme_quad.synth.v"
+odb = "build/eco/serpentine/lme_quad/6_final.odb"
+gds = "build/eco/serpentine/lme_quad/6_final.gds"
+
+[frozen]
+start = "build/lme_quad/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*"]
+reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves"
+
+# Targets from the patch's plan: 1,093 cells in and 735 out, 1,789 nets
+# touched, with room for the repair round after it (17 cells and 43 nets in
+# the release's own round)
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 800
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The top's result store, which the testbench around the quad needs
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lme_quad.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lme_quad.sdc"]
+
+# Port budgets of the partition, derived in the specification from the
+# top-level budgets, the top's port buffers and the copy bus registers
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fwd_*"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "cpy_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mrg_*"
+modes = ["func"]
+output_ns = [0.0, 1.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# The tester gets 40% of the 5 ns shift period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so scan drives every reset straight from its port"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "phy_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through lme_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mrg_ack"]
+reason = "the PHY acknowledges without a clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_margin.core_req"]
+reason = "margin request level from core_clk into phy_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_margin.phy_done", "g_lane*.u_margin.phy_busy"]
+reason = "completion and busy levels from phy_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_reset.*"]
+reason = "the phy_clk reset level into core_clk, so that a point under a PHY reset is repeated"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_margin.core_phase", "g_lane*.u_margin.core_offset"]
+reason = "codes held still while the request is high; the phy side loads them after its synchronised request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# A window count is 1 to 32, and the sequencer keeps count - 1 in five bits,
+# in which 32 and 0 alike give 31, so the count's top bit carries nothing
+[[allow]]
+what = "unread_input"
+names = ["ctl_desc[17]", "ctl_desc[35]"]
+reason = "top bit of the phase and offset step counts, which count - 1 in five bits does not need"
