@@ -71,6 +71,24 @@ foreach name [read_names $build_dir/eco_1_patch_nets.txt] {
   }
   lappend touched $net
 }
+# Nets that an earlier session found with a pin that the router could not
+# reach (DRT-1231, below)
+set access_file $build_dir/eco_2_route_access_nets.txt
+set session [expr {[info exists ::env(SERPENTINE_ROUTE_SESSION)] ? $::env(SERPENTINE_ROUTE_SESSION) : 1}]
+if {$session == 1} {
+  file delete $access_file
+}
+set access_nets {}
+if {[file exists $access_file]} {
+  set access_nets [read_names $access_file]
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ni $touched} {
+    lappend touched $net
+  }
+}
+puts "eco route: session $session, [llength $touched] nets to reroute, [llength $access_nets] of them for pin access"
 set destroyed 0
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -117,8 +135,40 @@ foreach {net rule} $trunk_nets {
   $net setNonDefaultRule $rule
 }
 
-detailed_route -output_drc $build_dir/eco_2_route_drc.rpt -output_maze $build_dir/eco_2_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+# Detailed route
+#
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the patch did not touch, beside the new cells: in the first session,
+# g_lane[1].u_margin.core_req's D pin in the third iteration. As in the
+# flow's own ECO stage, the session then starts again from the patch with
+# those nets rerouted as well.
+set route_log $build_dir/eco_2_route_detailed.log
+if {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/eco_2_route_drc.rpt \
+    -output_maze $build_dir/eco_2_route_maze.log -drc_report_iter_step 10 -verbose 1]} message]} {
+  if {$message ne "DRT-1231" || $session >= 4} {
+    error "eco route: detailed route stopped with $message"
+  }
+  set log [open $route_log]
+  set blocked {}
+  foreach {- pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  close $log
+  set blocked [lsort -unique [concat $access_nets $blocked]]
+  if {[llength $blocked] == [llength $access_nets]} {
+    error "eco route: DRT-1231 names no new net to reroute"
+  }
+  set file [open $access_file w]
+  puts $file [join $blocked "\n"]
+  close $file
+  puts "eco route: DRT-1231, session [expr {$session + 1}] reroutes [join $blocked {, }] as well"
+  exec env SERPENTINE_ROUTE_SESSION=[expr {$session + 1}] [info nameofexecutable] -no_init -no_splash -exit \
+    [info script] >@ stdout 2>@ stderr
+  exit
+}
 set markers 0
 if {[file exists $build_dir/eco_2_route_drc.rpt]} {
   set report [open $build_dir/eco_2_route_drc.rpt]
@@ -135,6 +185,7 @@ puts $summary [format "%-28s %.2f" mean_move_um [expr {$displacement / [dict siz
 puts $summary [format "%-28s %.2f" worst_move_um $worst]
 puts $summary [format "%-28s %s" nets_rerouted [llength $touched]]
 puts $summary [format "%-28s %s" wires_destroyed $destroyed]
+puts $summary [format "%-28s %s" route_sessions $session]
 puts $summary [format "%-28s %s" drc_markers $markers]
 puts $summary [format "%-28s %s" runtime_s [expr {[clock seconds] - $started}]]
 close $summary
