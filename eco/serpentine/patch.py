@@ -691,14 +691,22 @@ by_source = defaultdict(list)
 for cell in synth.cells:
     if synth.role(cell) == "flop" and cell not in new_flops and register_name(cell) in layout_by_register:
         by_source[clock_source(cell)].append(layout.insts[layout_by_register[register_name(cell)]])
+#
+# A leaf takes at most LEAF_ADDITIONS of them. With no bound, 16 of the 48
+# went onto clock_delay61_net, whose far pins then read 56.3 ps at SS, and
+# the repair round split that leaf, which changes the frozen clock tree.
+LEAF_ADDITIONS = 2
 clock_neighbour = {}
+leaf_additions = defaultdict(int)
 for cell, inst in sorted(new_flops.items()):
     x, y = centre(inst)
     neighbours = by_source.get(clock_source(cell))
     if not neighbours:
         sys.exit(f"patch: no register shares the clock of {cell}")
-    nearest = min(neighbours, key=lambda other: (abs(centre(other)[0] - x) + abs(centre(other)[1] - y), other.getName()))
+    ranked = sorted(neighbours, key=lambda other: (abs(centre(other)[0] - x) + abs(centre(other)[1] - y), other.getName()))
+    nearest = next(other for other in ranked if leaf_additions[other.findITerm("CLK").getNet().getName()] < LEAF_ADDITIONS)
     leaf = nearest.findITerm("CLK").getNet()
+    leaf_additions[leaf.getName()] += 1
     inst.findITerm("CLK").connect(leaf)
     inst.findITerm("SE").connect(nearest.findITerm("SE").getNet())
     touched_nets.add(leaf.getName())
