@@ -8,7 +8,7 @@ SERPENTINE_CELL_LIBS := $(filter-out %fakeram_256x128.lib %fakeram7_256x32.lib,$
 # so the ECO runs them from a folder whose build/lme_quad is its own and
 # whose flow, constraints and Liberty copies are the checkout's.
 SERPENTINE_RUN := $(SERPENTINE_DIR)/run
-serpentine_run = $(call pnr_run,$(abspath $(1)),cd $(SERPENTINE_RUN) && $(call route_env,lme_quad) $(2))
+serpentine_run = $(call pnr_run,$(abspath $(1)),(cd $(abspath $(SERPENTINE_RUN)) && $(call route_env,lme_quad) $(2)))
 
 $(SERPENTINE_RUN)/build/lme_quad:
 	@mkdir -p $(SERPENTINE_RUN)/build $(SERPENTINE_LAYOUT)
@@ -61,7 +61,7 @@ $(SERPENTINE_LAYOUT)/6_final.odb: $(SERPENTINE_LAYOUT)/final.sha256 $(SERPENTINE
 	@echo "eco final: log in $(@D)/6_final.log"
 	@$(call serpentine_run,$(@D)/6_final.log,FINAL_INPUT=eco_3_repair $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
-$(SERPENTINE_LAYOUT)/6_final_reports: $(SERPENTINE_LAYOUT)/6_final.odb
+$(SERPENTINE_LAYOUT)/6_final_reports: $(SERPENTINE_LAYOUT)/6_final.odb | $(SERPENTINE_RUN)/build/lme_quad
 	@for role in slow typical fast; do \
 		echo "eco final report $$role: log in $(@D)/6_report_$$role.log"; \
 		$(call serpentine_run,$(@D)/6_report_$$role.log,REPORT_ROLE=$$role \
@@ -76,7 +76,7 @@ $(SERPENTINE_LAYOUT)/6_final.gds: $(SERPENTINE_LAYOUT)/6_final.odb $(LAYOUT_GDS_
 		-rd lef_files='$(LAYOUT_LEFS_lme_quad)' -rd gds_files='$(LAYOUT_GDS_lme_quad)' -rd out_file=$@)
 	@grep '^gds:' $(@D)/6_gds.log
 
-$(SERPENTINE_LAYOUT)/views/lme_quad.lef: $(SERPENTINE_LAYOUT)/6_final_reports
+$(SERPENTINE_LAYOUT)/views/lme_quad.lef: $(SERPENTINE_LAYOUT)/6_final_reports | $(SERPENTINE_RUN)/build/lme_quad
 	@mkdir -p $(@D)
 	@for role in slow typical fast; do \
 		echo "eco views $$role: log in $(@D)/views_$$role.log"; \
@@ -89,3 +89,104 @@ eco-patch: $(SERPENTINE_LAYOUT)/eco_1_patch.odb
 eco-route: $(SERPENTINE_LAYOUT)/eco_2_route.odb
 eco-repair: $(SERPENTINE_LAYOUT)/eco_3_repair.odb
 eco-final: $(SERPENTINE_LAYOUT)/6_final.gds $(SERPENTINE_LAYOUT)/views/lme_quad.lef
+
+# lme_top around the new quads. The top's own layout is the release's. The
+# quad's abstract must be the release's file byte for byte (pins, outline,
+# obstructions), since the top's database holds that abstract; the database,
+# DEF, netlist, constraints, parasitics and scan listing are then copied as
+# they are, the database first so that what is written from it stays newer.
+# Only the GDS (with the quad's new layout) and the timing reports (by the
+# quad's new models) are made again.
+SERPENTINE_TOP := $(SERPENTINE_DIR)/lme_top
+SERPENTINE_TOP_RELEASE := $(BUILD)/lme_top
+SERPENTINE_TOP_COPIES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef \
+	6_final_slow.spef 6_final_typical.spef 6_final_fast.spef scan_chains.txt
+SERPENTINE_QUAD_LEF := $(SERPENTINE_LAYOUT)/views/lme_quad.lef
+
+$(SERPENTINE_RUN)/build/lme_top: | $(SERPENTINE_RUN)/build/lme_quad
+	@mkdir -p $(SERPENTINE_TOP)
+	@ln -sfn $(abspath $(SERPENTINE_TOP)) $@
+
+$(SERPENTINE_TOP)/6_final.odb: $(SERPENTINE_TOP_RELEASE)/6_final.odb $(SERPENTINE_QUAD_LEF) | $(SERPENTINE_RUN)/build/lme_top
+	@cmp -s $(QUAD_VIEWS_DIR)/lme_quad.lef $(SERPENTINE_QUAD_LEF) || { echo "eco top: the quad's abstract" \
+		"$(SERPENTINE_QUAD_LEF) differs from the release's $(QUAD_VIEWS_DIR)/lme_quad.lef, so the top's database" \
+		"cannot be taken as it is"; exit 1; }
+	@for file in $(SERPENTINE_TOP_COPIES); do cp $(SERPENTINE_TOP_RELEASE)/$$file $(@D)/$$file || exit 1; done
+	@echo "eco top: the quad's abstract is the release's; copied from $(SERPENTINE_TOP_RELEASE): $(SERPENTINE_TOP_COPIES)"
+
+$(SERPENTINE_TOP)/6_final.gds: $(SERPENTINE_TOP)/6_final.odb $(SERPENTINE_LAYOUT)/6_final.gds
+	@echo "eco top gds: log in $(@D)/6_gds.log"
+	@$(call pnr_run,$(@D)/6_gds.log,$(KLAYOUT) -b -zz -r flow/scripts/stream.py \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=lme_top -rd def_file=$(@D)/6_final.def \
+		-rd lef_files='$(LAYOUT_LEFS) $(SERPENTINE_QUAD_LEF)' -rd gds_files='$(CELL_GDS) $(SERPENTINE_LAYOUT)/6_final.gds' \
+		-rd out_file=$@)
+	@grep '^gds:' $(@D)/6_gds.log
+
+# Timing of the top by the new quad models, which the run folder's
+# build/lme_quad/views holds; each corner in a session of its own
+serpentine_top_run = $(call pnr_run,$(abspath $(1)),(cd $(abspath $(SERPENTINE_RUN)) && $(call route_env,lme_top) $(2)))
+
+$(SERPENTINE_TOP)/6_final_reports: $(SERPENTINE_TOP)/6_final.odb $(SERPENTINE_LAYOUT)/views/lme_quad.lef | $(SERPENTINE_RUN)/build/lme_top
+	@for role in slow typical fast; do \
+		echo "eco top report $$role: log in $(@D)/6_report_$$role.log"; \
+		$(call serpentine_top_run,$(@D)/6_report_$$role.log,REPORT_ROLE=$$role \
+			$(OPENROAD) -no_init -no_splash -exit flow/final_report.tcl) || exit 1; \
+		grep -E '^(setup_wns|hold_wns)' $(@D)/6_final_$$role.rpt; \
+	done
+	@touch $@
+
+.PHONY: eco-top
+eco-top: $(SERPENTINE_TOP)/6_final.gds $(SERPENTINE_TOP)/6_final_reports
+
+# The project's checks on the changed hierarchy: run from the run folder,
+# whose build/lme_quad and build/lme_top are the ECO's, with their output in
+# its build/checks. targets.py reads the quad's utilisation from the placed
+# database, which the ECO does not remake: the release's is linked in.
+$(SERPENTINE_LAYOUT)/3_place.odb: $(SERPENTINE_RELEASE)/3_place.odb
+	@ln -sfn $(abspath $<) $@
+
+.PHONY: eco-own-checks
+eco-own-checks: $(SERPENTINE_LAYOUT)/3_place.odb | $(SERPENTINE_RUN)/build/lme_top
+	@ln -sfn $(abspath checks) $(SERPENTINE_RUN)/checks
+	@ln -sfn $(abspath tb) $(SERPENTINE_RUN)/tb
+	@cd $(SERPENTINE_RUN) && $(MAKE) -f $(abspath Makefile) own-checks
+
+# Sign-off of both ECO configurations, the quad's first, since the top's
+# levels check reads the quad's report
+SERPENTINE_SIGNOFF := lme_quad_eco lme_top_eco
+ECO_SIGNOFF := eco-signoff
+.PHONY: eco-signoff
+eco-signoff:
+	@failed=""; \
+	$(MAKE) eco-final eco-top $(SERPENTINE_TB_ROOT)/tb.patched || failed="$$failed eco-layout"; \
+	for config in $(SERPENTINE_SIGNOFF); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(ROUTE_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$config \
+			|| failed="$$failed $$config-signoff"; \
+	done; \
+	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco-signoff: both ECO configurations and every check passed"
+
+# Release 1.1: the sign-off command's release run of both ECO configurations,
+# each in a folder of its own, then the hand-off of each level from its
+# release report into build/handoff/1.1/LEVEL, beside the release's. The
+# hand-off runs from the run folder, so that build/LEVEL is the ECO's; git
+# is pointed at the checkout so that the MANIFEST names its commit.
+SERPENTINE_HANDOFF := $(BUILD)/handoff/1.1
+.PHONY: eco-release eco-release-lme_quad_eco eco-release-lme_top_eco eco-handoff
+eco-release-lme_quad_eco eco-release-lme_top_eco: eco-release-%:
+	@mkdir -p $(RELEASE_DIR)
+	@echo "release $*: log in $(RELEASE_DIR)/$*.txt"
+	@$(SIGNOFF) run signoff/$*.toml --release -j $(ROUTE_THREADS) --out $(RELEASE_DIR)/$* > $(RELEASE_DIR)/$*.txt 2>&1; \
+		status=$$?; tail -n 1 $(RELEASE_DIR)/$*.txt; exit $$status
+
+eco-handoff:
+	@for level in lme_quad lme_top; do \
+		cd $(abspath $(SERPENTINE_RUN)) && GIT_DIR=$(abspath .git) GIT_WORK_TREE=$(abspath .) \
+		$(MAKE) -f $(abspath Makefile) handoff LEVEL=$$level HANDOFF_REPORT=$(abspath $(RELEASE_DIR))/$${level}_eco/report.json \
+			HANDOFF_DIR=$(abspath $(SERPENTINE_HANDOFF))/$$level HANDOFF_WORK=$(abspath $(SERPENTINE_HANDOFF))/work/$$level \
+			|| exit 1; \
+	done
+
+eco-release: eco-release-lme_quad_eco eco-release-lme_top_eco
+	$(MAKE) eco-handoff

@@ -198,7 +198,8 @@ repeat:
 	@test -n "$(OTHER_BUILD)" || { echo "repeat: set OTHER_BUILD to the other build's folder"; exit 1; }
 	@./checks/repeat_build.py $(LEVEL) $(BUILD) $(OTHER_BUILD)
 
-# Every level to GDS, then the sign-off command and the project's checks.
+# Every level to GDS, then the sign-off command and the project's checks,
+# then the ECOs on the release's databases (ECO_SIGNOFF, set in eco/).
 # Each step runs even when an earlier one failed, and the target fails at the
 # end if any did. The sign-off runs write their figures into runs/signoff.csv,
 # which is committed after a run that passes (SIGNOFF_RECORD= leaves it).
@@ -212,6 +213,7 @@ signoff:
 			|| failed="$$failed $$level-signoff"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(if $(ECO_SIGNOFF),$(MAKE) $(ECO_SIGNOFF) || failed="$$failed $(ECO_SIGNOFF)";) \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 

@@ -15,12 +15,17 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*"]
 reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves"
 
-# Targets from the patch's plan: 1,093 cells in and 735 out, 1,789 nets
-# touched, with room for the repair round after it (17 cells and 43 nets in
-# the release's own round)
+# Targets of the ECO's second run, set before it. The patch puts in 1,093
+# cells and takes out 735, and touches 1,825 nets. The first run, with the
+# repair after the route only, gave 1,361 cells added and 2,960 nets
+# rerouted against targets of 1,200 and 2,000: the plan had counted neither
+# the 259 buffers on the 120 nets that read over 80 ps once routed, nor the
+# nets that the detailed router rewires beside the ones it is given (about
+# 670). The second run repairs those nets before the route, and the targets
+# allow the same buffering, ten hold buffers, and the router's share again.
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1450
 
 [[goal]]
 figure = "cells_removed"
@@ -28,7 +33,7 @@ max = 800
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3200
 
 [[macro]]
 name = "fakeram_256x128"

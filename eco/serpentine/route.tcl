@@ -18,6 +18,65 @@ foreach name [read_names $build_dir/eco_1_patch_cells.txt] {
   dict set new_cells $name 1
 }
 
+# Slew of the touched nets, before the route
+#
+# The copied cells keep their synthesised sizes, and many of the layout nets
+# that they now drive or load are long. Routed as they were, 135 of those
+# nets read over 80 ps at SS and the repair round after the route buffered
+# them and routed them a second time (259 buffers in 120 nets). They are
+# repaired here on placement estimates instead, with every other net kept.
+read_corners {slow fast}
+set_level_wire_rc {slow fast}
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_constraints
+set touched_names [dict create]
+foreach name [read_names $build_dir/eco_1_patch_nets.txt] {
+  dict set touched_names $name 1
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $touched_names [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend frozen_nets $net
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+set_nets_dont_touch $frozen_nets 0
+
+# Buffers that repair added join the new cells, and so do the cells that it
+# resized, whose nets are rerouted with the patch's
+set added 0
+set resized 0
+set repair_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  dict set new_cells $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![dict exists $touched_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_names [$net getName] 1
+      lappend repair_nets [$net getName]
+    }
+  }
+}
+puts "eco route: repair before the route added $added buffers and resized $resized cells,\
+  [llength $repair_nets] more nets to route"
+
 # New cells only
 #
 # Every other cell is locked while the legaliser runs, so that the new ones
@@ -62,9 +121,9 @@ if {$moved_others} {
 puts [format "eco route: %d new cells legalised, %.2f um mean and %.2f um worst move, no other cell moved" \
   [dict size $new_cells] [expr {$displacement / [dict size $new_cells]}] $worst]
 
-# Nets that the patch touched
+# Nets that the patch or the repair touched
 set touched {}
-foreach name [read_names $build_dir/eco_1_patch_nets.txt] {
+foreach name [concat [read_names $build_dir/eco_1_patch_nets.txt] $repair_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco route: net $name of the patch is not in the database"
@@ -180,6 +239,8 @@ global_connect
 write_db $build_dir/eco_2_route.odb
 
 set summary [open $build_dir/eco_2_route.rpt w]
+puts $summary [format "%-28s %s" buffers_added $added]
+puts $summary [format "%-28s %s" cells_resized $resized]
 puts $summary [format "%-28s %s" cells_legalised [dict size $new_cells]]
 puts $summary [format "%-28s %.2f" mean_move_um [expr {$displacement / [dict size $new_cells]}]]
 puts $summary [format "%-28s %.2f" worst_move_um $worst]
