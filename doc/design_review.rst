@@ -251,3 +251,268 @@ keep the results. Bench runs are the testbench's +test= runs.
        their own beside the ports, and placement leaves -0.1 ps.
      - placed lme_top (run record First placement of both levels, and Reset stage
        and wire model of lme_top); +test=packets
+
+Serpentine raster
+=================
+
+Release 1.1 runs the odd rows of a sweep from the last column down (Sweep
+sequencer in the specification). The change was read against the
+requirements, that section and the ECO plan, working the cases below cycle by
+cycle on the patched lme_sweep_seq. The cases were also run in a small
+simulation of lme_sweep_seq alone, release and patched RTL side by side and
+against the model's raster (25 measurements). Only S13 and S14 are faults.
+Cases that no testbench run covers are said so in the last column: an even
+number of rows over three sweeps (S4), a phase step of 63 (S9) and the map
+words on cpy_data (S11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Worked case with phase_count 1 (phase 20, step 1, count 1, offset 20,
+       step 1, count 4, three sweeps). START loads column_end with 0, and
+       last_column is then high at every point, so each push takes the row
+       branch. The row and the offset code step up while point_phase holds
+       20. reverse toggles at each row end and the turn writes column_end 0
+       and phase_increment 63 or 1, but phase_increment is not added because
+       the column branch is not taken. Each sweep requests (20, 20), (20, 21),
+       (20, 22) and (20, 23) as (phase, offset), which is the order of release
+       1.0. RTL, specification and model (raster() with serpentine set)
+       agree.
+     - none
+     - With one column there is nothing to reverse, and the specification
+       says that both orders are the same.
+     - +test=serpentine lane 0 (one column, four rows, two sweeps), checked by
+       order_request and by the step and sweep start counts in
+       test_serpentine. Model unit test test_single_column_and_single_row.
+   * - S2
+     - Worked case with offset_count 1 (phase 18, step 1, count 5, offset 22,
+       three sweeps). offset_last is 0, last_row is high at every point and
+       turn_back is low. reverse stays 0, column_end stays 4, and each row end
+       takes the sweep branch (column 0, sweep plus 1, codes back to (18,
+       22)). The order is that of release 1.0. RTL, specification and model
+       agree.
+     - none
+     - A single row is an even row.
+     - +test=serpentine lane 1 (five columns, one row, two sweeps) and lane 4
+       (one point, three sweeps), checked by order_request.
+   * - S3
+     - Worked case with an odd number of rows, the example of the
+       specification run for three sweeps (phase 10, step 4, count 3, offset
+       40, step 2, count 3). Each sweep requests (10, 40), (14, 40), (18, 40),
+       (18, 42), (14, 42), (10, 42), (10, 44), (14, 44) and (18, 44), with
+       point indices 0, 1, 2, 34, 33, 32, 64, 65 and 66. In the push cycle of
+       row 0 column 2, last_column and turn_back are high, and row goes to 1,
+       reverse to 1, column_end to 0 and phase_increment to 60 (minus 4)
+       while point_phase holds 18. In the push cycle of row 1 column 0,
+       turn_back is low and column_end returns to 2 with phase_increment 4.
+       In the push cycle of row 2 column 2, last_row is high. Column, row and
+       reverse clear, sweep counts up and both codes return to (10, 40).
+       Sweeps 1 and 2 repeat sweep 0, and in sweep 2 that last push (with
+       last_sweep high) moves the step to STEP_DRAIN. RTL, the table of the
+       specification and the model agree.
+     - none
+     - The RTL gives the order of the specification's table.
+     - +test=serpentine lane 2 (four columns, three rows, three sweeps, 36
+       requests with two sweep starts checked). Model unit test
+       test_serpentine_three_rows.
+   * - S4
+     - Worked case with an even number of rows over three sweeps (phase 16,
+       step 2, count 3, offset 16, step 1, count 4). Each sweep requests (16,
+       16), (18, 16), (20, 16), (20, 17), (18, 17), (16, 17), (16, 18), (18,
+       18), (20, 18), (20, 19), (18, 19) and (16, 19), with point indices 0,
+       1, 2, 34, 33, 32, 64, 65, 66, 98, 97 and 96. The last point of a sweep
+       is row 3 column 0. column_end is 0 there, and last_column and last_row
+       are high together. That push clears reverse, reloads column_end and
+       phase_increment with 2 and moves only the offset code (19 to 16). In
+       sweep 2 the same push moves the step to STEP_DRAIN. RTL, specification
+       and model agree.
+     - none
+     - The third sweep start repeats the transition of the second. No bench
+       run has an even number of rows over three sweeps, and a third sweep
+       for lane 3 of test_serpentine would close that gap.
+     - +test=serpentine lanes 0, 3 and 5 (even rows, two sweeps each), checked
+       by order_request. Three sweeps with an even number of rows are not
+       covered.
+   * - S5
+     - Worked case with STOP in an odd row (phase and offset 20, step 1, count
+       4, two sweeps). After six pushes the lane waits for row 1 column 1 at
+       (21, 21). stop_accept moves the state to CLEAR and the step to
+       STEP_HALT. Column 1, row 1, reverse 1, column_end 0 and phase_increment
+       63 stay as they are through CLEAR and IDLE. In the START cycle,
+       start_accept loads column 0, row 0, reverse 0, column_end 3,
+       phase_increment 1 and the codes (20, 20), and the next measurement
+       runs its 32 points in order. A STOP in the push cycle of the last
+       point of row 0 still lets that push through, as in release 1.0, and the
+       queue is then flushed. RTL and specification agree. The model has no
+       STOP inside a raster, and its raster starts at row 0 column 0 for each
+       START.
+     - none
+     - START reloads all registers of the raster position.
+     - +test=serpentine lane 8 (STOP after raster position 5, row 1 column 2),
+       where order_request expects the first request of the next START at its
+       start codes. A version of the RTL that does not clear reverse at
+       START fails there with "request 24/20 after 23/20 is one step, but
+       against the serpentine order".
+   * - S6
+     - Worked case with a PHY reset that repeats a point in an odd row (same
+       window). phy_reset_seen is held high for four cycles in the dwell of
+       row 1 column 2 at (22, 21). point_disturbed sends the step back to
+       STEP_REQUEST and push stays low, and column, reverse, column_end,
+       phase_increment and point_phase keep their values. The repeated request
+       carries (22, 21), one update with index 34 is pushed, and the next
+       request is (21, 21). With phy_reset_seen high in the STEP_PUSH cycle of
+       row 1 column 1, push is held low by the same signal and the point is
+       requested again at (21, 21). RTL, specification and the example in the
+       interface agree. The model gives one update per point and has no
+       repeat.
+     - none
+     - A repeat pushes nothing, and only a push moves the raster.
+     - +test=serpentine lane 9 (a reset in the dwell of row 1, and one under
+       the request of raster position 13 in row 3), checked by order_request,
+       which accepts equal codes only after phy_rst_n has fallen, and by
+       order_odd_repeats. +test=phy_reset repeats 61 points in odd rows over
+       lanes 4 to 15.
+   * - S7
+     - Worked case with a stall in an odd row (same window). queue_full is
+       held high for 30 cycles from the tail of row 1 column 1. The step stays
+       at STEP_PUSH with push low, stall_count counts 28 cycles, and the codes
+       (21, 21), column 1 and reverse 1 hold. When the queue frees, index 33
+       is pushed and the next request is (20, 21). RTL and specification
+       agree. The model has no stall.
+     - none
+     - A stall pushes nothing, and the raster does not move.
+     - +test=serpentine lane 10 (214 stall cycles, longest gap of 228 cycles
+       after raster position 16, row 3 column 3), checked by order_request and
+       the stall count in the status. The run sets phy_clk to 0.6 ns, since
+       the stall cannot be reached at 3.7647 ns (R3).
+   * - S8
+     - Worked case with a core reset in mid-row of an odd row (phase and
+       offset 20, step 1, counts 6 and 3). After eight pushes the lane waits
+       for row 1 column 3 at (23, 21). The first reset edge sets column, row,
+       sweep and reverse to 0, the state to CLEAR and the step to STEP_ERASE.
+       column_end (0), phase_increment (63) and the codes (23, 21) have no
+       reset and keep their values through CLEAR and IDLE. They are not read
+       there, because push needs MEASURE and MEASURE is entered only with
+       start_accept, which loads column_end 5 and phase_increment 1. The next
+       START begins at (20, 20) going up and runs its 36 points in order. A
+       core reset in the push cycle of the last point of row 0 leaves
+       column_end and phase_increment at their turn values, and the next
+       START (another window) ran its 40 points in order. The specification
+       says that a measurement starts at row 0 column 0 after a core reset,
+       but its account of the direction bit does not mention the core reset,
+       nor that the end column and phase increment take no reset.
+     - none
+     - The registers that keep their values are loaded at START before they
+       are read. One sentence in the specification could say so.
+     - +test=serpentine lane 11 (core reset after raster position 8, row 1
+       column 3), +test=core_reset and +test=reset_min, checked by
+       order_request and the result checks.
+   * - S9
+     - Worked case with steps at their limits. In the largest window (32
+       columns), column counts from 31 down to 0 with column_increment 31 and
+       stops on column_end 0, so it cannot wrap. With phase step 63 and two
+       columns, phase_increment is 63 going up and 1 (6'd0 minus 63) going
+       down, and the codes run 0, 63, 63, 0 in 6-bit arithmetic. A step of 0
+       gives phase_increment 0 both ways. The code then stays put while the
+       column still counts. The top refuses a window past code 63, and
+       point_phase plus phase_increment does not wrap in an accepted window.
+       RTL, specification and model agree.
+     - none
+     - Accepted windows give the codes of the specification.
+     - +test=serpentine lane 6 (start 32, step 1, 32 columns, up to code 63),
+       lane 5 (phase step 0) and lane 7 (offset step 0), +test=workload (32
+       columns of step 2), +test=starts lane 1 (offset step 63) and
+       +test=saturate lane 1 (phase step 16). A phase step of 63 is not
+       covered.
+   * - S10
+     - Worked case for the end column arithmetic. column_end is loaded with
+       5'(desc[17:12] minus 1), which gives 31 for 32 columns and 0 for one,
+       as phase_last did in release 1.0. Counts of 0 and of 33 to 63 are
+       refused PARAM, and their truncated values are not loaded.
+       phase_increment has the 6 bits of a code, and its negation is exact
+       modulo 64. column_increment is 5 bits wide (1, or 31 in odd rows).
+     - none
+     - The widths match the code and column ranges.
+     - The runs of S9.
+   * - S11
+     - Worked case for the point index. push_data is still {row, column,
+       error sum, transition sum}, and lme_map_bank takes its address and
+       point select from the same bits. column holds the true column and
+       counts down in odd rows, so the index is row × 32 + column. A
+       standalone simulation of lme_sweep_seq on release and patched RTL gave
+       the same set of (index, phase code, offset code) for each of 25
+       measurements, with requests and pushes in the same cycles (4,980
+       events). The maps and results are therefore unchanged.
+     - none
+     - The index is built as before from the true column.
+     - Result checks (READ_RESULT against predict_now). A version that stores
+       odd-row points under the mirrored column fails +test=serpentine (lane
+       2), +test=workload (lane 8) and +test=starts (lane 0). The bench does
+       not compare the map words on cpy_data.
+   * - S12
+     - Worked case for the other ports. Of the 23 RTL files only
+       lme_sweep_seq.sv differs from rtl/, its ports are unchanged, and the
+       lane state machine keeps its steps and its cycles per point (S11). The
+       ten bench runs (workload, packets, starts, descriptor, latency,
+       saturate, core_reset, phy_reset, reset_min and serpentine) pass on the
+       patched RTL with no request left unchecked by the order check.
+     - none
+     - In func mode only the order of the margin codes changes.
+     - All +test= runs of make eco-sim. The patched bench on the release RTL
+       fails +test=serpentine first on the order check in row 1 of lane 2,
+       which SERPENTINE_RELEASE_FAILURE (make eco-sim-release) expects.
+   * - S13
+     - The 48 new flops join the quad's scan chains 0 to 5, which grow from
+       538, 536, 536, 534, 533 and 543 flops to 545, 540, 546, 551, 541 and
+       545. Chains 0 and 3 gain an odd number of inverting flops (7 and 17),
+       and their polarity at scan_out flips. In shift mode the quad's scan_out
+       therefore changes, and the statement that the chip sees a change only
+       in the order of the margin codes does not hold there. Chains 0, 2, 3
+       and 5 also fall outside the final lengths of 530 to 544 in the Scan
+       table of the integration notes.
+     - minor
+     - The integration notes of release 1.1 give the new chain lengths and
+       list the quad's chain listing among the views to replace, since the
+       chip's test patterns for lme_quad must be made again.
+     - Scan shift simulation (checks/scan_shift.sh) on the ECO's chains, in
+       make eco-own-checks (run record Release 1.1).
+   * - S14
+     - The four-state reset simulation does not run on the patched RTL.
+       tb/xcheck/run.sh compiles ``rtl/*.sv``, its only caller is the xcheck step
+       of checks/ci.sh, and make eco-own-checks runs OWN_CHECKS, which does
+       not include it. The change adds 11 flops per lane without reset
+       (column_end and phase_increment), which are unknown from power-up
+       until the first START. A run of lme_xcheck_tb on
+       build/eco/serpentine/rtl/ passed ("no unknown control output in 700
+       cycles after reset").
+     - minor
+     - make eco-xcheck runs the four-state check on the patched copy, and
+       make eco-signoff (so make signoff) runs it. It fails as it should with
+       ECO_XCHECK_FLAGS=-DSKIP_RESET.
+     - make eco-xcheck
+   * - S15
+     - Worked case for the ECO plan. patch.py matches nets by random
+       signatures, then proves each reused net and each endpoint with Yosys,
+       and stops unless all 6,058 endpoints of the patched layout prove equal
+       to the resynthesised netlist, with registers matched by name (128 with
+       a changed next state and 48 new). The new flops are SDFH cells with SE
+       on their neighbour's scan_en net, and with scan_en low they act as the
+       RTL flops. Two parts of the plan can change timing but not function.
+       Each new flop loads an existing clock leaf (at most two a leaf), which
+       moves the clock arrival at the other flops of that leaf. The 51,496
+       fill and decap cells are removed and placed again. The top keeps the
+       release database only if the new quad abstract is the same file as
+       the release's.
+     - none
+     - The endpoint proof and the sign-off of lme_quad_eco cover these
+       effects. Setup, hold and equivalence of the ECO were left to them.
+     - Endpoint proof in eco_1_patch.rpt, and the sign-off of lme_quad_eco
+       and lme_top_eco (equiv, setup and hold at SS and FF, run record
+       Release 1.1).

@@ -164,6 +164,7 @@ eco-signoff:
 			|| failed="$$failed $$config-signoff"; \
 	done; \
 	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) eco-xcheck || failed="$$failed eco-xcheck"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: both ECO configurations and every check passed"
 

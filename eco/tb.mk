@@ -67,3 +67,20 @@ eco-sim: $(SERPENTINE_SIM_DIR)/eco/lme_tb
 eco-sim-release: $(SERPENTINE_SIM_DIR)/release/lme_tb
 	bash eco/serpentine/bench.sh --expect-fail '$(SERPENTINE_RELEASE_FAILURE)' $< $(SERPENTINE_SIM_DIR)/release \
 		$(SERPENTINE_CORE_PERIOD) serpentine
+
+# Four-state reset check on the patched copy. column_end and
+# phase_increment take no reset, so the check must still see no unknown
+# control output after reset (tb/xcheck). ECO_XCHECK_FLAGS=-DSKIP_RESET
+# must make it fail.
+ECO_XCHECK_FLAGS ?=
+.PHONY: eco-xcheck
+eco-xcheck: $(SERPENTINE_TB_ROOT)/rtl.patched
+	@mkdir -p $(SERPENTINE_SIM_DIR)/xcheck
+	@iverilog -g2012 -o $(SERPENTINE_SIM_DIR)/xcheck/lme_xcheck.vvp -s lme_xcheck_tb $(ECO_XCHECK_FLAGS) \
+		$(SERPENTINE_TB_ROOT)/rtl/*.sv tb/models/*.v tb/xcheck/lme_xcheck_tb.sv > $(SERPENTINE_SIM_DIR)/xcheck/compile.log 2>&1 \
+		|| { cat $(SERPENTINE_SIM_DIR)/xcheck/compile.log; echo "XCHECK FAIL: iverilog could not build the check"; exit 1; }
+	@vvp -n $(SERPENTINE_SIM_DIR)/xcheck/lme_xcheck.vvp > $(SERPENTINE_SIM_DIR)/xcheck/run.log 2>&1; status=$$?; \
+		tail -n 3 $(SERPENTINE_SIM_DIR)/xcheck/run.log; \
+		if [ $$status -ne 0 ] || ! tail -n 3 $(SERPENTINE_SIM_DIR)/xcheck/run.log | grep -q "^XCHECK PASS"; then \
+			echo "XCHECK FAIL: see $(SERPENTINE_SIM_DIR)/xcheck/run.log"; exit 1; \
+		fi
