@@ -84,11 +84,18 @@ $(SERPENTINE_LAYOUT)/views/lme_quad.lef: $(SERPENTINE_LAYOUT)/6_final_reports | 
 			$(OPENROAD) -no_init -no_splash -exit flow/views.tcl) || exit 1; \
 	done
 
+# Plan view with the cells that the ECO added in red (runs/lme_quad_eco.png)
+$(SERPENTINE_LAYOUT)/eco.png: $(SERPENTINE_LAYOUT)/6_final.odb eco/serpentine/picture.py
+	@$(call pnr_run,$(@D)/eco_picture.log,$(OPENROAD) -python -no_splash -exit eco/serpentine/picture.py \
+		$(SERPENTINE_RELEASE)/6_final.odb $< $(@D)/eco.svg)
+	@grep '^picture:' $(@D)/eco_picture.log
+	@convert $(@D)/eco.svg $@
+
 .PHONY: eco-patch eco-route eco-repair eco-final
 eco-patch: $(SERPENTINE_LAYOUT)/eco_1_patch.odb
 eco-route: $(SERPENTINE_LAYOUT)/eco_2_route.odb
 eco-repair: $(SERPENTINE_LAYOUT)/eco_3_repair.odb
-eco-final: $(SERPENTINE_LAYOUT)/6_final.gds $(SERPENTINE_LAYOUT)/views/lme_quad.lef
+eco-final: $(SERPENTINE_LAYOUT)/6_final.gds $(SERPENTINE_LAYOUT)/views/lme_quad.lef $(SERPENTINE_LAYOUT)/eco.png
 
 # lme_top around the new quads. The top's own layout is the release's. The
 # quad's abstract must be the release's file byte for byte (pins, outline,

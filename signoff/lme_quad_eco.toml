@@ -12,8 +12,119 @@ gds = "build/eco/serpentine/lme_quad/6_final.gds"
 [frozen]
 start = "build/lme_quad/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*"]
-reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves"
+reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves; after the ECO's route, eight leaves that the new flops joined or that the route passed read over 45 ps at SS, and the repair round split each of them by a twin of its buffer, moving part of its sinks, as the flow's own ECO stage does"
+except = [
+  "g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*",
+  # split buffers and the sinks that moved to them (eco/serpentine/split_sinks.py)
+  "*_split",
+  "g_lane*0*.u_seq.stall_count*0*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*1*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*2*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*3*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*4*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*5*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*6*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*7*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*8*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.stall_count*9*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.sweep*0*$_SDFFE_PP0P_",
+  "g_lane*0*.u_seq.timer*10*$_SDFFE_PN0P_",
+  "g_lane*0*.u_seq.timer*11*$_SDFFE_PN0P_",
+  "g_lane*0*.u_seq.timer*15*$_SDFFE_PN0P_",
+  "g_lane*0*.u_seq.timer*9*$_SDFFE_PN0P_",
+  "g_lane*1*.u_front.cnt_valid$_SDFF_PN0_",
+  "g_lane*1*.u_front.forward_data*0**11*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**16*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**17*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**18*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**19*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**20*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**22*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**25*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**31*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*0**8*$_DFF_P_",
+  "g_lane*1*.u_front.forward_data*1**12*$_DFF_P_",
+  "g_lane*1*.u_front.forward_valid*0*$_SDFF_PN0_",
+  "g_lane*1*.u_queue.write_pointer*0*$_SDFFE_PN0P_",
+  "g_lane*1*.u_queue.write_pointer*1*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*0*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*1*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*10*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*11*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*14*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*15*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*2*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*3*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*4*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*5*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*6*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*7*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*8*$_SDFFE_PN0P_",
+  "g_lane*1*.u_seq.timer*9*$_SDFFE_PN0P_",
+  "g_lane*2*.u_front.forward_data*0**0*$_DFF_P_",
+  "g_lane*2*.u_front.forward_data*0**1*$_DFF_P_",
+  "g_lane*2*.u_front.forward_data*0**3*$_DFF_P_",
+  "g_lane*2*.u_front.forward_data*0**4*$_DFF_P_",
+  "g_lane*2*.u_front.forward_data*0**5*$_DFF_P_",
+  "g_lane*2*.u_queue.count*3*$_SDFFE_PP0P_",
+  "g_lane*2*.u_queue.read_pointer*0*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.read_pointer*1*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.read_pointer*2*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.write_pointer*0*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.write_pointer*1*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.write_pointer*2*$_SDFFE_PN0P_",
+  "g_lane*2*.u_queue.write_pointer*3*$_SDFFE_PN0P_",
+  "g_lane*2*.u_seq.copy_request_reg$_SDFFE_PN0P_",
+  "g_lane*2*.u_seq.point_offset*4*$_DFFE_PP_",
+  "g_lane*2*.u_seq.point_offset*5*$_DFFE_PP_",
+  "g_lane*2*.u_seq.row*0*$_SDFFE_PP0P_",
+  "g_lane*2*.u_seq.row*1*$_SDFFE_PP0P_",
+  "g_lane*2*.u_seq.row*2*$_SDFFE_PP0P_",
+  "g_lane*2*.u_seq.timer*0*$_SDFFE_PN0P_",
+  "g_lane*2*.u_seq.timer*15*$_SDFFE_PN0P_",
+  "g_lane*2*.u_seq.timer*9*$_SDFFE_PN0P_",
+  "g_lane*3*.u_front.forward_valid*0*$_SDFF_PN0_",
+  "g_lane*3*.u_front.previous_bit$_SDFFE_PN0P_",
+  "g_lane*3*.u_front.transition_part*0**3*$_DFF_P_",
+  "g_lane*3*.u_queue.read_pointer*0*$_SDFFE_PN0P_",
+  "g_lane*3*.u_queue.read_pointer*1*$_SDFFE_PN0P_",
+  "g_lane*3*.u_queue.read_pointer*2*$_SDFFE_PN0P_",
+  "g_lane*3*.u_queue.read_pointer*3*$_SDFFE_PN0P_",
+  "g_lane*3*.u_queue.write_pointer*1*$_SDFFE_PN0P_",
+  "g_lane*3*.u_seq.column*0*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.column*1*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.column*3*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.column*4*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.point_offset*3*$_DFFE_PP_",
+  "g_lane*3*.u_seq.point_offset*4*$_DFFE_PP_",
+  "g_lane*3*.u_seq.point_offset*5*$_DFFE_PP_",
+  "g_lane*3*.u_seq.row*0*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.row*1*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.row*2*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.step*0*$_SDFFE_PN0P_",
+  "g_lane*3*.u_seq.sweep*2*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.sweep*3*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.sweep*4*$_SDFFE_PP0P_",
+  "g_lane*3*.u_seq.sweep*5*$_SDFFE_PP0P_",
+  "u_copy.beat_index*6*$_DFFE_PP_",
+  "u_copy.beat_index*7*$_DFFE_PP_",
+  "u_copy.job_started*1*$_SDFFE_PP0P_",
+  "u_copy.job_started*2*$_SDFFE_PP0P_",
+  "u_copy.job_started*3*$_SDFFE_PP0P_",
+  "u_copy.phase$_SDFF_PN0_",
+  "u_copy.word*0**2*$_SDFFCE_PN0P_",
+  "u_copy.word*1**0*$_SDFFCE_PN0P_",
+  "u_copy.word*1**1*$_SDFFCE_PN0P_",
+  "u_copy.word*1**3*$_SDFFCE_PN0P_",
+  "u_copy.word*2**0*$_SDFFCE_PN0P_",
+  "u_copy.word*2**2*$_SDFFCE_PN0P_",
+  "u_copy.word*2**6*$_SDFFCE_PN0P_",
+  "u_copy.word*2**7*$_SDFFCE_PN0P_",
+  "u_copy.word*3**2*$_SDFFCE_PN0P_",
+  "u_copy.word*3**6*$_SDFFCE_PN0P_",
+  "u_copy.word*3**7*$_SDFFCE_PN0P_",
+  "u_regs.command_valid$_SDFF_PN0_"
+]
 
 # Targets of the ECO's second run, set before it. The patch puts in 1,093
 # cells and takes out 735, and touches 1,825 nets. The first run, with the
