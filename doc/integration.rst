@@ -482,6 +482,55 @@ The timing models at the port are not affected, since no port path passes
 through an SRAM.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes the order in which each lane steps its margin codes
+within a sweep. Rows still run in order, but every odd row now runs its
+columns from the last down to the first, so two consecutive requests of a
+sweep differ in one code by one step (*Alkalurops-LME interface*, order of
+the margin codes). The point index, the maps, the results, the notices, the
+packets and every port's timing budget are those of release 1.0, and a
+lane's results for a given window and sample stream are the same.
+
+The change was made as an engineering change order on the routed lme_quad
+of release 1.0.1. lme_top's own layout is unchanged, and the quads' abstract
+(lme_quad.lef) is the same file as before, so the block's outline, pins and
+blockages do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View of lme_top's hand-off
+     - Changes
+     - Note
+   * - lme_top.gds
+     - yes
+     - the quads' layout inside it
+   * - lme_top_slow.lib, _typical.lib, _fast.lib
+     - yes
+     - written again on the new quad models, see below
+   * - lme_quad.v, lme_quad_*.spef
+     - yes
+     - the quad's netlist and parasitics
+   * - lme_quad_scan_chains.txt
+     - yes
+     - quad chains 0 to 5 are longer, see below
+   * - lme_top.lef, lme_top.v, lme_top_*.spef, lme_top_func.sdc,
+       lme_top_shift.sdc, lme_top_scan_chains.txt
+     - no
+     - the same files as in release 1.0.1
+
+Each quad has 48 new flops (12 a lane), which joined its core_clk chains 0
+to 5. Those chains now hold 540 to 551 flops, and chains 6 to 8 keep 531 to
+535, so a quad's core_clk chains hold 531 to 551 flops, still at most 600.
+Chains 0 and 3 gained an odd number of inverting flops, so their polarity at
+scan_out is reversed. The chip's scan patterns for the quads must therefore
+be generated again from the new chain listing. In func mode the chip sees
+only the new order of the margin codes.
+
+
 Sign-off status
 ===============
 

@@ -400,6 +400,36 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 5,233.68
      - Release 1.0.1
+   * - serpentine ECO, first run (repair after the route only)
+     - lme_quad
+     - sign-off (goals failed)
+     - +15.5
+     - 0
+     - +9.4 worst
+     - n/a
+     - 0
+     - 4,347.6
+     - Release 1.1
+   * - serpentine ECO, second run (release 1.1)
+     - lme_quad
+     - sign-off and release run
+     - +15.5
+     - 0
+     - +23.5 / +9.3
+     - n/a
+     - 0
+     - 4,351.4
+     - Release 1.1
+   * - release 1.1, the release's layout with the new quads
+     - lme_top
+     - sign-off and release run
+     - +6.0
+     - 0
+     - +10.5 / +8.7
+     - n/a
+     - 0
+     - 5,233.68
+     - Release 1.1
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -411,6 +441,6 @@ ECO round, Clock splits outside the quads, a leaner balance, and the clean
 build, The clean build of c4a2408, and repeater clusters after the clock tree,
 A clock leaf routed as a chain, split by the ECO, and the clean build of
 02184a4, Repeatable builds, chain ends at their ports, and the top's scan-out
-lines, Release 1.0.1: two clean builds of one commit). lme_top_route_small.png, the picture that README shows, is
+lines, Release 1.0.1: two clean builds of one commit, Release 1.1: the serpentine raster as an ECO of the routed quad). lme_quad_eco.png is made by make eco-final (eco/serpentine/picture.py, converted by ImageMagick) and scaled by convert -resize 1000x -colors 16. lme_top_route_small.png, the picture that README shows, is
 lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
 -resize 320x runs/lme_top_route_small.png.

@@ -11,6 +11,30 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 ![lme_top after routing](runs/lme_top_route_small.png)
 
+| Release | Commit | Verdicts | What changed |
+|---|---|---|---|
+| 1.1 | 3b0404d | release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
+| 1.0.1 | 4b7883e | release runs of lme_quad and lme_top SIGNOFF PASS; lme_top's trunk share 94.9%, so not fully signed off | the flow only: repeatable builds, scan chain ends, lme_top's scan-out lines |
+| 1.0 | 02184a4 | SIGNOFF PASS at both levels and every own check in its build | first release; a clean rebuild gives another layout |
+
+**Release 1.1, from commit 3b0404d: both ECO configurations SIGNOFF PASS,
+not fully signed off.** Within a sweep, every odd row now runs its columns
+from the last down to the first, so two consecutive margin requests of a
+sweep differ in one code by one step. Nothing else changes at the ports,
+and a lane's results are those of release 1.0. The change is a functional
+ECO on the routed lme_quad of release 1.0.1: eco/serpentine/rtl.patch on a
+copy of the frozen RTL, its synthesis, and a script that copies the changed
+cones into the routed database, repairs them and routes what they touched
+(1,393 cells added, 735 removed, 3,021 nets rerouted). rtl/, constraints/
+and the flow's stage scripts are those of release 1.0.1, which still builds
+as before. lme_top's own layout is unchanged, and its quads take the new
+GDS and models. The release runs of signoff/lme_quad_eco.toml (30 checks)
+and signoff/lme_top_eco.toml give SIGNOFF PASS. The own checks pass on the
+changed hierarchy except lme_top's trunk share (94.9%, unchanged from
+1.0.1). The quad's clock tree is kept except eight leaves that the ECO's
+repair split after its route lengthened them. Run record: Release 1.1: the
+serpentine raster as an ECO of the routed quad.
+
 **Release 1.0.1, from commit 4b7883e: both levels SIGNOFF PASS, not fully
 signed off.** The sign-off command's release run gives SIGNOFF PASS for
 lme_quad (29 checks) and lme_top (30 checks), on the databases of a clean
@@ -56,7 +80,7 @@ and builds the hand-off of both levels from its reports.
 
 ## Targets and results
 
-Figures name their run record in runs/ by title. Rows that name an older record keep the figures of release 1.0 and were not read again for release 1.0.1. "Placed" figures use the
+Figures name their run record in runs/ by title. The table gives release 1.0.1, the last full build of both levels. Release 1.1 changes lme_quad only, and its before-and-after tables stand in its run record (setup at SS +15.5 ps in both, hold at FF +9.3 ps against +9.4, flat setup and hold at SS +5.8 and +0.8 ps). Rows that name an older record keep the figures of release 1.0 and were not read again for release 1.0.1. "Placed" figures use the
 placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
@@ -90,7 +114,8 @@ placer's wire estimates and ideal clocks.
 | tests/ | unit tests of the model, generated test cases with their generator |
 | constraints/ | SDC of each level, for the func and shift modes |
 | flow/ | synthesis, floorplan, power grid, placement, clock tree, routing and final stages (OpenROAD Tcl and OpenDB Python) |
-| signoff/ | sign-off configuration of each level, the specification's limits, and the list of open items |
+| signoff/ | sign-off configuration of each level and of each ECO, the specification's limits, and the list of open items |
+| eco/ | engineering change orders on the frozen release: patches of the RTL and testbench, the ECO's layout scripts and their make rules |
 | checks/ | the project's own checks and the landing script |
 | doc/ | the specification, the interface, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
@@ -98,18 +123,23 @@ placer's wire estimates and ideal clocks.
 ## Building and testing
 
 The tools come installed on the machine: Yosys (with read_slang), OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and `signoff`, the
+OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick, Python 3, and `signoff`, the
 project's sign-off command, which judges what the flow builds.
 
     make synth LEVEL=lme_quad        # also lme_top
     make place LEVEL=lme_quad        # floorplan, power grid, placement
     make ci                          # the landing checks (the test command)
     make final views LEVEL=lme_quad  # clock tree, routing, GDS and the quad's views
-    make signoff                     # every level to GDS, then signoff and the own checks
+    make signoff                     # every level to GDS, then signoff and the own checks, then the ECO (make eco-signoff)
     make own-checks                  # the own checks alone, on the final databases
     make handoff LEVEL=lme_top       # also lme_quad: the signed-off views, report and checks for integration
     make release                     # signoff's release run at each level, then the hand-off of both from it
     make repeat LEVEL=lme_quad OTHER_BUILD=DIR   # compare this build with another build of the same commit, stage by stage
+    make eco-sim                     # the patched testbench on the patched RTL (release 1.1), eco-sim-release on the frozen RTL
+    make eco-xcheck                  # the four-state reset check on the patched RTL
+    make eco-final eco-top           # the ECO on the routed release quad, and lme_top with the new quads
+    make eco-signoff                 # signoff of both ECO configurations and the own checks on the changed hierarchy
+    make eco-release                 # the release runs of both ECO configurations and their hand-off in build/handoff/1.1/
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
 tests, a case for the hand-off's timing model shifter (which must refuse a
@@ -117,4 +147,7 @@ model whose latest clock insertion is below its earliest),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 four-state reset check, lme_quad through placement with its floorplan check,
 and `signoff run --early` on the placed lme_quad and the synthesized lme_top.
-Build results go to build/, which the flow fills from the committed files alone.
+The ECO's bench runs (make eco-sim) and sign-off are not part of make ci,
+which must stay within its time. The sign-off of the ECO configurations runs
+their bench with +test=serpentine. Build results go to build/, which the flow
+fills from the committed files alone.
