@@ -178,8 +178,9 @@ eco-signoff:
 # Release 1.1: the sign-off command's release run of both ECO configurations,
 # each in a folder of its own, then the hand-off of each level from its
 # release report into build/handoff/1.1/LEVEL, beside the release's. The
-# hand-off runs from the run folder, so that build/LEVEL is the ECO's; git
-# is pointed at the checkout so that the MANIFEST names its commit.
+# inputs are checked against the report from the checkout's root, and the
+# hand-off then runs from the run folder, so that build/LEVEL is the ECO's.
+# git is pointed at the checkout so that the MANIFEST names its commit.
 SERPENTINE_HANDOFF := $(BUILD)/handoff/1.1
 .PHONY: eco-release eco-release-lme_quad_eco eco-release-lme_top_eco eco-handoff
 eco-release-lme_quad_eco eco-release-lme_top_eco: eco-release-%:
@@ -188,11 +189,18 @@ eco-release-lme_quad_eco eco-release-lme_top_eco: eco-release-%:
 	@$(SIGNOFF) run signoff/$*.toml --release -j $(ROUTE_THREADS) --out $(RELEASE_DIR)/$* > $(RELEASE_DIR)/$*.txt 2>&1; \
 		status=$$?; tail -n 1 $(RELEASE_DIR)/$*.txt; exit $$status
 
-eco-handoff:
+SERPENTINE_PROJECT_DIRS := checks constraints designs doc eco flow model rtl signoff tb tests
+
+eco-handoff: | $(SERPENTINE_RUN)/build/lme_top
+	@for dir in $(SERPENTINE_PROJECT_DIRS); do ln -sfn $(abspath $$dir) $(SERPENTINE_RUN)/$$dir; done
+	@ln -sfn $(abspath $(BUILD)/eco) $(SERPENTINE_RUN)/build/eco
 	@for level in lme_quad lme_top; do \
-		cd $(abspath $(SERPENTINE_RUN)) && GIT_DIR=$(abspath .git) GIT_WORK_TREE=$(abspath .) \
-		$(MAKE) -f $(abspath Makefile) handoff LEVEL=$$level HANDOFF_REPORT=$(abspath $(RELEASE_DIR))/$${level}_eco/report.json \
-			HANDOFF_DIR=$(abspath $(SERPENTINE_HANDOFF))/$$level HANDOFF_WORK=$(abspath $(SERPENTINE_HANDOFF))/work/$$level \
+		$(MAKE) handoff-check LEVEL=$$level BUILD=$(SERPENTINE_RUN)/build \
+			HANDOFF_REPORT=$(RELEASE_DIR)/$${level}_eco/report.json || exit 1; \
+		(cd $(abspath $(SERPENTINE_RUN)) && GIT_DIR=$(abspath .git) GIT_WORK_TREE=$(abspath .) \
+		$(MAKE) -f $(abspath Makefile) handoff LEVEL=$$level HANDOFF_CHECKED=1 \
+			HANDOFF_REPORT=$(abspath $(RELEASE_DIR))/$${level}_eco/report.json \
+			HANDOFF_DIR=$(abspath $(SERPENTINE_HANDOFF))/$$level HANDOFF_WORK=$(abspath $(SERPENTINE_HANDOFF))/work/$$level) \
 			|| exit 1; \
 	done
 

@@ -36,11 +36,16 @@ HANDOFF_EXTRA_lme_top := $(call handoff_layout,lme_quad)
 handoff_run = $(call route_env,$(LEVEL)) PYTHON=$(PYTHON) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(2) \
 	$(OPENROAD) -no_init -no_splash -exit $(1)
 
-.PHONY: handoff
-handoff:
+# An ECO's hand-off runs from a folder of its own, where the report's paths
+# do not all resolve, so its caller runs handoff-check from the checkout's
+# root and sets HANDOFF_CHECKED
+.PHONY: handoff handoff-check
+handoff-check:
 	@$(PYTHON) flow/scripts/handoff.py check $(LEVEL) --report $(HANDOFF_REPORT) \
 		--database $(BUILD)/$(LEVEL)/6_final.odb --derived $(HANDOFF_DERIVED_$(LEVEL)) $(HANDOFF_CHECK_LOGS) \
 		--files $(HANDOFF_FILES_$(LEVEL)) $(HANDOFF_SESSION_FILES)
+
+handoff: $(if $(HANDOFF_CHECKED),,handoff-check)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 

@@ -73,6 +73,10 @@ def check(args):
     built, _ = changed_inputs(report)
     if built:
         stop(args.level, f"{args.report} judged other files than the build holds now: " + ", ".join(built))
+
+    # The database handed off must be the one that the run judged, wherever it lies
+    if digest(Path(args.database)) not in report["inputs"].values():
+        stop(args.level, f"{args.report} did not judge {args.database}")
     print(f"handoff {args.level}: inputs present, sign-off verdict {report['verdict']}")
 
 
