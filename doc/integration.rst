@@ -545,6 +545,22 @@ The clock, scan and power tables above carry that build's figures, and each
 level's hand-off folder holds its release report (LEVEL_signoff.txt and
 LEVEL_signoff.json) and the own checks' output.
 
-What the release does not settle: every figure on a path through an SRAM,
+Release 1.0.1 is from commit 4b7883e (run record Release 1.0.1: two clean
+builds of one commit). Its release runs gave SIGNOFF PASS for lme_quad (29
+checks) and lme_top (30 checks), and two clean builds gave the same GDS.
+Every own check passed except lme_top's trunk share, 94.9% against the
+specification's 95%, so it is not signed off against that requirement. Its
+hand-off is in build/handoff/LEVEL.
+
+Release 1.1 is from commit 3b0404d (run record Release 1.1: the serpentine
+raster as an ECO of the routed quad). The release runs of lme_quad_eco and
+lme_top_eco give SIGNOFF PASS (30 and 31 checks). The own checks on the changed hierarchy
+pass except lme_top's trunk share (94.9%, the top's layout being that of
+release 1.0.1). Its hand-off is in build/handoff/1.1/LEVEL, beside that of
+release 1.0.1. To move a chip from release 1.0.1 to 1.1, replace the views
+marked as changed in Release 1.1 above and generate the quads' scan
+patterns again.
+
+What release 1.0 does not settle: every figure on a path through an SRAM,
 the IR drop and the power are estimates (Estimates, above); lme_top's setup at
 the scan outputs holds by +9.2 ps against their 100 ps func-mode budget.

@@ -10,6 +10,13 @@ of release 1.0.1 (commit 4b7883e), which checks/repeat_build.py had found
 equal to a clean build in a fresh clone at every stage. They ran on one
 machine (15 cores, 48 GB) at 8 threads, except where noted.
 
+Outside eco/, signoff/ and designs/, the release's files changed in three
+places, none of them a stage of the layout: flow/route.mk's signoff target
+now runs ``make eco-signoff`` after the release's own checks, and the
+hand-off's input check is a target of its own (handoff-check) that also
+refuses a report which did not judge the database handed off.
+``git diff 4b7883e -- rtl constraints tb`` is empty.
+
 The ECO
 -------
 
@@ -98,8 +105,8 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - 14 min, 6 threads
    * - ``make eco-release-lme_top_eco`` (release run)
-     - RELEASE_TOP_VERDICT
-     - RELEASE_TOP_TIME
+     - SIGNOFF PASS, 31 checks
+     - 26 min, 12 threads
 
 Goals of lme_quad_eco: 1,393 cells added (at most 1,450), 735 removed (at
 most 800), 3,021 nets rerouted (at most 3,200). [frozen] of lme_quad_eco:

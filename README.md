@@ -29,7 +29,7 @@ cones into the routed database, repairs them and routes what they touched
 and the flow's stage scripts are those of release 1.0.1, which still builds
 as before. lme_top's own layout is unchanged, and its quads take the new
 GDS and models. The release runs of signoff/lme_quad_eco.toml (30 checks)
-and signoff/lme_top_eco.toml give SIGNOFF PASS. The own checks pass on the
+and signoff/lme_top_eco.toml (31 checks) give SIGNOFF PASS. The own checks pass on the
 changed hierarchy except lme_top's trunk share (94.9%, unchanged from
 1.0.1). The quad's clock tree is kept except eight leaves that the ECO's
 repair split after its route lengthened them. Run record: Release 1.1: the
