@@ -55,8 +55,8 @@ models.
 .. image:: lme_quad_eco.png
 
 The picture (eco/serpentine/picture.py) shows the quad with the 1,393
-cells that the ECO added in red. They lie over the sequencers of the four
-lanes in the south-west, where the patched cones are.
+cells that the ECO added in red. Most of them lie in one area in the
+south-west of the quad.
 
 The first run and what changed
 ------------------------------
@@ -82,9 +82,10 @@ their farthest pins read up to 59.1 ps at SS on the extraction. The ECO
 round split each of them by a twin of its buffer, as the flow's own ECO
 stage does, which moved 107 sinks to the twins. The [frozen] clock tree of
 lme_quad_eco therefore excepts the eight twins and those sinks
-(eco/serpentine/split_sinks.py lists them) besides the 48 new flops. The
-cause, the route of the leaves among the repair's new buffers, was not
-removed.
+(eco/serpentine/split_sinks.py lists them) besides the 48 new flops. Why
+the route took the longer paths was not analysed. In the first run, without
+the repair's 245 buffers placed beside them before the route, no leaf read
+over 45 ps (42.7 ps worst).
 
 Sign-off
 --------
@@ -114,7 +115,9 @@ ports, pins, pin order and outline unchanged, clock tree unchanged but for
 the excepted names. [frozen] of lme_top_eco: 27 items, every layer from V0
 to M9, netlist, logic, placement, base layers and clock tree, 0 changes.
 
-lme_quad, release 1.0.1 and the ECO, from the sign-off runs:
+The two tables below are written by eco/serpentine/compare.py from release
+1.0.1's release run and the ECO configuration's sign-off run of each level.
+lme_quad:
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +189,7 @@ lme_quad, release 1.0.1 and the ECO, from the sign-off runs:
      - 
      - 3,021
 
-lme_top, release 1.0.1 and release 1.1 (the top's own timing, with the
-quads by their models):
+lme_top (the top's own timing, with the quads by their models):
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +267,22 @@ release's (the bank's write enable stuck at 1, the queue entry's push
 inverted, the queue flush outside HALT, the margin port's reset term) and
 one new draw, g_lane[0].u_seq.stall_count[9] stuck at 0, which only a
 stall of more than 512 cycles in one measurement reaches.
+
+Hand-off
+--------
+
+``make eco-handoff`` checks each release report against the files from the
+checkout's root and packages each level from the run folder into
+build/handoff/1.1/LEVEL (26 files for lme_quad, 33 for lme_top, MANIFEST
+from commits 7d0100b and 2296df6). lme_quad.gds has sha256 e34a91f2...6e27
+(release 1.0.1: 318a6cc2...f551), lme_top.gds 9a50754b...61ee (release 1.0.1:
+1c670865...8ea0). Against release 1.0.1's hand-off, lme_top.lef, lme_top.v,
+the top's SPEF, SDC and scan listing are the same files. The top's GDS and
+timing models, and the quad's netlist, parasitics and scan listing, differ.
+The derated clock tree arcs of lme_top's models are unchanged to 0.1 ps
+(core_clk 387.1 to 539.3 ps at SS). The hand-off of release 1.0.1's lme_top,
+left unfinished at the end of that release, was packaged from its release
+report in a checkout of 4b7883e (MANIFEST from commit 4b7883e).
 
 Own checks
 ----------
