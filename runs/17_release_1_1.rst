@@ -337,8 +337,17 @@ What failed or went unchecked
   stays.
 - lme_top's trunk share, 94.9%, as in release 1.0.1 (signoff/pending).
 - The mutant survivor g_lane[0].u_seq.stall_count[9] stuck at 0 has no
-  better test yet. The testbench's one stall (lane 10 of +test=serpentine,
-  214 cycles at a phy_clk of 0.6 ns) only checks that the count is not 0.
+  better test. The testbench's one stall (lane 10 of +test=serpentine, 214
+  cycles at a phy_clk of 0.6 ns) only checks that the count is not 0. A
+  trial run added a whole 32 by 32 window on lane 12 at a phy_clk of 0.3 ns
+  and a dwell of one cycle, which was to stall at most points and pass 512.
+  It failed with 0 stall cycles: the queue drains faster than such points
+  arrive, because a lane has a bank slot every two cycles. A lane therefore
+  stalls only while a copy or clear job of its own holds its slots, which
+  lasts 256 slots (512 cycles), and the queue takes 16 points to fill first,
+  so one measurement's count stays below 512 and bit 9 never sets. By that
+  reasoning the mutant cannot be caught at any clock; it was not proved.
+  The trial was not kept in the bench.
 - ``make signoff`` from a clean checkout, which now builds the release,
   signs it off and then applies and signs off the ECO, was not run. The ECO
   ran on the databases of build A, which equal a clean build's.
