@@ -341,9 +341,9 @@ What failed or went unchecked
   cycles at a phy_clk of 0.6 ns) only checks that the count is not 0. A
   trial run added a whole 32 by 32 window on lane 12 at a phy_clk of 0.3 ns
   and a dwell of one cycle, which was to stall at most points and pass 512.
-  It failed with 0 stall cycles: the queue drains faster than such points
-  arrive, because a lane has a bank slot every two cycles. A lane therefore
-  stalls only while a copy or clear job of its own holds its slots, which
+  It failed with 0 stall cycles: the queue drains as fast as such points
+  arrive (a lane owns each bank for one two-cycle slot in every four). A
+  lane therefore stalls only while a copy or clear job of its own holds its slots, which
   lasts 256 slots (512 cycles), and the queue takes 16 points to fill first,
   so one measurement's count stays below 512 and bit 9 never sets. By that
   reasoning the mutant cannot be caught at any clock; it was not proved.
