@@ -351,6 +351,18 @@ What failed or went unchecked
 - ``make signoff`` from a clean checkout, which now builds the release,
   signs it off and then applies and signs off the ECO, was not run. The ECO
   ran on the databases of build A, which equal a clean build's.
+- The ECO does not repeat. ``make eco-signoff`` in a fresh clone of 6aa32f1,
+  its build folder seeded with build A's release databases, gave the same
+  patch (1,093 in, 735 out, all endpoints proved) and the same route
+  figures (2,087 nets, 0 markers), but its ECO round added 60 cells where
+  this run added 55, and split other clock leaves (clock_delay98_net among
+  them). Its GDS differs, and signoff/lme_quad_eco.toml gave SIGNOFF FAIL
+  on frozen alone (27 checks passed, goals too): 14 moved sinks are not in
+  the except list, and 11 of its names match no change. The except list of
+  the split sinks fits this run only. ``make signoff`` from a clean
+  checkout would therefore fail lme_quad_eco, and with it lme_top_eco's
+  levels check, until the leaves are kept from splitting or the list is
+  derived from the run. The clone's run was stopped after lme_quad_eco.
 - Not covered by a testbench run (design review): an even number of rows
   over three sweeps, a phase step of 63, the map words on cpy_data.
 - A ``make -n signoff`` started while the ECO was being written ran the

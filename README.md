@@ -32,7 +32,11 @@ GDS and models. The release runs of signoff/lme_quad_eco.toml (30 checks)
 and signoff/lme_top_eco.toml (31 checks) give SIGNOFF PASS. The own checks pass on the
 changed hierarchy except lme_top's trunk share (94.9%, unchanged from
 1.0.1). The quad's clock tree is kept except eight leaves that the ECO's
-repair split after its route lengthened them. Run record: Release 1.1: the
+repair split after its route lengthened them. The ECO does not yet repeat:
+applied again in a fresh clone to the same release databases, it split
+other leaves, and its sign-off failed [frozen] on 14 moved sinks that the
+except list does not name, so `make signoff` from a clean checkout is not
+shown to pass release 1.1. Run record: Release 1.1: the
 serpentine raster as an ECO of the routed quad.
 
 **Release 1.0.1, from commit 4b7883e: both levels SIGNOFF PASS, not fully
