@@ -557,7 +557,10 @@ raster as an ECO of the routed quad). The release runs of lme_quad_eco and
 lme_top_eco give SIGNOFF PASS (30 and 31 checks). The own checks on the changed hierarchy
 pass except lme_top's trunk share (94.9%, the top's layout being that of
 release 1.0.1). Its hand-off is in build/handoff/1.1/LEVEL, beside that of
-release 1.0.1. To move a chip from release 1.0.1 to 1.1, replace the views
+release 1.0.1. The ECO is not yet repeatable: applied again to the same
+release databases it gave a slightly different layout, which fails its
+[frozen] clock tree check, so the hand-off's files are those of the one run
+that signed off. To move a chip from release 1.0.1 to 1.1, replace the views
 marked as changed in Release 1.1 above and generate the quads' scan
 patterns again.
 

@@ -13,7 +13,7 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 | Release | Commit | Verdicts | What changed |
 |---|---|---|---|
-| 1.1 | 3b0404d | release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
+| 1.1 | 3b0404d | release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off; the ECO applied again in a fresh clone fails [frozen] | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
 | 1.0.1 | 4b7883e | release runs of lme_quad and lme_top SIGNOFF PASS; lme_top's trunk share 94.9%, so not fully signed off | the flow only: repeatable builds, scan chain ends, lme_top's scan-out lines |
 | 1.0 | 02184a4 | SIGNOFF PASS at both levels and every own check in its build | first release; a clean rebuild gives another layout |
 
