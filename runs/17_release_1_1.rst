@@ -363,6 +363,12 @@ What failed or went unchecked
   checkout would therefore fail lme_quad_eco, and with it lme_top_eco's
   levels check, until the leaves are kept from splitting or the list is
   derived from the run. The clone's run was stopped after lme_quad_eco.
+  Compared in OpenDB, the two patched databases have the same cells, places
+  and connections, and after the route stage every cell still has the same
+  master and place, but 1,939 nets carry other wires. The first step that
+  differs is therefore the incremental route of route.tcl (global and
+  detailed, at 8 threads, two sessions), which the release flow's full
+  route, repeatable at 8 threads, does not use.
 - Not covered by a testbench run (design review): an even number of rows
   over three sweeps, a phase step of 63, the map words on cpy_data.
 - A ``make -n signoff`` started while the ECO was being written ran the
