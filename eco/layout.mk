@@ -25,7 +25,7 @@ $(SERPENTINE_LAYOUT)/eco_1_patch.odb: $(SERPENTINE_LAYOUT)/patch.sha256 $(SERPEN
 		$(SERPENTINE_RELEASE)/6_final.odb $(SERPENTINE_RELEASE)/scan_chains.txt | $(ALL_ROLE_LIBS)
 	@echo "eco patch: log in $(@D)/eco_1_patch.log"
 	@mkdir -p $(@D)/proofs
-	@$(call pnr_run,$(@D)/eco_1_patch.log,$(OPENROAD) -python -no_splash -exit eco/serpentine/patch.py \
+	@$(call pnr_run,$(@D)/eco_1_patch.log,PYTHONHASHSEED=0 $(OPENROAD) -python -no_splash -exit eco/serpentine/patch.py \
 		$(SERPENTINE_RELEASE)/6_final.odb $@ --synth $(SERPENTINE_SYNTH) --liberty $(SERPENTINE_CELL_LIBS) \
 		--chains-in $(SERPENTINE_RELEASE)/scan_chains.txt --chains-out $(@D)/scan_chains.txt \
 		--nets-out $(@D)/eco_1_patch_nets.txt --cells-out $(@D)/eco_1_patch_cells.txt \

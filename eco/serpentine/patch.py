@@ -592,8 +592,12 @@ for name in touched_nets:
     source = layout.driver.get(name)
     if source and source[0] != "port" and layout.role(source[0]) == "logic":
         candidates.add(source[0])
+# Dead cells go in name order. The nets and cells removed here leave free
+# slots that later stages fill in order, so a set's hash order would give
+# their new nets other numbers, and the route another result, in every run.
 while candidates:
-    cell = candidates.pop()
+    cell = min(candidates)
+    candidates.remove(cell)
     inst = block.findInst(cell)
     if inst is None:
         continue
