@@ -4,6 +4,7 @@ SERPENTINE_TB_PATCH := eco/serpentine/tb.patch
 SERPENTINE_TB_ROOT := $(BUILD)/eco/serpentine
 SERPENTINE_SIM_DIR := $(SERPENTINE_TB_ROOT)/sim
 SERPENTINE_TESTS ?= workload packets starts descriptor latency saturate core_reset phy_reset reset_min serpentine
+SERPENTINE_QUAD_TESTS ?= copyout
 SERPENTINE_SIM_THREADS ?= 2
 SERPENTINE_CORE_PERIOD := 0.94117
 VERILATOR ?= verilator
@@ -52,6 +53,15 @@ $(SERPENTINE_SIM_DIR)/eco/lme_tb $(SERPENTINE_SIM_DIR)/release/lme_tb:
 		$(SERPENTINE_BENCH_RTL) $(SERPENTINE_BENCH_MODELS) $(SERPENTINE_TB_ROOT)/tb/lme_tb.sv > $(@D)/build.log 2>&1 \
 		|| { tail -n 30 $(@D)/build.log; exit 1; }
 
+# cpy_data is a port of lme_quad only, and the top's bench may not reach
+# inside lme_top, so the copied map words are checked by a bench of one quad
+$(SERPENTINE_SIM_DIR)/eco/lme_quad_tb: $(SERPENTINE_SIM_DIR)/eco.sha256 $(SERPENTINE_TB_ROOT)/tb.patched $(SERPENTINE_TB_ROOT)/rtl.patched
+	@mkdir -p $(@D)
+	@echo "eco-sim: building $@, log in $(@D)/quad_build.log"
+	@$(VERILATOR) $(subst lme_tb,lme_quad_tb,$(SERPENTINE_BENCH_FLAGS)) -j $(SERPENTINE_SIM_THREADS) --Mdir $(@D)/obj_quad \
+		-o $(abspath $@) $(SERPENTINE_QUAD_FILES) $(SERPENTINE_BENCH_MODELS) $(SERPENTINE_TB_ROOT)/tb/lme_quad_tb.sv \
+		> $(@D)/quad_build.log 2>&1 || { tail -n 30 $(@D)/quad_build.log; exit 1; }
+
 # The release runs every row upward, so the step check must fail at the
 # first row change: from the last column of row 0 the release goes back to
 # column 0 of row 1 and moves both codes, where the serpentine order moves
@@ -61,8 +71,12 @@ SERPENTINE_RELEASE_FAILURE := serpentine order: lane [0-9]+ tag [0-9]+: request 
 .PHONY: eco-tb eco-sim eco-sim-release
 eco-tb: $(SERPENTINE_TB_ROOT)/tb.patched
 
-eco-sim: $(SERPENTINE_SIM_DIR)/eco/lme_tb
-	bash eco/serpentine/bench.sh $< $(SERPENTINE_SIM_DIR)/eco $(SERPENTINE_CORE_PERIOD) $(SERPENTINE_TESTS)
+eco-sim: $(SERPENTINE_SIM_DIR)/eco/lme_tb $(SERPENTINE_SIM_DIR)/eco/lme_quad_tb
+	@status=0; \
+	bash eco/serpentine/bench.sh $< $(SERPENTINE_SIM_DIR)/eco $(SERPENTINE_CORE_PERIOD) $(SERPENTINE_TESTS) || status=1; \
+	bash eco/serpentine/bench.sh $(SERPENTINE_SIM_DIR)/eco/lme_quad_tb $(SERPENTINE_SIM_DIR)/eco/quad $(SERPENTINE_CORE_PERIOD) \
+		$(SERPENTINE_QUAD_TESTS) || status=1; \
+	exit $$status
 
 eco-sim-release: $(SERPENTINE_SIM_DIR)/release/lme_tb
 	bash eco/serpentine/bench.sh --expect-fail '$(SERPENTINE_RELEASE_FAILURE)' $< $(SERPENTINE_SIM_DIR)/release \

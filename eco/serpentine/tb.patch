@@ -410,7 +410,7 @@
      finish_run();
    end
  
-@@ -3255,4 +3610,206 @@
+@@ -3255,4 +3610,216 @@
      if (offered_words == 0 || forwarded_words != offered_words) fail("workload: not every offered word was forwarded");
    endtask
  
@@ -438,7 +438,8 @@
 +  endtask
 +
 +  task automatic test_serpentine();
-+    int shapes[8][7];
++    int shapes[LANES][7];
++    int shaped[10];
 +    int tags[LANES];
 +    int steps[LANES];
 +    int sweep_starts[LANES];
@@ -470,7 +471,15 @@
 +    shapes[5] = '{25, 0, 3, 24, 1, 2, 2};
 +    shapes[6] = '{32, 1, 32, 62, 1, 2, 1};
 +    shapes[7] = '{10, 1, 5, 40, 0, 3, 2};
-+    for (lane = 0; lane < 8; lane++) begin
++
++    // Lane 12 has an even number of rows over three sweeps, so each sweep
++    // ends at column 0 and the third start repeats the second. Lane 13 takes
++    // phase step 63, which odd rows add as 1 in six bits.
++    shapes[12] = '{16, 2, 3, 16, 1, 4, 3};
++    shapes[13] = '{0, 63, 2, 30, 1, 3, 2};
++    shaped = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 13};
++    for (int i = 0; i < 10; i++) begin
++      lane = shaped[i];
 +      set_phy_delays(lane, 0.5, 6.0, 0.5, 6.0);
 +      set_eye(lane, shapes[lane][0] + shapes[lane][1] * (shapes[lane][2] / 2),
 +              shapes[lane][3] + shapes[lane][4] * (shapes[lane][5] / 2), 1, 1);
@@ -482,8 +491,9 @@
 +      tags[lane] = new_tag();
 +      start(lane, tags[lane], 0);
 +    end
-+    for (lane = 0; lane < 8; lane++) begin
++    for (int i = 0; i < 10; i++) begin
 +      int points;
++      lane = shaped[i];
 +      wait_notice(tags[lane], 40000);
 +      check_result(lane, tags[lane]);
 +      points = shapes[lane][2] * shapes[lane][5];
@@ -617,3 +627,554 @@
 +  endtask
 +
  endmodule
+--- /dev/null
++++ b/tb/lme_quad_tb.sv
+@@ -0,0 +1,548 @@
++`timescale 1ns/1ps
++
++// Testbench of one lme_quad: every copy-out word on cpy_data against the points measured
++module lme_quad_tb;
++
++  localparam int LANES = 4;
++  localparam int MAX_FAILURES = 8;
++
++  // Loop bounds held in variables, so that the verilated loops stay loops
++  int lane_count = LANES;
++  int map_points = 1024;
++  int map_words = 256;
++  int word_bits = 32;
++  int mask_entries = 64;
++
++  // Run options
++  string test_name = "";
++  int unsigned seed = 1;
++  real core_period = 0.94117;
++  real phy_period = 3.7647;
++  real watchdog_us = 100.0;
++
++  // Ports of the design
++  logic         core_clk = 1'b0;
++  logic         phy_clk = 1'b0;
++  logic         core_rst_n = 1'b1;
++  logic         phy_rst_n = 1'b1;
++  logic [127:0] smp_data = '0;
++  logic [127:0] smp_shadow = '0;
++  logic [3:0]   smp_valid = '0;
++  wire  [23:0]  mrg_phase;
++  wire  [23:0]  mrg_offset;
++  wire  [3:0]   mrg_req;
++  logic [3:0]   mrg_ack;
++  wire  [127:0] fwd_data;
++  wire  [3:0]   fwd_valid;
++  logic         ctl_valid = 1'b0;
++  logic [1:0]   ctl_op = 2'd0;
++  logic [1:0]   ctl_lane = 2'd0;
++  logic [75:0]  ctl_desc = '0;
++  wire  [7:0]   sts_state;
++  wire  [63:0]  sts_stall;
++  wire  [3:0]   cpy_req;
++  logic         cpy_grant = 1'b0;
++  logic [1:0]   cpy_lane = 2'd0;
++  wire          cpy_valid;
++  wire  [7:0]   cpy_index;
++  wire  [127:0] cpy_data;
++  logic         scan_en = 1'b0;
++  logic         test_mode = 1'b0;
++  logic [9:0]   scan_in = '0;
++  wire  [9:0]   scan_out;
++
++  lme_quad dut (
++    .core_clk   (core_clk),
++    .core_rst_n (core_rst_n),
++    .phy_clk    (phy_clk),
++    .phy_rst_n  (phy_rst_n),
++    .smp_data   (smp_data),
++    .smp_shadow (smp_shadow),
++    .smp_valid  (smp_valid),
++    .mrg_phase  (mrg_phase),
++    .mrg_offset (mrg_offset),
++    .mrg_req    (mrg_req),
++    .mrg_ack    (mrg_ack),
++    .fwd_data   (fwd_data),
++    .fwd_valid  (fwd_valid),
++    .ctl_valid  (ctl_valid),
++    .ctl_op     (ctl_op),
++    .ctl_lane   (ctl_lane),
++    .ctl_desc   (ctl_desc),
++    .sts_state  (sts_state),
++    .sts_stall  (sts_stall),
++    .cpy_req    (cpy_req),
++    .cpy_grant  (cpy_grant),
++    .cpy_lane   (cpy_lane),
++    .cpy_valid  (cpy_valid),
++    .cpy_index  (cpy_index),
++    .cpy_data   (cpy_data),
++    .scan_en    (scan_en),
++    .test_mode  (test_mode),
++    .scan_in    (scan_in),
++    .scan_out   (scan_out)
++  );
++
++  // Verdict
++  int failures = 0;
++  longint cycle = 0;
++
++  task automatic finish_run();
++    if (failures == 0) begin
++      $display("BENCH PASS");
++    end else begin
++      $display("BENCH FAIL: %0d check(s) failed in test %s", failures, test_name);
++      $error("test %s failed", test_name);
++    end
++    $finish;
++  endtask
++
++  task automatic fail(input string message);
++    failures++;
++    $display("BENCH FAIL %0.3f ns cycle %0d: %s", $realtime, cycle, message);
++    if (failures >= MAX_FAILURES) finish_run();
++  endtask
++
++  function automatic int sat16(input longint value);
++    return (value > 65535) ? 65535 : int'(value);
++  endfunction
++
++  function automatic real random_ns(input real low, input real high);
++    int unsigned span;
++    span = int'((high - low) * 1000.0);
++    return low + $urandom_range(span) / 1000.0;
++  endfunction
++
++  // ---------------------------------------------------------------------
++  // Counts seen by the PHY at each point
++  // ---------------------------------------------------------------------
++
++  // Every point of a lane gets its own error and transition count per word,
++  // so a word written under another point index shows in the copy
++  function automatic int point_errors(input int lane, input int phase, input int offset);
++    return (phase * 5 + offset * 11 + lane * 7) % 33;
++  endfunction
++
++  function automatic int point_transitions(input int lane, input int phase, input int offset);
++    return 2 * ((phase * 3 + offset * 7 + lane) % 16);
++  endfunction
++
++  logic [31:0] mask_table[33][64];
++  logic [31:0] data_table[LANES][16][64];
++  bit          polarity[LANES];
++
++  task automatic build_tables();
++    int position[32];
++    for (int errors = 0; errors <= word_bits; errors++) begin
++      for (int entry = 0; entry < mask_entries; entry++) begin
++        logic [31:0] mask;
++        for (int i = 0; i < word_bits; i++) position[i] = i;
++        for (int i = 0; i < word_bits; i++) begin
++          int j;
++          int keep;
++          j = i + $urandom_range(word_bits - 1 - i);
++          keep = position[i];
++          position[i] = position[j];
++          position[j] = keep;
++        end
++        mask = '0;
++        for (int i = 0; i < errors; i++) mask[position[i]] = 1'b1;
++        mask_table[errors][entry] = mask;
++      end
++    end
++
++    // Words start and end on the lane's polarity bit, so no transition
++    // falls between two words and each word gives its own count
++    for (int lane = 0; lane < lane_count; lane++) begin
++      polarity[lane] = $urandom_range(1);
++      for (int pairs = 0; pairs < 16; pairs++) begin
++        for (int entry = 0; entry < mask_entries; entry++) begin
++          logic [31:0] word;
++          for (int i = 0; i < word_bits - 1; i++) position[i] = i + 1;
++          for (int i = 0; i < word_bits - 1; i++) begin
++            int j;
++            int keep;
++            j = i + $urandom_range(word_bits - 2 - i);
++            keep = position[i];
++            position[i] = position[j];
++            position[j] = keep;
++          end
++          word = '0;
++          word[0] = polarity[lane];
++          for (int bit_index = 1; bit_index < word_bits; bit_index++) begin
++            bit edge_here;
++            edge_here = 1'b0;
++            for (int i = 0; i < 2 * pairs; i++) begin
++              if (position[i] == bit_index) edge_here = 1'b1;
++            end
++            word[bit_index] = word[bit_index - 1] ^ edge_here;
++          end
++          data_table[lane][pairs][entry] = word;
++        end
++      end
++    end
++  endtask
++
++  // ---------------------------------------------------------------------
++  // PHY model and sample driver
++  // ---------------------------------------------------------------------
++
++  int  cur_phase[LANES];
++  int  cur_offset[LANES];
++  int  valid_phase[LANES];
++  logic ack_bit[LANES];
++
++  always_comb begin
++    for (int lane = 0; lane < LANES; lane++) mrg_ack[lane] = ack_bit[lane];
++  end
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : phy
++    initial begin
++      ack_bit[lane] = 1'b0;
++      forever begin
++        wait (phy_rst_n === 1'b1 && mrg_req[lane] === 1'b1);
++        #(random_ns(1.0, 12.0));
++        cur_phase[lane] = int'(mrg_phase[6*lane +: 6]);
++        cur_offset[lane] = int'(mrg_offset[6*lane +: 6]);
++        ack_bit[lane] = 1'b1;
++        wait (mrg_req[lane] === 1'b0);
++        #(random_ns(1.0, 12.0));
++        ack_bit[lane] = 1'b0;
++      end
++    end
++  end
++
++  always @(negedge core_clk) begin
++    for (int lane = 0; lane < LANES; lane++) begin
++      logic [31:0] data;
++      logic [31:0] shadow;
++      bit valid;
++      int unsigned pick;
++      int errors;
++      int pairs;
++      valid = ((cycle + 1 + valid_phase[lane]) % 17) != 0;
++      pick = $urandom;
++      if (valid) begin
++        errors = point_errors(lane, cur_phase[lane], cur_offset[lane]);
++        pairs = point_transitions(lane, cur_phase[lane], cur_offset[lane]) / 2;
++        data = data_table[lane][pairs][pick[5:0]];
++        shadow = data ^ mask_table[errors][pick[13:8]];
++      end else begin
++        data = $urandom;
++        shadow = $urandom;
++      end
++      smp_data[32*lane +: 32] = data;
++      smp_shadow[32*lane +: 32] = shadow;
++      smp_valid[lane] = valid;
++    end
++  end
++
++  always @(posedge core_clk) cycle++;
++
++  // ---------------------------------------------------------------------
++  // Map model
++  // ---------------------------------------------------------------------
++
++  // Lane maps as the banks should hold them, and the map that a granted copy must send
++  int map_errors[LANES][1024];
++  int map_transitions[LANES][1024];
++  int copy_errors[1024];
++  int copy_transitions[1024];
++
++  // Each sweep adds the saturated dwell sum of a point, and the bank adder saturates too
++  task automatic model_measurement(input int lane, input int phase_start, input int phase_step,
++                                   input int phase_count, input int offset_start, input int offset_step,
++                                   input int offset_count, input int dwell, input int sweeps);
++    for (int row = 0; row < offset_count; row++) begin
++      for (int column = 0; column < phase_count; column++) begin
++        int phase;
++        int offset;
++        int point;
++        phase = phase_start + column * phase_step;
++        offset = offset_start + row * offset_step;
++        point = row * 32 + column;
++        for (int sweep = 0; sweep < sweeps; sweep++) begin
++          map_errors[lane][point] = sat16(longint'(map_errors[lane][point])
++                                          + sat16(longint'(dwell) * point_errors(lane, phase, offset)));
++          map_transitions[lane][point] = sat16(longint'(map_transitions[lane][point])
++                                               + sat16(longint'(dwell) * point_transitions(lane, phase, offset)));
++        end
++      end
++    end
++  endtask
++
++  function automatic logic [127:0] model_word(input int word);
++    logic [127:0] value;
++    for (int k = 0; k < 4; k++) begin
++      value[32*k +: 16] = copy_errors[4*word + k][15:0];
++      value[32*k + 16 +: 16] = copy_transitions[4*word + k][15:0];
++    end
++    return value;
++  endfunction
++
++  // ---------------------------------------------------------------------
++  // Lane commands
++  // ---------------------------------------------------------------------
++
++  task automatic command(input int op, input int lane, input logic [75:0] desc);
++    @(negedge core_clk);
++    ctl_valid = 1'b1;
++    ctl_op = op[1:0];
++    ctl_lane = lane[1:0];
++    ctl_desc = desc;
++    @(negedge core_clk);
++    ctl_valid = 1'b0;
++    ctl_desc = '0;
++  endtask
++
++  function automatic int lane_state(input int lane);
++    return int'(sts_state[2*lane +: 2]);
++  endfunction
++
++  task automatic wait_state(input int lane, input int state, input int timeout_cycles);
++    longint deadline;
++    deadline = cycle + timeout_cycles;
++    while (lane_state(lane) != state && cycle < deadline) @(posedge core_clk);
++    if (lane_state(lane) != state) begin
++      fail($sformatf("lane %0d: state %0d, expected %0d within %0d cycles", lane, lane_state(lane), state,
++                     timeout_cycles));
++    end
++  endtask
++
++  // START of an idle lane, and the map that its measurement leaves
++  task automatic start(input int lane, input int phase_start, input int phase_step, input int phase_count,
++                       input int offset_start, input int offset_step, input int offset_count, input int settle,
++                       input int dwell, input int sweeps);
++    logic [75:0] desc;
++    desc = {sweeps[7:0], dwell[15:0], settle[15:0], offset_count[5:0], offset_step[5:0], offset_start[5:0],
++            phase_count[5:0], phase_step[5:0], phase_start[5:0]};
++    if (lane_state(lane) != 0) fail($sformatf("bench: START of lane %0d in state %0d", lane, lane_state(lane)));
++    command(0, lane, desc);
++    model_measurement(lane, phase_start, phase_step, phase_count, offset_start, offset_step, offset_count, dwell,
++                      sweeps);
++    wait_state(lane, 1, 4);
++  endtask
++
++  // ---------------------------------------------------------------------
++  // Copy bus: grants and beats
++  // ---------------------------------------------------------------------
++
++  bit     copy_active = 1'b0;
++  int     copy_lane = 0;
++  int     copy_next = 0;
++  longint copy_grant_cycle = 0;
++  longint copy_beat_cycle = 0;
++  int     copies_done[LANES];
++  int     copy_word_faults = 0;
++
++  // Grants one waiting lane, as the top would, and moves its map into the
++  // copy's expectation, since the copy leaves the map cleared
++  task automatic grant(input int lane);
++    if (copy_active) fail($sformatf("bench: grant of lane %0d during the copy of lane %0d", lane, copy_lane));
++    if (cpy_req[lane] !== 1'b1) fail($sformatf("bench: grant of lane %0d without its cpy_req", lane));
++    @(negedge core_clk);
++    for (int point = 0; point < map_points; point++) begin
++      copy_errors[point] = map_errors[lane][point];
++      copy_transitions[point] = map_transitions[lane][point];
++      map_errors[lane][point] = 0;
++      map_transitions[lane][point] = 0;
++    end
++    copy_active = 1'b1;
++    copy_lane = lane;
++    copy_next = 0;
++    copy_grant_cycle = cycle + 1;
++    copy_word_faults = 0;
++    cpy_grant = 1'b1;
++    cpy_lane = lane[1:0];
++    @(negedge core_clk);
++    cpy_grant = 1'b0;
++    cpy_lane = 2'($urandom);
++  endtask
++
++  task automatic wait_copy_request(input int lane, input int timeout_cycles);
++    longint deadline;
++    deadline = cycle + timeout_cycles;
++    while (cpy_req[lane] !== 1'b1 && cycle < deadline) @(posedge core_clk);
++    if (cpy_req[lane] !== 1'b1) fail($sformatf("lane %0d: no cpy_req within %0d cycles", lane, timeout_cycles));
++    if (lane_state(lane) != 2) fail($sformatf("lane %0d: cpy_req in state %0d", lane, lane_state(lane)));
++  endtask
++
++  task automatic wait_copy_end(input int timeout_cycles);
++    longint deadline;
++    deadline = cycle + timeout_cycles;
++    while (copy_active && cycle < deadline) @(posedge core_clk);
++    if (copy_active) fail($sformatf("copy of lane %0d stopped at word %0d", copy_lane, copy_next));
++  endtask
++
++  // The lane is idle from the cycle after the grant, while its copy streams
++  task automatic copy_begin(input int lane, input int timeout_cycles);
++    wait_copy_request(lane, timeout_cycles);
++    grant(lane);
++    wait_state(lane, 0, 3);
++    @(posedge core_clk);
++    if (cpy_req[lane] !== 1'b0) fail($sformatf("lane %0d: cpy_req still high after its grant", lane));
++  endtask
++
++  task automatic copy_out(input int lane, input int timeout_cycles);
++    copy_begin(lane, timeout_cycles);
++    wait_copy_end(600);
++  endtask
++
++  // Beats come in word order two cycles apart, the first at most 8 slot
++  // cycles and the read and output registers after the grant
++  always @(posedge core_clk) begin
++    logic [127:0] expected_word;
++    expected_word = copy_active ? model_word(copy_next) : '0;
++    if (core_rst_n && cpy_valid !== 1'b0) begin
++      if (cpy_valid !== 1'b1) begin
++        fail("cpy_valid unknown");
++      end else if (!copy_active) begin
++        fail($sformatf("copy beat with index %0d and no copy granted", cpy_index));
++      end else begin
++        if (cpy_index !== copy_next[7:0]) begin
++          fail($sformatf("copy of lane %0d: beat index %0d, expected %0d", copy_lane, cpy_index, copy_next));
++        end
++        if (copy_next == 0 && cycle - copy_grant_cycle > 14) begin
++          fail($sformatf("copy of lane %0d: first beat %0d cycles after the grant", copy_lane,
++                         cycle - copy_grant_cycle));
++        end
++        if (copy_next > 0 && cycle - copy_beat_cycle != 2) begin
++          fail($sformatf("copy of lane %0d: beat %0d came %0d cycles after the one before", copy_lane, copy_next,
++                         cycle - copy_beat_cycle));
++        end
++        if (cpy_data !== expected_word) begin
++          copy_word_faults++;
++          for (int k = 0; k < 4; k++) begin
++            if (cpy_data[32*k +: 32] !== expected_word[32*k +: 32] && copy_word_faults <= 4) begin
++              fail($sformatf("copy of lane %0d word %0d point %0d (row %0d column %0d): errors %0d transitions %0d, expected %0d and %0d",
++                             copy_lane, copy_next, 4 * copy_next + k, (4 * copy_next + k) / 32,
++                             (4 * copy_next + k) % 32, cpy_data[32*k +: 16], cpy_data[32*k + 16 +: 16],
++                             copy_errors[4 * copy_next + k], copy_transitions[4 * copy_next + k]));
++            end
++          end
++        end
++        copy_beat_cycle = cycle;
++        copy_next++;
++        if (copy_next == map_words) begin
++          copy_active = 1'b0;
++          copies_done[copy_lane]++;
++          if (copy_word_faults > 0) begin
++            fail($sformatf("copy of lane %0d: %0d of 256 words differ from the model", copy_lane, copy_word_faults));
++          end
++        end
++      end
++    end
++  end
++
++  // ---------------------------------------------------------------------
++  // Clocks, resets, watchdog
++  // ---------------------------------------------------------------------
++
++  bit clocks_set = 1'b0;
++  real phy_start = 1.0;
++
++  initial begin
++    wait (clocks_set);
++    forever #(core_period / 2.0) core_clk = ~core_clk;
++  end
++
++  initial begin
++    wait (clocks_set);
++    #(phy_start);
++    forever #(phy_period / 2.0) phy_clk = ~phy_clk;
++  end
++
++  // Both resets from power-up, each well over its 8-cycle minimum
++  task automatic power_up();
++    #2;
++    core_rst_n = 1'b0;
++    phy_rst_n = 1'b0;
++    #(16 * phy_period + 16 * core_period);
++    phy_rst_n = 1'b1;
++    @(posedge core_clk);
++    #(core_period / 4.0);
++    core_rst_n = 1'b1;
++  endtask
++
++  task automatic wait_all_idle();
++    for (int lane = 0; lane < lane_count; lane++) wait_state(lane, 0, 1200);
++  endtask
++
++  initial begin
++    #1;
++    #(watchdog_us * 1000.0);
++    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
++    finish_run();
++  end
++
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("period_ns=%f", core_period));
++    void'($urandom(seed));
++    build_tables();
++    for (int lane = 0; lane < lane_count; lane++) begin
++      valid_phase[lane] = $urandom_range(16);
++      cur_phase[lane] = 0;
++      cur_offset[lane] = 0;
++      copies_done[lane] = 0;
++      for (int point = 0; point < map_points; point++) begin
++        map_errors[lane][point] = 0;
++        map_transitions[lane][point] = 0;
++      end
++    end
++    phy_start = random_ns(0.1, phy_period);
++    clocks_set = 1'b1;
++    $display("lme_quad_tb: test %s, seed %0d, core_clk %0.5f ns, phy_clk %0.4f ns", test_name, seed, core_period,
++             phy_period);
++    case (test_name)
++      "copyout": test_copyout();
++      default: fail($sformatf("unknown test '%s'", test_name));
++    endcase
++    repeat (20) @(posedge core_clk);
++    finish_run();
++  end
++
++  // ---------------------------------------------------------------------
++  // copyout: map words of serpentine windows, saturated counts, and a
++  // measurement started during its own lane's copy
++  // ---------------------------------------------------------------------
++
++  task automatic test_copyout();
++    int total;
++
++    power_up();
++    wait_all_idle();
++
++    // Odd rows over all four banks, phase step 63, 32 columns, saturation
++    start(0, 8, 1, 6, 20, 2, 5, 0, 12, 2);
++    start(1, 0, 63, 2, 0, 9, 8, 2, 8, 3);
++    start(2, 1, 2, 32, 40, 1, 2, 0, 4, 1);
++    start(3, 11, 1, 2, 5, 0, 1, 0, 2100, 2);
++
++    // Lanes 0 to 2 start again while their own copy streams, so their
++    // updates wait behind it, and the next copy shows the map cleared
++    for (int lane = 0; lane < 3; lane++) begin
++      copy_begin(lane, 20000);
++      start(lane, 3 + lane, 3, 7, 9, 1, 4, 1, 10, 2);
++      wait_copy_end(600);
++    end
++    copy_out(3, 20000);
++    for (int lane = 0; lane < 3; lane++) copy_out(lane, 20000);
++
++    // One point on the map that the saturating copy cleared
++    start(3, 60, 0, 1, 61, 0, 1, 0, 3, 1);
++    copy_out(3, 20000);
++
++    total = 0;
++    for (int lane = 0; lane < lane_count; lane++) begin
++      total += copies_done[lane];
++      if (sts_stall[16*lane +: 16] !== 16'h0) begin
++        fail($sformatf("lane %0d: stall count %0d with the specified clocks", lane, sts_stall[16*lane +: 16]));
++      end
++    end
++    $display("copyout: %0d copies of 256 words checked", total);
++    if (total != 8) fail($sformatf("copyout: %0d copies checked, expected 8", total));
++  endtask
++
++endmodule
