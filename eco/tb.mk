@@ -98,3 +98,11 @@ eco-xcheck: $(SERPENTINE_TB_ROOT)/rtl.patched
 		if [ $$status -ne 0 ] || ! tail -n 3 $(SERPENTINE_SIM_DIR)/xcheck/run.log | grep -q "^XCHECK PASS"; then \
 			echo "XCHECK FAIL: see $(SERPENTINE_SIM_DIR)/xcheck/run.log"; exit 1; \
 		fi
+
+# Stall of one measurement, from four lemmas on the patched copy: the margin
+# port, the sequencer, the slot engine and the update queue. The run record
+# Release 1.1 (What failed or went unchecked) puts them together.
+.PHONY: eco-stall-proof
+eco-stall-proof: $(SERPENTINE_TB_ROOT)/rtl.patched
+	@mkdir -p $(SERPENTINE_TB_ROOT)/stall
+	sby -f --prefix $(SERPENTINE_TB_ROOT)/stall/stall eco/serpentine/stall/stall.sby

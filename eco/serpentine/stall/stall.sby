@@ -1,0 +1,52 @@
+[tasks]
+port
+sequencer
+job
+drain
+
+[options]
+multiclock on
+mode prove
+job: depth 8
+drain: depth 30
+
+[engines]
+port: abc pdr
+sequencer: abc pdr
+job: smtbmc yices
+drain: smtbmc yices
+
+[script]
+port: read -formal lme_sync.sv lme_reset_sync.sv lme_margin_port.sv port.sv
+port: prep -top stall_port
+sequencer: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv sequencer.sv
+sequencer: prep -top stall_sequencer
+job: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_copy_engine.sv job.sv
+job: hierarchy -top stall_job
+job: proc
+job: flatten
+job: connect -set seen_started u_copy.job_started
+job: connect -set seen_copy u_copy.job_copy
+job: prep -top stall_job
+drain: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_update_queue.sv lme_copy_engine.sv drain.sv
+drain: hierarchy -top stall_drain
+drain: proc
+drain: flatten
+drain: connect -set seen_count u_queue.count
+drain: connect -set seen_read u_queue.read_pointer
+drain: connect -set seen_write u_queue.write_pointer
+drain: prep -top stall_drain
+
+[files]
+build/eco/serpentine/rtl/lme_sync.sv
+build/eco/serpentine/rtl/lme_reset_sync.sv
+build/eco/serpentine/rtl/lme_clock_gate.sv
+build/eco/serpentine/rtl/lme_margin_port.sv
+build/eco/serpentine/rtl/lme_sweep_seq.sv
+build/eco/serpentine/rtl/lme_update_queue.sv
+build/eco/serpentine/rtl/lme_copy_engine.sv
+tb/models/ICGx2_ASAP7_75t_R.v
+eco/serpentine/stall/port.sv
+eco/serpentine/stall/sequencer.sv
+eco/serpentine/stall/job.sv
+eco/serpentine/stall/drain.sv
