@@ -261,9 +261,10 @@ requirements, that section and the ECO plan, working the cases below cycle by
 cycle on the patched lme_sweep_seq. The cases were also run in a small
 simulation of lme_sweep_seq alone, release and patched RTL side by side and
 against the model's raster (25 measurements). Only S13 and S14 are faults.
-Cases that no testbench run covers are said so in the last column: an even
-number of rows over three sweeps (S4), a phase step of 63 (S9) and the map
-words on cpy_data (S11).
+Three cases had no testbench run at first: an even number of rows over three
+sweeps (S4), a phase step of 63 (S9) and the map words on cpy_data (S11). The
+last column names the runs that now cover them, and each of their checks was
+seen to fail on a wrong RTL or a wrong expectation.
 
 .. list-table::
    :header-rows: 1
@@ -334,12 +335,12 @@ words on cpy_data (S11).
        sweep 2 the same push moves the step to STEP_DRAIN. RTL, specification
        and model agree.
      - none
-     - The third sweep start repeats the transition of the second. No bench
-       run has an even number of rows over three sweeps, and a third sweep
-       for lane 3 of test_serpentine would close that gap.
-     - +test=serpentine lanes 0, 3 and 5 (even rows, two sweeps each), checked
-       by order_request. Three sweeps with an even number of rows are not
-       covered.
+     - The third sweep start repeats the transition of the second.
+     - +test=serpentine lanes 0, 3 and 5 (even rows, two sweeps each) and lane
+       12 (this case), checked by order_request and by the step and sweep
+       start counts. A bench that expects the third sweep of lane 12 to start
+       at its last column fails there ("does not start the sweep at row 0
+       column 0").
    * - S5
      - Worked case with STOP in an odd row (phase and offset 20, step 1, count
        4, two sweeps). After six pushes the lane waits for row 1 column 1 at
@@ -428,9 +429,12 @@ words on cpy_data (S11).
      - Accepted windows give the codes of the specification.
      - +test=serpentine lane 6 (start 32, step 1, 32 columns, up to code 63),
        lane 5 (phase step 0) and lane 7 (offset step 0), +test=workload (32
-       columns of step 2), +test=starts lane 1 (offset step 63) and
-       +test=saturate lane 1 (phase step 16). A phase step of 63 is not
-       covered.
+       columns of step 2), +test=starts lane 1 (offset step 63),
+       +test=saturate lane 1 (phase step 16), +test=serpentine lane 13 (phase
+       step 63, two columns, three rows, two sweeps) and lane 1 of
+       +test=copyout. An RTL that negates only the low five bits of the step
+       passes the ten runs of the earlier bench and fails lane 13 ("moves the
+       phase by -31, not by one step of 63").
    * - S10
      - Worked case for the end column arithmetic. column_end is loaded with
        5'(desc[17:12] minus 1), which gives 31 for 32 columns and 0 for one,
@@ -454,8 +458,10 @@ words on cpy_data (S11).
      - The index is built as before from the true column.
      - Result checks (READ_RESULT against predict_now). A version that stores
        odd-row points under the mirrored column fails +test=serpentine (lane
-       2), +test=workload (lane 8) and +test=starts (lane 0). The bench does
-       not compare the map words on cpy_data.
+       2), +test=workload (lane 8) and +test=starts (lane 0). +test=copyout of
+       the quad bench (lme_quad_tb, make eco-sim) compares every word on
+       cpy_data with the points measured, and the mirrored version fails it
+       at word 8 of lane 0 (row 1).
    * - S12
      - Worked case for the other ports. Of the 23 RTL files only
        lme_sweep_seq.sv differs from rtl/, its ports are unchanged, and the

@@ -337,17 +337,32 @@ What failed or went unchecked
   stays.
 - lme_top's trunk share, 94.9%, as in release 1.0.1 (signoff/pending).
 - The mutant survivor g_lane[0].u_seq.stall_count[9] stuck at 0 has no
-  better test. The testbench's one stall (lane 10 of +test=serpentine, 214
-  cycles at a phy_clk of 0.6 ns) only checks that the count is not 0. A
-  trial run added a whole 32 by 32 window on lane 12 at a phy_clk of 0.3 ns
-  and a dwell of one cycle, which was to stall at most points and pass 512.
-  It failed with 0 stall cycles: the queue drains as fast as such points
-  arrive (a lane owns each bank for one two-cycle slot in every four). A
-  lane therefore stalls only while a copy or clear job of its own holds its slots, which
-  lasts 256 slots (512 cycles), and the queue takes 16 points to fill first,
-  so one measurement's count stays below 512 and bit 9 never sets. By that
-  reasoning the mutant cannot be caught at any clock; it was not proved.
-  The trial was not kept in the bench.
+  test, because no measurement can stall for 512 cycles. A lane stalls only
+  at a full queue, and its queue of 16 fills only behind the lane's own copy,
+  which a START may follow from the cycle after the grant. ``make
+  eco-stall-proof`` proves four lemmas on the patched RTL in 6 s: a
+  completion never reaches the sequencer within two cycles of its accept
+  (margin port, abc pdr), so a push or a stall cycle comes at least 9 cycles
+  after the START or the push before it (sequencer, abc pdr), a granted copy
+  holds the lane's slots for at most 519 cycles (slot engine, k-induction),
+  and once the slots have been free for 8 cycles the sequencer never finds
+  the queue full (update queue, k-induction). The queue is empty at START and
+  nothing pops while the copy holds the slots, so stall cycles fall between
+  153 and 526 cycles after the START, at most 374 in a measurement. That last
+  step is argued by hand, not proved end to end. An abc pdr run of the bound
+  on the four units together was stopped undecided after 27 min.
+- The port lemma holds only with phy_clk no faster than core_clk, which
+  covers the specified 265.625 MHz. With a faster phy_clk the solver finds a
+  PHY reset that ends as a point completes, whose request is still in the
+  PHY side's synchroniser, so the repeated point completes within two cycles
+  of its accept. Above core_clk the bound rests on simulation. A trial quad
+  bench with acknowledges after 10 ps, a dwell of one word, every word valid
+  and the START three cycles after the grant stalled 273, 341 and 358 cycles
+  at phy_clk periods of 0.6, 0.2 and 0.05 ns, 358 again at 0.02 and 0.01 ns,
+  and 0 at 3.7647 ns. The trial was not kept.
+- The mutant draw of lme_quad_eco on the new bench, run in a clone without
+  the layout databases (``signoff run --only mutants``, 476 s at 3 cores),
+  gave 28 of 30 and 17 of 20 again, with the same five survivors.
 - ``make signoff`` from a clean checkout, which now builds the release,
   signs it off and then applies and signs off the ECO, was not run. The ECO
   ran on the databases of build A, which equal a clean build's.
@@ -369,8 +384,18 @@ What failed or went unchecked
   differs is therefore the incremental route of route.tcl (global and
   detailed, at 8 threads, two sessions), which the release flow's full
   route, repeatable at 8 threads, does not use.
-- Not covered by a testbench run (design review): an even number of rows
-  over three sweeps, a phase step of 63, the map words on cpy_data.
+- The three cases that the design review left without a testbench run are
+  covered since commit decca55, whose ``make eco-sim`` passes all 11 runs:
+  lane 12 of +test=serpentine has an even number of rows over three sweeps,
+  lane 13 has phase step 63, and +test=copyout of lme_quad_tb, a bench of one
+  quad, compares all 256 words of eight copies on cpy_data with the points
+  measured. Each check was seen to fail (design review, Serpentine raster,
+  S4, S9 and S11). ``make eco-sim-release`` still fails first on lane 2, as
+  SERPENTINE_RELEASE_FAILURE expects.
+- cpy_data is a port of lme_quad only, and the top's bench may not reach
+  inside lme_top, so lme_quad_tb runs in ``make eco-sim`` alone. The
+  sign-off configurations do not run it, and it counts for neither coverage
+  nor mutants.
 - A ``make -n signoff`` started while the ECO was being written ran the
   sign-off command for real, because the target's recipe calls make: it
   signed off the release databases of both levels again (SIGNOFF PASS, same
