@@ -152,6 +152,14 @@ eco-top: $(SERPENTINE_TOP)/6_final.gds $(SERPENTINE_TOP)/6_final_reports
 $(SERPENTINE_LAYOUT)/3_place.odb: $(SERPENTINE_RELEASE)/3_place.odb
 	@ln -sfn $(abspath $<) $@
 
+# Two applications of the ECO, compared stage by stage as make repeat does:
+# make eco-repeat OTHER_BUILD=DIR, with DIR the other checkout's build folder
+.PHONY: eco-repeat
+eco-repeat:
+	@test -n "$(OTHER_BUILD)" || { echo "eco-repeat: set OTHER_BUILD to the other build's folder"; exit 1; }
+	@./checks/repeat_build.py lme_quad $(SERPENTINE_DIR) $(OTHER_BUILD)/eco/serpentine \
+		--stages eco_1_patch,eco_2_route,eco_3_repair,6_final
+
 .PHONY: eco-own-checks
 eco-own-checks: $(SERPENTINE_LAYOUT)/3_place.odb | $(SERPENTINE_RUN)/build/lme_top
 	@ln -sfn $(abspath checks) $(SERPENTINE_RUN)/checks

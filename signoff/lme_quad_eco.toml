@@ -12,11 +12,12 @@ gds = "build/eco/serpentine/lme_quad/6_final.gds"
 [frozen]
 start = "build/lme_quad/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves; after the ECO's route, eight leaves that the new flops joined or that the route passed read over 45 ps at SS, and the repair round split each of them by a twin of its buffer, moving part of its sinks, as the flow's own ECO stage does"
+reason = "the direction bit, end column and phase increment of each lane's sequencer are new registers, and their flops join the nearest core_clk leaves; after the ECO's route, six leaves that the new flops joined read over 45 ps at SS, and the repair round split each of them by a twin of its buffer, moving part of its sinks, as the flow's own ECO stage does"
 except = [
   "g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*",
   # split buffers and the sinks that moved to them (eco/serpentine/split_sinks.py)
   "*_split",
+[WARNING ORD-0039] .openroad ignored with -python
   "g_lane*0*.u_seq.stall_count*0*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*1*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*2*$_SDFFE_PP0P_",
@@ -27,11 +28,7 @@ except = [
   "g_lane*0*.u_seq.stall_count*7*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*8*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*9*$_SDFFE_PP0P_",
-  "g_lane*0*.u_seq.sweep*0*$_SDFFE_PP0P_",
-  "g_lane*0*.u_seq.timer*10*$_SDFFE_PN0P_",
-  "g_lane*0*.u_seq.timer*11*$_SDFFE_PN0P_",
   "g_lane*0*.u_seq.timer*15*$_SDFFE_PN0P_",
-  "g_lane*0*.u_seq.timer*9*$_SDFFE_PN0P_",
   "g_lane*1*.u_front.cnt_valid$_SDFF_PN0_",
   "g_lane*1*.u_front.forward_data*0**11*$_DFF_P_",
   "g_lane*1*.u_front.forward_data*0**16*$_DFF_P_",
@@ -47,15 +44,10 @@ except = [
   "g_lane*1*.u_front.forward_valid*0*$_SDFF_PN0_",
   "g_lane*1*.u_queue.write_pointer*0*$_SDFFE_PN0P_",
   "g_lane*1*.u_queue.write_pointer*1*$_SDFFE_PN0P_",
-  "g_lane*1*.u_seq.timer*0*$_SDFFE_PN0P_",
-  "g_lane*1*.u_seq.timer*1*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*10*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*11*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*14*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*15*$_SDFFE_PN0P_",
-  "g_lane*1*.u_seq.timer*2*$_SDFFE_PN0P_",
-  "g_lane*1*.u_seq.timer*3*$_SDFFE_PN0P_",
-  "g_lane*1*.u_seq.timer*4*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*5*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*6*$_SDFFE_PN0P_",
   "g_lane*1*.u_seq.timer*7*$_SDFFE_PN0P_",
@@ -75,33 +67,15 @@ except = [
   "g_lane*2*.u_queue.write_pointer*2*$_SDFFE_PN0P_",
   "g_lane*2*.u_queue.write_pointer*3*$_SDFFE_PN0P_",
   "g_lane*2*.u_seq.copy_request_reg$_SDFFE_PN0P_",
-  "g_lane*2*.u_seq.point_offset*4*$_DFFE_PP_",
-  "g_lane*2*.u_seq.point_offset*5*$_DFFE_PP_",
-  "g_lane*2*.u_seq.row*0*$_SDFFE_PP0P_",
-  "g_lane*2*.u_seq.row*1*$_SDFFE_PP0P_",
-  "g_lane*2*.u_seq.row*2*$_SDFFE_PP0P_",
   "g_lane*2*.u_seq.timer*0*$_SDFFE_PN0P_",
   "g_lane*2*.u_seq.timer*15*$_SDFFE_PN0P_",
   "g_lane*2*.u_seq.timer*9*$_SDFFE_PN0P_",
-  "g_lane*3*.u_front.forward_valid*0*$_SDFF_PN0_",
-  "g_lane*3*.u_front.previous_bit$_SDFFE_PN0P_",
   "g_lane*3*.u_front.transition_part*0**3*$_DFF_P_",
   "g_lane*3*.u_queue.read_pointer*0*$_SDFFE_PN0P_",
   "g_lane*3*.u_queue.read_pointer*1*$_SDFFE_PN0P_",
   "g_lane*3*.u_queue.read_pointer*2*$_SDFFE_PN0P_",
   "g_lane*3*.u_queue.read_pointer*3*$_SDFFE_PN0P_",
   "g_lane*3*.u_queue.write_pointer*1*$_SDFFE_PN0P_",
-  "g_lane*3*.u_seq.column*0*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.column*1*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.column*3*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.column*4*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.point_offset*3*$_DFFE_PP_",
-  "g_lane*3*.u_seq.point_offset*4*$_DFFE_PP_",
-  "g_lane*3*.u_seq.point_offset*5*$_DFFE_PP_",
-  "g_lane*3*.u_seq.row*0*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.row*1*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.row*2*$_SDFFE_PP0P_",
-  "g_lane*3*.u_seq.step*0*$_SDFFE_PN0P_",
   "g_lane*3*.u_seq.sweep*2*$_SDFFE_PP0P_",
   "g_lane*3*.u_seq.sweep*3*$_SDFFE_PP0P_",
   "g_lane*3*.u_seq.sweep*4*$_SDFFE_PP0P_",
@@ -123,7 +97,6 @@ except = [
   "u_copy.word*3**2*$_SDFFCE_PN0P_",
   "u_copy.word*3**6*$_SDFFCE_PN0P_",
   "u_copy.word*3**7*$_SDFFCE_PN0P_",
-  "u_regs.command_valid$_SDFF_PN0_"
 ]
 
 # Targets of the ECO's second run, set before it. The patch puts in 1,093
