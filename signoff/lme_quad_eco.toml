@@ -17,7 +17,6 @@ except = [
   "g_lane*.u_seq.reverse*", "g_lane*.u_seq.column_end*", "g_lane*.u_seq.phase_increment*",
   # split buffers and the sinks that moved to them (eco/serpentine/split_sinks.py)
   "*_split",
-[WARNING ORD-0039] .openroad ignored with -python
   "g_lane*0*.u_seq.stall_count*0*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*1*$_SDFFE_PP0P_",
   "g_lane*0*.u_seq.stall_count*2*$_SDFFE_PP0P_",
