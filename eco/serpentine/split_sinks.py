@@ -1,6 +1,7 @@
-"""Usage: split_sinks.py RELEASE.odb ECO.odb
+"""Usage: split_sinks.py RELEASE.odb ECO.odb OUT
 
-Print the clock sinks that the ECO's repair round moved onto split leaf buffers, as [frozen] except patterns.
+Write the clock sinks that the ECO's repair round moved onto split leaf buffers, as [frozen] except patterns.
+They go to a file of their own, because OpenROAD prints its warnings on stdout.
 
 Each bracket of a name, escaped or not, becomes '*', which the except patterns match
 against the escaped database names. stall_count*1* thus also allows stall_count[10] to
@@ -33,6 +34,7 @@ for net in block.getNets():
         if iterm.isOutputSignal() or any(part in inst.getName() for part in new_flops):
             continue
         names.append(re.sub(r"\\?[\[\]]", "*", inst.getName()))
-for name in sorted(names):
-    print(f'  "{name}",')
-print(f"{len(names)} sinks", file=sys.stderr)
+with open(sys.argv[3], "w") as listing:
+    for name in sorted(names):
+        listing.write(f'  "{name}",\n')
+print(f"{len(names)} sinks written to {sys.argv[3]}")
