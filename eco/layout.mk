@@ -51,15 +51,23 @@ $(SERPENTINE_LAYOUT)/eco_3_repair.odb: $(SERPENTINE_LAYOUT)/repair.sha256 $(SERP
 		$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 	@grep -E '^(cells_added|nets_rerouted|data_slew|clock_slew|setup_wns|hold_wns|drc_markers)' $(@D)/eco_3_repair.rpt
 
+# Trunk nets of the new clock twins, on the trunk layers
+$(SERPENTINE_LAYOUT)/trunk.sha256: FORCE | $(SERPENTINE_RUN)/build/lme_quad
+	@$(STAMP) $@ $(ROUTE_COMMON) eco/serpentine/trunk.tcl
+
+$(SERPENTINE_LAYOUT)/eco_4_trunk.odb: $(SERPENTINE_LAYOUT)/trunk.sha256 $(SERPENTINE_LAYOUT)/eco_3_repair.odb | $(ALL_ROLE_LIBS)
+	@echo "eco trunk: log in $(@D)/eco_4_trunk.log"
+	@$(call serpentine_run,$(@D)/eco_4_trunk.log,$(OPENROAD) -no_init -no_splash -exit $(abspath eco/serpentine/trunk.tcl))
+
 # Fill, final database, netlist, DEF, parasitics and constraints, reports,
 # GDS and views, each by the flow's own script
 $(SERPENTINE_LAYOUT)/final.sha256: FORCE | $(SERPENTINE_RUN)/build/lme_quad
 	@$(STAMP) $@ $(ROUTE_COMMON) flow/final.tcl flow/final_report.tcl flow/views.tcl flow/scripts/stream.py \
 		$(LAYOUT_LEFS_lme_quad) $(LAYOUT_GDS_lme_quad)
 
-$(SERPENTINE_LAYOUT)/6_final.odb: $(SERPENTINE_LAYOUT)/final.sha256 $(SERPENTINE_LAYOUT)/eco_3_repair.odb | $(ALL_ROLE_LIBS)
+$(SERPENTINE_LAYOUT)/6_final.odb: $(SERPENTINE_LAYOUT)/final.sha256 $(SERPENTINE_LAYOUT)/eco_4_trunk.odb | $(ALL_ROLE_LIBS)
 	@echo "eco final: log in $(@D)/6_final.log"
-	@$(call serpentine_run,$(@D)/6_final.log,FINAL_INPUT=eco_3_repair $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
+	@$(call serpentine_run,$(@D)/6_final.log,FINAL_INPUT=eco_4_trunk $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
 $(SERPENTINE_LAYOUT)/6_final_reports: $(SERPENTINE_LAYOUT)/6_final.odb | $(SERPENTINE_RUN)/build/lme_quad
 	@for role in slow typical fast; do \
@@ -91,10 +99,11 @@ $(SERPENTINE_LAYOUT)/eco.png: $(SERPENTINE_LAYOUT)/6_final.odb eco/serpentine/pi
 	@grep '^picture:' $(@D)/eco_picture.log
 	@convert $(@D)/eco.svg $@
 
-.PHONY: eco-patch eco-route eco-repair eco-final
+.PHONY: eco-patch eco-route eco-repair eco-trunk eco-final
 eco-patch: $(SERPENTINE_LAYOUT)/eco_1_patch.odb
 eco-route: $(SERPENTINE_LAYOUT)/eco_2_route.odb
 eco-repair: $(SERPENTINE_LAYOUT)/eco_3_repair.odb
+eco-trunk: $(SERPENTINE_LAYOUT)/eco_4_trunk.odb
 eco-final: $(SERPENTINE_LAYOUT)/6_final.gds $(SERPENTINE_LAYOUT)/views/lme_quad.lef $(SERPENTINE_LAYOUT)/eco.png
 
 # lme_top around the new quads. The top's own layout is the release's. The
@@ -158,7 +167,7 @@ $(SERPENTINE_LAYOUT)/3_place.odb: $(SERPENTINE_RELEASE)/3_place.odb
 eco-repeat:
 	@test -n "$(OTHER_BUILD)" || { echo "eco-repeat: set OTHER_BUILD to the other build's folder"; exit 1; }
 	@./checks/repeat_build.py lme_quad $(SERPENTINE_DIR) $(OTHER_BUILD)/eco/serpentine \
-		--stages eco_1_patch,eco_2_route,eco_3_repair,6_final
+		--stages eco_1_patch,eco_2_route,eco_3_repair,eco_4_trunk,6_final
 
 .PHONY: eco-own-checks
 eco-own-checks: $(SERPENTINE_LAYOUT)/3_place.odb | $(SERPENTINE_RUN)/build/lme_top
