@@ -552,15 +552,16 @@ Every own check passed except lme_top's trunk share, 94.9% against the
 specification's 95%, so it is not signed off against that requirement. Its
 hand-off is in build/handoff/LEVEL.
 
-Release 1.1 is from commit 3b0404d (run record Release 1.1: the serpentine
-raster as an ECO of the routed quad). The release runs of lme_quad_eco and
-lme_top_eco give SIGNOFF PASS (30 and 31 checks). The own checks on the changed hierarchy
-pass except lme_top's trunk share (94.9%, the top's layout being that of
-release 1.0.1). Its hand-off is in build/handoff/1.1/LEVEL, beside that of
-release 1.0.1. The ECO is not yet repeatable: applied again to the same
-release databases it gave a slightly different layout, which fails its
-[frozen] clock tree check, so the hand-off's files are those of the one run
-that signed off. To move a chip from release 1.0.1 to 1.1, replace the views
+Release 1.1 is from commit ea788da (run record Release 1.1: the serpentine
+raster as an ECO of the routed quad). The sign-off runs of lme_quad_eco and
+lme_top_eco give SIGNOFF PASS, in build A and in a clean build, whose ECO
+was the same at every stage. The release run of lme_quad_eco gives SIGNOFF
+PASS (30 checks). The release run of lme_top_eco on this layout, and the
+hand-off of 1.1 from the two release runs, are not finished. The files in
+build/handoff/1.1/LEVEL are those of an earlier application of the ECO
+and must not be used. The own checks on the changed hierarchy pass except
+lme_top's trunk share (94.9%, the top's layout being that of release
+1.0.1). To move a chip from release 1.0.1 to 1.1, replace the views
 marked as changed in Release 1.1 above and generate the quads' scan
 patterns again.
 

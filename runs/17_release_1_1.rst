@@ -5,10 +5,13 @@ Release 1.1 runs the odd rows of each sweep from the last column down
 (Sweep sequencer in the specification). We made it as a functional ECO on
 the routed lme_quad of release 1.0.1, with rtl/, constraints/ and the flow's
 stage scripts left as frozen, so that make still rebuilds release 1.0.1.
-The runs below are of commit 3b0404d, on the release databases of build A
-of release 1.0.1 (commit 4b7883e), which checks/repeat_build.py had found
-equal to a clean build in a fresh clone at every stage. They ran on one
-machine (15 cores, 48 GB) at 8 threads, except where noted.
+The runs below are of commit ea788da, the fourth application of the ECO,
+on the release databases of build A of release 1.0.1 (commit 4b7883e),
+which checks/repeat_build.py had found equal to a clean build in a fresh
+clone at every stage. They ran on one machine (15 cores, 48 GB) at 8
+threads, except where noted. The same commit was then built from empty in
+a fresh clone, and its ``make signoff`` gave the same databases and
+verdicts (Clean build, below).
 
 Outside eco/, signoff/ and designs/, the release's files changed in three
 places, none of them a stage of the layout: flow/route.mk's signoff target
@@ -43,8 +46,12 @@ The ECO
    the second, which also rerouted that pin's net, ended with 0 markers
    (643 s for both).
 4. The flow's own ECO round (flow/eco.tcl) on the extraction: 55 cells
-   added, 57 changed, 108 nets rerouted, 0 markers (638 s).
-5. The flow's final, report, GDS and view scripts, unchanged (5 min).
+   added, 57 changed, 104 nets rerouted, 0 markers (881 s). It split six
+   core_clk leaves whose pins read over 45 ps at SS.
+5. eco/serpentine/trunk.tcl: the five trunk nets that feed those twins
+   routed again on M5 and M6 (309 s, 0 markers), see Trunk share after the
+   split.
+6. The flow's final, report, GDS and view scripts, unchanged (5 min).
 
 ``make eco-top`` then takes lme_top's routed database, DEF, netlist,
 parasitics and scan listing from the release as they are, since the new
@@ -58,8 +65,8 @@ The picture (eco/serpentine/picture.py) shows the quad with the 1,393
 cells that the ECO added in red. Most of them lie in one area in the
 south-west of the quad.
 
-The first run and what changed
-------------------------------
+Earlier runs and what changed
+-----------------------------
 
 The first run had no repair before the route. Its own targets, set from the
 patch's figures, were at most 1,200 cells added, 800 removed and 2,000 nets
@@ -87,6 +94,65 @@ the route took the longer paths was not analysed. In the first run, without
 the repair's 245 buffers placed beside them before the route, no leaf read
 over 45 ps (42.7 ps worst).
 
+Repeating the ECO
+-----------------
+
+The second run signed off, but the ECO did not repeat. Applied again in a
+fresh clone to the same release databases, it gave the same cells, places
+and connections after the patch, yet its route left 1,939 nets with other
+wires, its repair round split other leaves, and lme_quad_eco failed
+[frozen] on 14 sinks that the except list did not name.
+
+The cause was in the patch. patch.py removed the cells left driving nothing
+from a Python set, so they went in the set's hash order, which changes from
+one process to the next. The cells and nets it removed leave free slots in
+the database, and the repair before the route fills those slots in order,
+so its new nets came out with other numbers in each run. The incremental
+global route visits nets in that order, and from there every later step
+differed. The patched databases were the same in DEF, guides and access
+points and differed only in those free slots (17,760 bytes). Given one
+patched database, the route stage repeated exactly: its global route gave
+the same guides in five sessions, two of them from folders with other
+names, and two full route stages gave byte-identical databases, equal to
+the second run's.
+
+Since commit 5dad9bf the dead cells go in name order, and the patch runs
+with a fixed hash seed. The ECO was then applied twice more, side by side,
+in build A and in the fresh clone (``make eco-final``, 8 threads each).
+``make eco-repeat`` (checks/repeat_build.py on the ECO's stages) found the
+two the same at every stage and in every file that leaves the quad, with
+GDS sha256 17b956a5...5f43. Against the second run it fails from
+eco_2_route on, as it should. The check compares the order of instances and
+nets but not the free slots, so it names the route and not the patch as the
+first stage that differs.
+
+In the third and fourth applications the repair round split six leaves,
+all of them leaves that the new flops joined, and moved 79 sinks. The
+[frozen] except list of lme_quad_eco names those (eco/serpentine/split_sinks.py),
+and since the ECO repeats, it holds for any build of the release.
+
+Trunk share after the split
+---------------------------
+
+The third application, the first that repeated, signed off at both levels,
+but the quad's trunk share fell to 94.96% (5,007.2 of 5,272.9 um on M5 and
+M6), under the specification's 95%. Release 1.0.1 had 95.5% and the second
+run 95.1%. The whole loss lay on the trunk nets that feed the six twins of
+the repair round. Each twin stands by the far half of its leaf's loads, so
+its input net now reaches across to it, and the round's incremental route
+ran two of those nets on M4 although their guides reached M5 and M6:
+clock_split34_net14520 with 16.9 um on M4 (0.7 um off the trunk layers in
+the release) and clknet_leaf_41_core_clk_regs with 8.6 um (0.1 um before).
+
+Since commit ea788da a stage of the ECO's own (eco/serpentine/trunk.tcl,
+eco_4_trunk) routes those five nets again after the round, in an
+incremental global route whose layer range is M5 to M6 for every net it
+routes, followed by the detailed route. It rerouted 5 nets in 309 s with 0
+markers, and the share came back to 95.4% (5,030.5 of 5,270.7 um).
+clock_split34_net14520 now has 1.4 um off the trunk layers and
+clknet_leaf_41_core_clk_regs 0.6 um. The flow's own ECO script is
+unchanged, since the release is built with it.
+
 Sign-off
 --------
 
@@ -104,13 +170,14 @@ Sign-off
      - 32 min
    * - ``make eco-release-lme_quad_eco`` (release run)
      - SIGNOFF PASS, 30 checks
-     - 14 min, 6 threads
+     - 4 threads
    * - ``make eco-release-lme_top_eco`` (release run)
-     - SIGNOFF PASS, 31 checks
-     - 26 min, 12 threads
+     - started on the fourth run at the end of this record, result not in it
+       (the second run's gave SIGNOFF PASS, 31 checks)
+     - 
 
 Goals of lme_quad_eco: 1,393 cells added (at most 1,450), 735 removed (at
-most 800), 3,021 nets rerouted (at most 3,200). [frozen] of lme_quad_eco:
+most 800), 3,004 nets rerouted (at most 3,200). [frozen] of lme_quad_eco:
 ports, pins, pin order and outline unchanged, clock tree unchanged but for
 the excepted names. [frozen] of lme_top_eco: 27 items, every layer from V0
 to M9, netlist, logic, placement, base layers and clock tree, 0 changes.
@@ -133,16 +200,16 @@ lme_quad:
      - 265.0
    * - hold slack, func, SS (ps)
      - 23.2
-     - 23.5
+     - 23.4
    * - hold slack, func, FF (ps)
      - 9.41
-     - 9.34
+     - 8.87
    * - hold slack, shift, FF (ps)
      - 9.41
-     - 9.34
+     - 8.87
    * - clock transition, TT (ps)
      - 37.5
-     - 38.0
+     - 37.7
    * - IR drop, worst net (%)
      - 0.87
      - 0.87
@@ -154,7 +221,7 @@ lme_quad:
      - 0
    * - port register skew, core_clk, SS (ps)
      - 12.8
-     - 13.1
+     - 13.2
    * - placed cells
      - 30,221
      - 30,879
@@ -166,13 +233,13 @@ lme_quad:
      - 4,953
    * - wire length (um)
      - 229,193
-     - 239,589
+     - 239,592
    * - power, workload (mW)
      - 36.8
      - 37.0
    * - worst data transition, any corner (ps)
      - 71.5
-     - 71.9
+     - 72.3
    * - cells added ([frozen])
      - 
      - 1,393
@@ -187,7 +254,7 @@ lme_quad:
      - 10
    * - nets rerouted ([frozen])
      - 
-     - 3,021
+     - 3,004
 
 lme_top (the top's own timing, with the quads by their models):
 
@@ -271,6 +338,8 @@ stall of more than 512 cycles in one measurement reaches.
 Hand-off
 --------
 
+The hand-off below is that of the second run, whose layout the fourth run
+replaces. It is to be packaged again from the fourth run's release reports.
 ``make eco-handoff`` checks each release report against the files from the
 checkout's root and packages each level from the run folder into
 build/handoff/1.1/LEVEL (26 files for lme_quad, 33 for lme_top, MANIFEST
@@ -300,16 +369,16 @@ RTL (pass, and fail with -DSKIP_RESET).
      - Release 1.1
    * - flat timing at SS: setup, hold, skew
      - +3.7, +0.9, 80.2 ps
-     - +5.8, +0.8, 80.2 ps
+     - +5.6, +0.9, 80.1 ps
    * - flat timing at FF: hold, skew
      - +7.0, 50.4 ps
-     - +6.9, 53.2 ps (latest pin u_quad0's g_lane[3].u_seq.phase_increment[4])
+     - +7.0, 51.9 ps (latest pin u_quad0's g_lane[2].u_seq.row[1])
    * - worst clock pin at SS
      - 43.6 ps quad, 38.6 ps top
-     - 44.7 ps quad, 38.6 ps top
+     - 45.0 ps quad, 38.6 ps top
    * - trunk share
      - 95.5% quad, 94.9% top: FAIL
-     - 95.1% quad, 94.9% top: FAIL (the top is unchanged)
+     - 95.4% quad, 94.9% top: FAIL (the top is unchanged)
    * - scan shift
      - 60 chains pass
      - 60 chains pass; quad chains 0 to 5 now 540 to 551 flops, 0 and 3
@@ -318,6 +387,38 @@ RTL (pass, and fail with -DSKIP_RESET).
      - pass
      - pass (quad utilisation 53.6% placed, from the release's placement,
        56.6% routed)
+
+Clean build
+-----------
+
+A fresh clone of commit 8749bfe, with an empty build folder, built both
+release layouts (``make final views LEVEL=lme_quad``, then ``make final
+LEVEL=lme_top``, 8 threads, 20:12 to 23:44; lme_quad took 62 min). Both
+levels' 6_final.odb and GDS are byte for byte those of build A (lme_quad
+GDS 318a6cc2...f551, lme_top 1c670865...8ea0). The clone was then moved to
+commit ea788da, which changes nothing that the release's stages read, and
+``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` ran from 23:44 to 01:38. It
+rebuilt nothing of the release, signed off both levels, ran the own
+checks, applied the ECO and signed off both ECO configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - lme_quad, lme_top
+     - SIGNOFF PASS, 27 and 28 checks
+   * - lme_quad_eco, lme_top_eco
+     - SIGNOFF PASS, 28 and 29 checks
+   * - own checks, release and changed hierarchy
+     - every check passes except lme_top's trunk share (94.9%)
+
+``make eco-repeat OTHER_BUILD=`` the clone's build folder found its ECO the
+same as build A's at every stage (eco_1_patch to 6_final) and in all 21
+files. make signoff therefore failed only on the pending trunk share. This
+is not one ``make signoff`` from an empty folder at one commit, since the
+layouts were built at 8749bfe first, but no input of those stages differs
+between the two commits.
 
 Review
 ------
@@ -333,8 +434,7 @@ What failed or went unchecked
 -----------------------------
 
 - The first run's goals, above.
-- The eight clock leaves split after the ECO's route, above. Their cause
-  stays.
+- The second run's eight split leaves, above.
 - lme_top's trunk share, 94.9%, as in release 1.0.1 (signoff/pending).
 - The mutant survivor g_lane[0].u_seq.stall_count[9] stuck at 0 has no
   test, because no measurement can stall for 512 cycles. A lane stalls only
@@ -363,27 +463,17 @@ What failed or went unchecked
 - The mutant draw of lme_quad_eco on the new bench, run in a clone without
   the layout databases (``signoff run --only mutants``, 476 s at 3 cores),
   gave 28 of 30 and 17 of 20 again, with the same five survivors.
-- ``make signoff`` from a clean checkout, which now builds the release,
-  signs it off and then applies and signs off the ECO, was not run. The ECO
-  ran on the databases of build A, which equal a clean build's.
-- The ECO does not repeat. ``make eco-signoff`` in a fresh clone of 6aa32f1,
-  its build folder seeded with build A's release databases, gave the same
-  patch (1,093 in, 735 out, all endpoints proved) and the same route
-  figures (2,087 nets, 0 markers), but its ECO round added 60 cells where
-  this run added 55, and split other clock leaves (clock_delay98_net among
-  them). Its GDS differs, and signoff/lme_quad_eco.toml gave SIGNOFF FAIL
-  on frozen alone (27 checks passed, goals too): 14 moved sinks are not in
-  the except list, and 11 of its names match no change. The except list of
-  the split sinks fits this run only. ``make signoff`` from a clean
-  checkout would therefore fail lme_quad_eco, and with it lme_top_eco's
-  levels check, until the leaves are kept from splitting or the list is
-  derived from the run. The clone's run was stopped after lme_quad_eco.
-  Compared in OpenDB, the two patched databases have the same cells, places
-  and connections, and after the route stage every cell still has the same
-  master and place, but 1,939 nets carry other wires. The first step that
-  differs is therefore the incremental route of route.tcl (global and
-  detailed, at 8 threads, two sessions), which the release flow's full
-  route, repeatable at 8 threads, does not use.
+- The ECO's leaf splits stay. The new flops lengthen the leaves they join,
+  and the repair round splits six of them. They are listed in [frozen]
+  rather than avoided.
+- Until commit 5dad9bf the ECO did not repeat (Repeating the ECO, above).
+  The second run, which made the first hand-off of release 1.1, cannot be
+  rebuilt, and its hand-off has been replaced by the fourth run's.
+- lme_top's trunk share keeps its own layout, so release 1.1 is not signed
+  off against that requirement.
+- The clean build's sign-off runs show lock as not applicable, because the
+  clone lies outside the working area in which the command finds the locked
+  limits. In build A lock passed at both levels.
 - The three cases that the design review left without a testbench run are
   covered since commit decca55, whose ``make eco-sim`` passes all 11 runs:
   lane 12 of +test=serpentine has an even number of rows over three sweeps,

@@ -22,19 +22,19 @@ lme_quad_eco,bench_lane_latency_cycles,4
 lme_quad_eco,bench_lane_latency_spread_cycles,0
 lme_quad_eco,bench_min_dwell_stall_cycles,0
 lme_quad_eco,bench_result_latency_cycles,574
-lme_quad_eco,cell_area_um2,4351.39
+lme_quad_eco,cell_area_um2,4350.99
 lme_quad_eco,core_area_um2,17740.5
 lme_quad_eco,die_area_um2,17923.4
 lme_quad_eco,excepted_endpoints,1414
 lme_quad_eco,exceptions,12
-lme_quad_eco,hold_slack_ns,0.009345
+lme_quad_eco,hold_slack_ns,0.00887
 lme_quad_eco,max_delays_ns,3.941
 lme_quad_eco,period_ns,0.94117
-lme_quad_eco,power_mw,37.0384
+lme_quad_eco,power_mw,37.0243
 lme_quad_eco,setup_slack_ns,0.015549
 lme_quad_eco,synth_cells,21960
 lme_quad_eco,timed_endpoints,21877
-lme_quad_eco,wire_length_um,239589
+lme_quad_eco,wire_length_um,239592
 lme_top,bench_accepted_word_ratio,1
 lme_top,bench_lane_latency_cycles,4
 lme_top,bench_lane_latency_spread_cycles,0
@@ -66,7 +66,7 @@ lme_top_eco,exceptions,8
 lme_top_eco,hold_slack_ns,0.008699
 lme_top_eco,max_delays_ns,3
 lme_top_eco,period_ns,0.94117
-lme_top_eco,power_mw,175.898
+lme_top_eco,power_mw,175.841
 lme_top_eco,setup_slack_ns,0.00601
 lme_top_eco,synth_cells,21742
 lme_top_eco,timed_endpoints,27965

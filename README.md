@@ -13,30 +13,31 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 | Release | Commit | Verdicts | What changed |
 |---|---|---|---|
-| 1.1 | 3b0404d | release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off; the ECO applied again in a fresh clone fails [frozen] | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
+| 1.1 | ea788da | sign-off runs of lme_quad_eco and lme_top_eco SIGNOFF PASS, also from a clean build; release run of lme_quad_eco SIGNOFF PASS, of lme_top_eco not finished; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
 | 1.0.1 | 4b7883e | release runs of lme_quad and lme_top SIGNOFF PASS; lme_top's trunk share 94.9%, so not fully signed off | the flow only: repeatable builds, scan chain ends, lme_top's scan-out lines |
 | 1.0 | 02184a4 | SIGNOFF PASS at both levels and every own check in its build | first release; a clean rebuild gives another layout |
 
-**Release 1.1, from commit 3b0404d: both ECO configurations SIGNOFF PASS,
+**Release 1.1, from commit ea788da: both ECO configurations SIGNOFF PASS,
 not fully signed off.** Within a sweep, every odd row now runs its columns
 from the last down to the first, so two consecutive margin requests of a
 sweep differ in one code by one step. Nothing else changes at the ports,
 and a lane's results are those of release 1.0. The change is a functional
 ECO on the routed lme_quad of release 1.0.1: eco/serpentine/rtl.patch on a
-copy of the frozen RTL, its synthesis, and a script that copies the changed
-cones into the routed database, repairs them and routes what they touched
-(1,393 cells added, 735 removed, 3,021 nets rerouted). rtl/, constraints/
+copy of the frozen RTL, its synthesis, and scripts that copy the changed
+cones into the routed database, repair them, route what they touched and
+route the trunk nets of the repair's clock twins again on the trunk layers
+(1,393 cells added, 735 removed, 3,004 nets rerouted). rtl/, constraints/
 and the flow's stage scripts are those of release 1.0.1, which still builds
 as before. lme_top's own layout is unchanged, and its quads take the new
-GDS and models. The release runs of signoff/lme_quad_eco.toml (30 checks)
-and signoff/lme_top_eco.toml (31 checks) give SIGNOFF PASS. The own checks pass on the
-changed hierarchy except lme_top's trunk share (94.9%, unchanged from
-1.0.1). The quad's clock tree is kept except eight leaves that the ECO's
-repair split after its route lengthened them. The ECO does not yet repeat:
-applied again in a fresh clone to the same release databases, it split
-other leaves, and its sign-off failed [frozen] on 14 moved sinks that the
-except list does not name, so `make signoff` from a clean checkout is not
-shown to pass release 1.1. Run record: Release 1.1: the
+GDS and models. The ECO repeats: two applications, and a third in a clean
+build of the release, gave the same database at every stage (`make
+eco-repeat`). In that clean build `make signoff` gave SIGNOFF PASS for
+lme_quad, lme_top, lme_quad_eco and lme_top_eco, and every own check passed
+except lme_top's trunk share (94.9%, unchanged from 1.0.1, signoff/pending).
+The release run of lme_quad_eco gives SIGNOFF PASS (30 checks). That of
+lme_top_eco on this commit's layout and the hand-off of 1.1 from it are
+not finished, and build/handoff/1.1 still holds the hand-off of an earlier
+application that cannot be rebuilt. Run record: Release 1.1: the
 serpentine raster as an ECO of the routed quad.
 
 **Release 1.0.1, from commit 4b7883e: both levels SIGNOFF PASS, not fully
@@ -84,7 +85,7 @@ and builds the hand-off of both levels from its reports.
 
 ## Targets and results
 
-Figures name their run record in runs/ by title. The table gives release 1.0.1, the last full build of both levels. Release 1.1 changes lme_quad only, and its before-and-after tables stand in its run record (setup at SS +15.5 ps in both, hold at FF +9.3 ps against +9.4, flat setup and hold at SS +5.8 and +0.8 ps). Rows that name an older record keep the figures of release 1.0 and were not read again for release 1.0.1. "Placed" figures use the
+Figures name their run record in runs/ by title. The table gives release 1.0.1, the last full build of both levels. Release 1.1 changes lme_quad only, and its before-and-after tables stand in its run record (setup at SS +15.5 ps in both, hold at FF +8.9 ps against +9.4, flat setup and hold at SS +5.6 and +0.9 ps). Rows that name an older record keep the figures of release 1.0 and were not read again for release 1.0.1. "Placed" figures use the
 placer's wire estimates and ideal clocks.
 
 | Target | Specification | Measured | Run record |
