@@ -555,11 +555,10 @@ hand-off is in build/handoff/LEVEL.
 Release 1.1 is from commit ea788da (run record Release 1.1: the serpentine
 raster as an ECO of the routed quad). The sign-off runs of lme_quad_eco and
 lme_top_eco give SIGNOFF PASS, in build A and in a clean build, whose ECO
-was the same at every stage. The release run of lme_quad_eco gives SIGNOFF
-PASS (30 checks). The release run of lme_top_eco on this layout, and the
-hand-off of 1.1 from the two release runs, are not finished. The files in
-build/handoff/1.1/LEVEL are those of an earlier application of the ECO
-and must not be used. The own checks on the changed hierarchy pass except
+was the same at every stage. The release runs of lme_quad_eco and
+lme_top_eco give SIGNOFF PASS (30 and 31 checks), and the hand-off of 1.1
+in build/handoff/1.1/LEVEL is packaged from them (lme_quad.gds sha256
+b6cd00ea...d44b, lme_top.gds 4e82dcbb...79ae4). The own checks on the changed hierarchy pass except
 lme_top's trunk share (94.9%, the top's layout being that of release
 1.0.1). To move a chip from release 1.0.1 to 1.1, replace the views
 marked as changed in Release 1.1 above and generate the quads' scan

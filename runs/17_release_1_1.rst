@@ -172,9 +172,8 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - 4 threads
    * - ``make eco-release-lme_top_eco`` (release run)
-     - started on the fourth run at the end of this record, result not in it
-       (the second run's gave SIGNOFF PASS, 31 checks)
-     - 
+     - SIGNOFF PASS, 31 checks
+     - 8 threads
 
 Goals of lme_quad_eco: 1,393 cells added (at most 1,450), 735 removed (at
 most 800), 3,004 nets rerouted (at most 3,200). [frozen] of lme_quad_eco:
@@ -338,8 +337,10 @@ stall of more than 512 cycles in one measurement reaches.
 Hand-off
 --------
 
-The hand-off below is that of the second run, whose layout the fourth run
-replaces. It is to be packaged again from the fourth run's release reports.
+The fourth run's hand-off was packaged by ``make eco-handoff`` from its two
+release reports (MANIFEST from commit 08389bb). lme_quad.gds has sha256
+b6cd00ea...d44b and lme_top.gds 4e82dcbb...79ae4. The paragraph below
+describes the second run's hand-off, which this one replaces.
 ``make eco-handoff`` checks each release report against the files from the
 checkout's root and packages each level from the run folder into
 build/handoff/1.1/LEVEL (26 files for lme_quad, 33 for lme_top, MANIFEST
@@ -468,7 +469,7 @@ What failed or went unchecked
   rather than avoided.
 - Until commit 5dad9bf the ECO did not repeat (Repeating the ECO, above).
   The second run, which made the first hand-off of release 1.1, cannot be
-  rebuilt, and its hand-off has been replaced by the fourth run's.
+  rebuilt. Its hand-off was replaced by the fourth run's.
 - lme_top's trunk share keeps its own layout, so release 1.1 is not signed
   off against that requirement.
 - The clean build's sign-off runs show lock as not applicable, because the

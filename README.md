@@ -13,7 +13,7 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 | Release | Commit | Verdicts | What changed |
 |---|---|---|---|
-| 1.1 | ea788da | sign-off runs of lme_quad_eco and lme_top_eco SIGNOFF PASS, also from a clean build; release run of lme_quad_eco SIGNOFF PASS, of lme_top_eco not finished; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
+| 1.1 | ea788da | sign-off runs of lme_quad_eco and lme_top_eco SIGNOFF PASS, also from a clean build; release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
 | 1.0.1 | 4b7883e | release runs of lme_quad and lme_top SIGNOFF PASS; lme_top's trunk share 94.9%, so not fully signed off | the flow only: repeatable builds, scan chain ends, lme_top's scan-out lines |
 | 1.0 | 02184a4 | SIGNOFF PASS at both levels and every own check in its build | first release; a clean rebuild gives another layout |
 
@@ -34,10 +34,9 @@ build of the release, gave the same database at every stage (`make
 eco-repeat`). In that clean build `make signoff` gave SIGNOFF PASS for
 lme_quad, lme_top, lme_quad_eco and lme_top_eco, and every own check passed
 except lme_top's trunk share (94.9%, unchanged from 1.0.1, signoff/pending).
-The release run of lme_quad_eco gives SIGNOFF PASS (30 checks). That of
-lme_top_eco on this commit's layout and the hand-off of 1.1 from it are
-not finished, and build/handoff/1.1 still holds the hand-off of an earlier
-application that cannot be rebuilt. Run record: Release 1.1: the
+The release runs of lme_quad_eco and lme_top_eco give SIGNOFF PASS (30
+and 31 checks), and the hand-off of 1.1 in build/handoff/1.1 is packaged
+from them (MANIFEST from commit 08389bb). Run record: Release 1.1: the
 serpentine raster as an ECO of the routed quad.
 
 **Release 1.0.1, from commit 4b7883e: both levels SIGNOFF PASS, not fully
