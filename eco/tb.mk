@@ -99,10 +99,43 @@ eco-xcheck: $(SERPENTINE_TB_ROOT)/rtl.patched
 			echo "XCHECK FAIL: see $(SERPENTINE_SIM_DIR)/xcheck/run.log"; exit 1; \
 		fi
 
-# Stall of one measurement, from four lemmas on the patched copy: the margin
-# port, the sequencer, the slot engine and the update queue. The run record
-# Release 1.1 (What failed or went unchecked) puts them together.
+# Stall of one measurement on the patched copy: four lemmas (margin port,
+# sequencer, slot engine, update queue), then lane 0 with the four assumed.
+# Every task must be proved, and sby exits non-zero on a failed, undecided or
+# timed-out task.
+STALL_SBY := eco/serpentine/stall/stall.sby
+STALL_DIR := $(SERPENTINE_TB_ROOT)/stall
+STALL_TASKS := port sequencer job drain lane
+STALL_JOBS ?= 4
+
 .PHONY: eco-stall-proof
 eco-stall-proof: $(SERPENTINE_TB_ROOT)/rtl.patched
-	@mkdir -p $(SERPENTINE_TB_ROOT)/stall
-	sby -f --prefix $(SERPENTINE_TB_ROOT)/stall/stall eco/serpentine/stall/stall.sby
+	@mkdir -p $(STALL_DIR)
+	sby -f -j $(STALL_JOBS) --prefix $(STALL_DIR)/stall $(STALL_SBY) $(STALL_TASKS)
+
+# Bit 9 of the stall count held at 1, in a copy of the patched sequencer
+STALL_MUTANT := $(STALL_DIR)/mutant/lme_sweep_seq.sv
+
+$(STALL_MUTANT): $(SERPENTINE_TB_ROOT)/rtl.patched
+	@mkdir -p $(@D)
+	@sed -E "s/^( *stall_count <= .*);$$/\1 | 16'h0200;/" $(SERPENTINE_TB_ROOT)/rtl/lme_sweep_seq.sv > $@
+	@test "$$(grep -c "16'h0200;" $@)" = 3 || { echo "eco-stall-proof-fail: the mutation needs the three stall_count assignments"; rm -f $@; exit 1; }
+
+# The lane proof must fail on its stall limit twice: lane_below claims 373
+# cycles and fails the induction step, and lane_mutant fails from reset with
+# a trace. The target passes only when both do.
+.PHONY: eco-stall-proof-fail
+eco-stall-proof-fail: $(SERPENTINE_TB_ROOT)/rtl.patched $(STALL_MUTANT)
+	@rm -rf $(STALL_DIR)/stall_lane_below $(STALL_DIR)/stall_lane_mutant
+	-sby -f -j $(STALL_JOBS) --prefix $(STALL_DIR)/stall $(STALL_SBY) lane_below lane_mutant
+	@status=0; \
+	for expected in "lane_below UNKNOWN induction" "lane_mutant FAIL basecase"; do \
+		set -- $$expected; log=$(STALL_DIR)/stall_$$1/logfile.txt; \
+		if grep -q "DONE ($$2," $$log && grep -q "counterexample trace \[$$3\]" $$log \
+			&& grep -q "failed assertion stall_lane.stall_limit " $$log; then \
+			echo "eco-stall-proof-fail: $$1 fails on stall_limit ($$3), as it must"; \
+		else \
+			echo "eco-stall-proof-fail: $$1 did not fail on stall_limit, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -86,12 +86,24 @@ module stall_sequencer (
     accepted_2 <= accepted_1;
   end
 
-  // Cycles since the last START taken or push
+  // Step of the sequencer
+  // This wire has no driver here. The script connects it to the sequencer's
+  // step register after flattening.
+  logic [3:0]  seen_step;
+  logic        attempt;
+
+  assign attempt = (state == 2'd1) && (seen_step == 4'd5) && !phy_reset_seen;
+
+  // Cycles since the last START taken or push, and since the last push alone
+  logic [3:0]  since_push;
   logic [3:0]  event_age;
   logic [15:0] stall_before;
   logic        counted_before;
 
   always @(posedge core_clk) begin
+    if (!core_rst_n) since_push <= 4'd15;
+    else if (push) since_push <= 4'd1;
+    else if (since_push != 4'd15) since_push <= since_push + 4'd1;
     if (!core_rst_n) event_age <= 4'd0;
     else if ((start && state == 2'd0) || push) event_age <= 4'd1;
     else if (event_age != 4'd15 && event_age != 4'd0) event_age <= event_age + 4'd1;
@@ -104,8 +116,14 @@ module stall_sequencer (
       assume (!core_rst_n);
     end else begin
       if (accepted_1 || accepted_2) assume (!point_complete);
+
+      // Environment of the update queue lemma, which assumes it in reset too
+      if (attempt) assert (since_push >= 4'd9);
+      assert (!(flush && attempt));
+
       if (core_rst_n) begin
         if (push) assert (event_age >= 4'd9);
+        if (attempt) assert (event_age >= 4'd9);
         if (stall_count != stall_before && stall_count != 16'd0) begin
           assert (stall_count == stall_before + 16'd1 && counted_before && event_age >= 4'd10);
         end

@@ -1,25 +1,35 @@
 [tasks]
-port
-sequencer
-job
-drain
+port default
+sequencer default
+job default
+drain default
+lane lanes default
+lane_below lanes
+lane_mutant lanes
 
 [options]
 multiclock on
 mode prove
+timeout 600
 job: depth 8
 drain: depth 30
+lanes: depth 8
 
 [engines]
 port: abc pdr
 sequencer: abc pdr
 job: smtbmc yices
 drain: smtbmc yices
+lanes: smtbmc yices
 
 [script]
 port: read -formal lme_sync.sv lme_reset_sync.sv lme_margin_port.sv port.sv
 port: prep -top stall_port
 sequencer: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv sequencer.sv
+sequencer: hierarchy -top stall_sequencer
+sequencer: proc
+sequencer: flatten
+sequencer: connect -set seen_step u_seq.step
 sequencer: prep -top stall_sequencer
 job: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_copy_engine.sv job.sv
 job: hierarchy -top stall_job
@@ -36,6 +46,15 @@ drain: connect -set seen_count u_queue.count
 drain: connect -set seen_read u_queue.read_pointer
 drain: connect -set seen_write u_queue.write_pointer
 drain: prep -top stall_drain
+lane: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
+lane_below: read -formal -DSTALL_LIMIT=373 lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
+lane_mutant: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v mutant_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
+lanes: hierarchy -top stall_lane
+lanes: proc
+lanes: flatten
+lanes: connect -set seen_step u_seq.step
+lanes: connect -set seen_count u_queue.count
+lanes: prep -top stall_lane
 
 [files]
 build/eco/serpentine/rtl/lme_sync.sv
@@ -50,3 +69,5 @@ eco/serpentine/stall/port.sv
 eco/serpentine/stall/sequencer.sv
 eco/serpentine/stall/job.sv
 eco/serpentine/stall/drain.sv
+eco/serpentine/stall/lane.sv
+lane_mutant: mutant_sweep_seq.sv build/eco/serpentine/stall/mutant/lme_sweep_seq.sv
