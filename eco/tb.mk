@@ -100,18 +100,20 @@ eco-xcheck: $(SERPENTINE_TB_ROOT)/rtl.patched
 		fi
 
 # Stall of one measurement on the patched copy: four lemmas (margin port,
-# sequencer, slot engine, update queue), then lane 0 with the four assumed.
-# Every task must be proved, and sby exits non-zero on a failed, undecided or
-# timed-out task.
+# sequencer, slot engine, update queue), then each lane with the four
+# assumed. The file's default tasks are these 14, and every one must be
+# proved. sby exits non-zero on a failed, undecided or timed-out task.
+# Tasks run one at a time, with two solver processes at most. With -j, sby
+# stopped starting tasks after a basecase failure and hung past every task's
+# time-out, so the outer time-out turns such a hang into a failure too.
 STALL_SBY := eco/serpentine/stall/stall.sby
 STALL_DIR := $(SERPENTINE_TB_ROOT)/stall
-STALL_TASKS := port sequencer job drain lane
-STALL_JOBS ?= 4
+STALL_SBY_RUN := timeout 3600 sby -f --sequential --prefix $(STALL_DIR)/stall $(STALL_SBY)
 
 .PHONY: eco-stall-proof
 eco-stall-proof: $(SERPENTINE_TB_ROOT)/rtl.patched
 	@mkdir -p $(STALL_DIR)
-	sby -f -j $(STALL_JOBS) --prefix $(STALL_DIR)/stall $(STALL_SBY) $(STALL_TASKS)
+	$(STALL_SBY_RUN)
 
 # Bit 9 of the stall count held at 1, in a copy of the patched sequencer
 STALL_MUTANT := $(STALL_DIR)/mutant/lme_sweep_seq.sv
@@ -127,7 +129,7 @@ $(STALL_MUTANT): $(SERPENTINE_TB_ROOT)/rtl.patched
 .PHONY: eco-stall-proof-fail
 eco-stall-proof-fail: $(SERPENTINE_TB_ROOT)/rtl.patched $(STALL_MUTANT)
 	@rm -rf $(STALL_DIR)/stall_lane_below $(STALL_DIR)/stall_lane_mutant
-	-sby -f -j $(STALL_JOBS) --prefix $(STALL_DIR)/stall $(STALL_SBY) lane_below lane_mutant
+	-$(STALL_SBY_RUN) lane_below lane_mutant
 	@status=0; \
 	for expected in "lane_below UNKNOWN induction" "lane_mutant FAIL basecase"; do \
 		set -- $$expected; log=$(STALL_DIR)/stall_$$1/logfile.txt; \

@@ -1,6 +1,8 @@
-// Update queue of lane 0: once the lane's slots have been free for eight
+// Update queue of one lane: once the lane's slots have been free for eight
 // cycles, the sequencer never finds the queue full at its push step
-module stall_drain (
+module stall_drain #(
+  parameter int LANE = 0
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        attempt,
@@ -38,7 +40,7 @@ module stall_drain (
     .push_data (push_data),
     .flush     (flush),
     .slot_end  (slot_end),
-    .slot_bank (2'(1) + slot),
+    .slot_bank (2'(LANE + 1) + slot),
     .blocked   (blocked),
     .pop       (pop),
     .head_data (head_data),

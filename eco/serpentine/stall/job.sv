@@ -1,5 +1,7 @@
-// Slot engine: a copy granted to lane 0 holds the lane's slots for at most 519 cycles
-module stall_job (
+// Slot engine: a copy granted to a lane holds the lane's slots for at most 519 cycles
+module stall_job #(
+  parameter int LANE = 0
+) (
   input  logic       core_clk,
   input  logic       core_rst_n,
   input  logic       grant_valid,
@@ -40,11 +42,16 @@ module stall_job (
     .cpy_data      (cpy_data)
   );
 
-  // Engine state of lane 0
+  // Engine state of the lane
   // These wires have no driver here. The script connects them to the
   // engine's registers after flattening.
   logic [3:0] seen_started;
   logic [3:0] seen_copy;
+  logic       busy;
+  logic [7:0] word;
+
+  assign busy = job_busy[LANE];
+  assign word = job_word[8*LANE +: 8];
 
   // Clock and the power-up reset
   logic [1:0] core_edges = 2'd0;
@@ -65,31 +72,31 @@ module stall_job (
     if (!core_rst_n) begin
       since_grant <= 10'd0;
       granted_job <= 1'b0;
-    end else if (grant_accept[0]) begin
+    end else if (grant_accept[LANE]) begin
       since_grant <= 10'd0;
       granted_job <= 1'b1;
     end else begin
       if (since_grant != 10'd1023) since_grant <= since_grant + 10'd1;
-      if (!job_busy[0]) granted_job <= 1'b0;
+      if (!busy) granted_job <= 1'b0;
     end
   end
 
-  // Cycles until lane 0 owns bank 0 at a slot end
-  assign wait_left = {1'b0, 2'd3 - slot, 1'b0} + {3'd0, ~slot_end};
+  // Cycles until the lane owns bank 0 at a slot end
+  assign wait_left = {1'b0, 2'(3 - LANE) - slot, 1'b0} + {3'd0, ~slot_end};
 
   always @(*) begin
     if (core_edges != 2'd3) begin
       assume (!core_rst_n);
     end else if (core_rst_n) begin
-      if (job_busy[0] && granted_job) assert (since_grant <= 10'd518);
+      if (busy && granted_job) assert (since_grant <= 10'd518);
 
       // Inductive form: the job waits for its bank 0 slot, then takes a word every slot
-      if (!job_busy[0]) assert (!seen_started[0] && job_word[7:0] == 8'd0);
-      if (job_busy[0]) assert (seen_started[0] == (job_word[7:0] != 8'd0));
-      if (job_busy[0] && granted_job) assert (seen_copy[0]);
-      if (job_busy[0] && granted_job && job_word[7:0] == 8'd0) assert (since_grant + {6'd0, wait_left} <= 10'd7);
-      if (job_busy[0] && granted_job && job_word[7:0] != 8'd0) begin
-        assert (since_grant <= {1'b0, job_word[7:0], 1'b0} + {9'd0, slot_end} + 10'd7);
+      if (!busy) assert (!seen_started[LANE] && word == 8'd0);
+      if (busy) assert (seen_started[LANE] == (word != 8'd0));
+      if (busy && granted_job) assert (seen_copy[LANE]);
+      if (busy && granted_job && word == 8'd0) assert (since_grant + {6'd0, wait_left} <= 10'd7);
+      if (busy && granted_job && word != 8'd0) begin
+        assert (since_grant <= {1'b0, word, 1'b0} + {9'd0, slot_end} + 10'd7);
       end
     end
   end

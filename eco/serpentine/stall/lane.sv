@@ -1,5 +1,7 @@
-// Lane 0 end to end: no measurement stalls for more than 374 cycles
-module stall_lane (
+// One lane end to end: no measurement stalls for more than 374 cycles
+module stall_lane #(
+  parameter int LANE = 0
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        start,
@@ -15,8 +17,8 @@ module stall_lane (
   input  logic        phy_reset_seen,
   input  logic        grant_valid,
   input  logic [1:0]  grant_lane,
-  input  logic [3:1]  other_copy_waiting,
-  input  logic [3:1]  other_clear_request
+  input  logic [3:0]  other_copy_waiting,
+  input  logic [3:0]  other_clear_request
 );
 
   // A lower limit is read only by the task that must fail
@@ -57,6 +59,7 @@ module stall_lane (
   logic [3:0]   job_now;
   logic [31:0]  job_word;
   logic [3:0]   job_busy;
+  logic         blocked;
   logic         cpy_valid;
   logic [7:0]   cpy_index;
   logic [127:0] cpy_data;
@@ -89,9 +92,9 @@ module stall_lane (
     .flush          (flush),
     .copy_waiting   (copy_waiting),
     .copy_request   (copy_request),
-    .grant_accept   (grant_accept[0]),
+    .grant_accept   (grant_accept[LANE]),
     .clear_request  (clear_request),
-    .clear_done     (clear_done[0]),
+    .clear_done     (clear_done[LANE]),
     .state          (state),
     .stall_count    (stall_count)
   );
@@ -106,24 +109,32 @@ module stall_lane (
     .push_data (push_data),
     .flush     (flush),
     .slot_end  (slot_end),
-    .slot_bank (2'(1) + slot),
-    .blocked   (job_busy[0]),
+    .slot_bank (2'(LANE + 1) + slot),
+    .blocked   (blocked),
     .pop       (pop),
     .head_data (head_data),
     .full      (queue_full),
     .idle      (queue_idle)
   );
 
-  // Lanes 1 to 3 request copies and clears at will
+  // The other lanes request copies and clears at will
+  logic [3:0] lane_bit;
+  logic [3:0] copy_waiting_all;
+  logic [3:0] clear_request_all;
+
+  assign lane_bit = 4'd1 << LANE;
+  assign copy_waiting_all = (other_copy_waiting & ~lane_bit) | ({4{copy_waiting}} & lane_bit);
+  assign clear_request_all = (other_clear_request & ~lane_bit) | ({4{clear_request}} & lane_bit);
+
   lme_copy_engine u_copy (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (1'b0),
     .grant_valid   (grant_valid),
     .grant_lane    (grant_lane),
-    .copy_waiting  ({other_copy_waiting, copy_waiting}),
+    .copy_waiting  (copy_waiting_all),
     .grant_accept  (grant_accept),
-    .clear_request ({other_clear_request, clear_request}),
+    .clear_request (clear_request_all),
     .clear_done    (clear_done),
     .slot_end      (slot_end),
     .slot          (slot),
@@ -136,6 +147,8 @@ module stall_lane (
     .cpy_data      (cpy_data)
   );
 
+  assign blocked = job_busy[LANE];
+
   // Unit state
   // These wires have no driver here. The script connects them to the
   // registers after flattening.
@@ -143,10 +156,8 @@ module stall_lane (
   logic [4:0] seen_count;
 
   logic attempt;
-  logic blocked;
 
   assign attempt = (state == MEASURE) && (seen_step == STEP_PUSH) && !phy_reset_seen;
-  assign blocked = job_busy[0];
 
   // Clock and the power-up reset
   logic [1:0] core_edges = 2'd0;
@@ -181,12 +192,12 @@ module stall_lane (
       if ((start && state == IDLE) || push) event_age <= 4'd1;
       else if (event_age != 4'd15 && event_age != 4'd0) event_age <= event_age + 4'd1;
 
-      if (grant_accept[0]) begin
+      if (grant_accept[LANE]) begin
         since_grant <= 10'd0;
         granted_job <= 1'b1;
       end else begin
         if (since_grant != 10'd1023) since_grant <= since_grant + 10'd1;
-        if (!job_busy[0]) granted_job <= 1'b0;
+        if (!blocked) granted_job <= 1'b0;
       end
 
       if (blocked) since_unblock <= 4'd0;
@@ -226,7 +237,7 @@ module stall_lane (
       if (accepted_1 || accepted_2) assume (!point_complete);
       if (core_rst_n) begin
         if (attempt) assume (event_age >= 4'd9);
-        if (job_busy[0] && granted_job) assume (since_grant <= 10'd518);
+        if (blocked && granted_job) assume (since_grant <= 10'd518);
         if (!blocked && since_unblock >= 4'd8) assume (!(attempt && queue_full));
       end
 
@@ -247,7 +258,7 @@ module stall_lane (
         end
 
         // Slots held only by the copy granted before the START
-        if (state != CLEAR && job_busy[0]) assert (granted_job);
+        if (state != CLEAR && blocked) assert (granted_job);
         if (state == MEASURE) assert (since_grant >= age);
         if (state == MEASURE && !blocked && since_unblock < 4'd8 && {6'd0, since_unblock} < age) begin
           assert (since_grant <= 10'd519 + {6'd0, since_unblock});

@@ -1,11 +1,20 @@
 [tasks]
 port default
 sequencer default
-job default
-drain default
-lane lanes default
-lane_below lanes
-lane_mutant lanes
+job0 job default
+job1 job default
+job2 job default
+job3 job default
+drain0 drain default
+drain1 drain default
+drain2 drain default
+drain3 drain default
+lane0 lane lanes default
+lane1 lane lanes default
+lane2 lane lanes default
+lane3 lane lanes default
+lane_below lane
+lane_mutant lane
 
 [options]
 multiclock on
@@ -13,14 +22,14 @@ mode prove
 timeout 600
 job: depth 8
 drain: depth 30
-lanes: depth 8
+lane: depth 8
 
 [engines]
 port: abc pdr
 sequencer: abc pdr
 job: smtbmc yices
 drain: smtbmc yices
-lanes: smtbmc yices
+lane: smtbmc yices
 
 [script]
 port: read -formal lme_sync.sv lme_reset_sync.sv lme_margin_port.sv port.sv
@@ -32,6 +41,9 @@ sequencer: flatten
 sequencer: connect -set seen_step u_seq.step
 sequencer: prep -top stall_sequencer
 job: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_copy_engine.sv job.sv
+job1: chparam -set LANE 1 stall_job
+job2: chparam -set LANE 2 stall_job
+job3: chparam -set LANE 3 stall_job
 job: hierarchy -top stall_job
 job: proc
 job: flatten
@@ -39,6 +51,9 @@ job: connect -set seen_started u_copy.job_started
 job: connect -set seen_copy u_copy.job_copy
 job: prep -top stall_job
 drain: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_update_queue.sv lme_copy_engine.sv drain.sv
+drain1: chparam -set LANE 1 stall_drain
+drain2: chparam -set LANE 2 stall_drain
+drain3: chparam -set LANE 3 stall_drain
 drain: hierarchy -top stall_drain
 drain: proc
 drain: flatten
@@ -46,15 +61,18 @@ drain: connect -set seen_count u_queue.count
 drain: connect -set seen_read u_queue.read_pointer
 drain: connect -set seen_write u_queue.write_pointer
 drain: prep -top stall_drain
-lane: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
+lanes: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
 lane_below: read -formal -DSTALL_LIMIT=373 lme_clock_gate.sv ICGx2_ASAP7_75t_R.v lme_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
 lane_mutant: read -formal lme_clock_gate.sv ICGx2_ASAP7_75t_R.v mutant_sweep_seq.sv lme_update_queue.sv lme_copy_engine.sv lane.sv
-lanes: hierarchy -top stall_lane
-lanes: proc
-lanes: flatten
-lanes: connect -set seen_step u_seq.step
-lanes: connect -set seen_count u_queue.count
-lanes: prep -top stall_lane
+lane1: chparam -set LANE 1 stall_lane
+lane2: chparam -set LANE 2 stall_lane
+lane3: chparam -set LANE 3 stall_lane
+lane: hierarchy -top stall_lane
+lane: proc
+lane: flatten
+lane: connect -set seen_step u_seq.step
+lane: connect -set seen_count u_queue.count
+lane: prep -top stall_lane
 
 [files]
 build/eco/serpentine/rtl/lme_sync.sv
