@@ -269,8 +269,10 @@ module stall_lane #(
         // the 16th push, at age 153 or later. The lemmas end the window at age
         // 526, which leaves at most 374 stall cycles.
         assert (stall_count == 16'd0 || stall_count + 16'd153 <= {6'd0, age});
-        stall_limit: assert (stall_count <= 16'd`STALL_LIMIT);
       end
+
+      // Stall limit, in reset too
+      stall_limit: assert (stall_count <= 16'd`STALL_LIMIT);
     end
   end
 
