@@ -332,7 +332,8 @@ The mutant draw ran on the patched RTL at both levels. lme_quad_eco: 28 of
 release's (the bank's write enable stuck at 1, the queue entry's push
 inverted, the queue flush outside HALT, the margin port's reset term) and
 one new draw, g_lane[0].u_seq.stall_count[9] stuck at 0, which only a
-stall of more than 512 cycles in one measurement reaches.
+stall of more than 512 cycles in one measurement reaches. No measurement
+stalls that long (Stall count bound, below).
 
 Hand-off
 --------
@@ -431,6 +432,76 @@ found. S13 (the quad's chain lengths and polarity) is answered in the
 integration notes, and S14 (no four-state check on the patched RTL) by make
 eco-xcheck.
 
+Stall count bound
+-----------------
+
+A lane stalls only at a full queue, and its queue of 16 fills only behind
+the lane's own copy, which a START may follow from the cycle after the
+grant. ``make eco-stall-proof`` proves on the patched RTL that stall_count
+never exceeds 374 in any cycle after power-up, core reset included, on
+each of the four lanes, for phy_clk no faster than core_clk. Bit 9 never
+sets, so the mutant stall_count[9] stuck at 0 changes no output.
+
+Four lemmas are proved on their own units. A completion never reaches the
+sequencer within two cycles of its accept (margin port). A push or a stall
+cycle comes at least 9 cycles after the START or the push before it, and an
+attempt to push never comes with a flush (sequencer). A granted copy holds
+the lane's slots for at most 519 cycles (slot engine). Once the slots have
+been free for 8 cycles the sequencer never finds the queue full (update
+queue). The lane task then keeps the sequencer, update queue and slot
+engine as RTL, replaces the margin port by its lemma and assumes the other
+three. Each lemma is a past-time safety property, written with the same
+observers as in the task that proves it, and that task leaves free every
+input that these units drive, so no run of the lane is left out. The
+lemmas rest on each other in one order only (port, sequencer, update
+queue, with the slot engine alone), so the argument is not circular.
+Helper invariants make the bound inductive: the queue is empty at START and
+holds no more entries than pushes since, push k comes at age 9k or later,
+and only the copy granted before the START holds the slots. A stall cycle
+therefore comes at age 153 or later, and the slot engine and queue lemmas
+close the window at age 526.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Engine
+     - Depth
+     - Time
+   * - port
+     - completion not within 2 cycles of accept
+     - abc pdr
+     - 18
+     - 0.1 s
+   * - sequencer
+     - push or stall 9 cycles after START or push
+     - abc pdr
+     - 57
+     - 5 s
+   * - job0 to job3
+     - granted copy holds the slots 519 cycles at most
+     - smtbmc yices
+     - 8
+     - 1 s each
+   * - drain0 to drain3
+     - slots free 8 cycles, queue never found full
+     - smtbmc yices
+     - 30
+     - 1 s each
+   * - lane0 to lane3
+     - stall_count 374 at most
+     - smtbmc yices
+     - 8
+     - 1.5 s each
+
+The 14 tasks took 22 s in build A at commit 9827bed, all proved. ``make
+eco-stall-proof-fail`` passes only when two bad inputs fail on the limit. A
+claim of 373 cycles fails the induction step (a stall cycle at age 526 with
+373 counted), which also shows that 374 is the lowest limit these lemmas
+support. Bit 9 held at 1 in a copy of the sequencer fails from reset at
+step 5 with a trace. Both failed as required in the same build.
+
 What failed or went unchecked
 -----------------------------
 
@@ -438,20 +509,15 @@ What failed or went unchecked
 - The second run's eight split leaves, above.
 - lme_top's trunk share, 94.9%, as in release 1.0.1 (signoff/pending).
 - The mutant survivor g_lane[0].u_seq.stall_count[9] stuck at 0 has no
-  test, because no measurement can stall for 512 cycles. A lane stalls only
-  at a full queue, and its queue of 16 fills only behind the lane's own copy,
-  which a START may follow from the cycle after the grant. ``make
-  eco-stall-proof`` proves four lemmas on the patched RTL in 6 s: a
-  completion never reaches the sequencer within two cycles of its accept
-  (margin port, abc pdr), so a push or a stall cycle comes at least 9 cycles
-  after the START or the push before it (sequencer, abc pdr), a granted copy
-  holds the lane's slots for at most 519 cycles (slot engine, k-induction),
-  and once the slots have been free for 8 cycles the sequencer never finds
-  the queue full (update queue, k-induction). The queue is empty at START and
-  nothing pops while the copy holds the slots, so stall cycles fall between
-  153 and 526 cycles after the START, at most 374 in a measurement. That last
-  step is argued by hand, not proved end to end. An abc pdr run of the bound
-  on the four units together was stopped undecided after 27 min.
+  test, because no measurement can stall for 512 cycles. Since commit
+  9827bed this is proved end to end (Stall count bound, above). Whether 374
+  stall cycles are ever reached is not known. A trace from reset to a stall
+  needs about 700 cycles, beyond abc bmc3 (235 steps in 90 s). The port and
+  sequencer together allow pushes 9 cycles after START and 12 cycles apart,
+  so a tighter limit would need a lemma over 16 pushes. abc pdr on the lane
+  task was stopped undecided after 10 min, and sby -j hung after a basecase
+  failure, so the tasks run one at a time under an outer time-out of one
+  hour.
 - The port lemma holds only with phy_clk no faster than core_clk, which
   covers the specified 265.625 MHz. With a faster phy_clk the solver finds a
   PHY reset that ends as a point completes, whose request is still in the
