@@ -554,8 +554,9 @@ hand-off is in build/handoff/LEVEL.
 
 Release 1.1 is from commit ea788da (run record Release 1.1: the serpentine
 raster as an ECO of the routed quad). The sign-off runs of lme_quad_eco and
-lme_top_eco give SIGNOFF PASS, in build A and in a clean build, whose ECO
-was the same at every stage. The release runs of lme_quad_eco and
+lme_top_eco give SIGNOFF PASS, in build A and in one ``make signoff``
+from an empty build of commit 491c32f (records only after ea788da), whose
+release layouts and ECO were the same at every stage. The release runs of lme_quad_eco and
 lme_top_eco give SIGNOFF PASS (30 and 31 checks), and the hand-off of 1.1
 in build/handoff/1.1/LEVEL is packaged from them (lme_quad.gds sha256
 b6cd00ea...d44b, lme_top.gds 4e82dcbb...79ae4). The own checks on the changed hierarchy pass except

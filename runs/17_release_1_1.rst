@@ -9,9 +9,10 @@ The runs below are of commit ea788da, the fourth application of the ECO,
 on the release databases of build A of release 1.0.1 (commit 4b7883e),
 which checks/repeat_build.py had found equal to a clean build in a fresh
 clone at every stage. They ran on one machine (15 cores, 48 GB) at 8
-threads, except where noted. The same commit was then built from empty in
-a fresh clone, and its ``make signoff`` gave the same databases and
-verdicts (Clean build, below).
+threads, except where noted. Commit 491c32f, which changes only records
+after ea788da, was then built by one ``make signoff`` from an empty build
+folder in a fresh clone, which gave the same databases and verdicts
+(Clean build, below).
 
 Outside eco/, signoff/ and designs/, the release's files changed in three
 places, none of them a stage of the layout: flow/route.mk's signoff target
@@ -393,34 +394,63 @@ RTL (pass, and fail with -DSKIP_RESET).
 Clean build
 -----------
 
-A fresh clone of commit 8749bfe, with an empty build folder, built both
-release layouts (``make final views LEVEL=lme_quad``, then ``make final
-LEVEL=lme_top``, 8 threads, 20:12 to 23:44; lme_quad took 62 min). Both
-levels' 6_final.odb and GDS are byte for byte those of build A (lme_quad
-GDS 318a6cc2...f551, lme_top 1c670865...8ea0). The clone was then moved to
-commit ea788da, which changes nothing that the release's stages read, and
-``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` ran from 23:44 to 01:38. It
-rebuilt nothing of the release, signed off both levels, ran the own
-checks, applied the ECO and signed off both ECO configurations:
+A fresh clone of commit 491c32f, which changes only records after
+ea788da, was placed beside the working area with an empty build folder,
+and one ``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` ran from 03:15 to
+08:20. It built both release layouts, signed them off, ran the own checks,
+applied the ECO and signed off both ECO configurations with the own checks
+on the changed hierarchy:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Verdict
-   * - lme_quad, lme_top
-     - SIGNOFF PASS, 27 and 28 checks
-   * - lme_quad_eco, lme_top_eco
+   * - Step
+     - Time
+     - Result
+   * - lme_quad layout and views
+     - 03:15 to 03:52
+     - GDS 318a6cc2...f551
+   * - lme_top layout
+     - 03:52 to 06:16
+     - GDS 1c670865...8ea0
+   * - signoff lme_quad, lme_top
+     - 06:16 to 06:55
      - SIGNOFF PASS, 28 and 29 checks
-   * - own checks, release and changed hierarchy
+   * - own checks, release
+     - 06:55 to 07:07
      - every check passes except lme_top's trunk share (94.9%)
+   * - ECO, synthesis to lme_top_eco's GDS
+     - 07:07 to 07:35
+     - lme_quad GDS b6cd00ea...d44b, lme_top 4e82dcbb...79ae4
+   * - signoff lme_quad_eco, lme_top_eco
+     - 07:35 to 08:11
+     - SIGNOFF PASS, 29 and 30 checks; 1,393 cells added, 735 removed, 3,004 nets rerouted
+   * - own checks, changed hierarchy
+     - 08:11 to 08:20
+     - every check passes except lme_top's trunk share (94.9%); lme_quad 95.4%, 60 chains shift, flat SS +5.6 and +0.9 ps
 
-``make eco-repeat OTHER_BUILD=`` the clone's build folder found its ECO the
-same as build A's at every stage (eco_1_patch to 6_final) and in all 21
-files. make signoff therefore failed only on the pending trunk share. This
-is not one ``make signoff`` from an empty folder at one commit, since the
-layouts were built at 8749bfe first, but no input of those stages differs
-between the two commits.
+make signoff failed on the own checks alone, at both steps, and on
+lme_top's pending trunk share alone within them. The four-state check
+passed. Its last lines:
+
+.. code-block:: text
+
+   FAIL lme_top trunk layers: 7235.8 of 7621.5 um on M6-M7, 94.9%, at least 95%
+   XCHECK PASS: no unknown control output in 700 cycles after reset
+   make eco-signoff: failed: eco-own-checks
+   make signoff: failed: own-checks eco-signoff
+
+checks/repeat_build.py found
+both release levels the same as build A's at every stage and in every file
+(``make repeat``), and ``make eco-repeat`` found the ECO the same at every
+stage (eco_1_patch to 6_final) and in all 21 files. The GDS of both levels
+of the ECO are therefore those of the 1.1 hand-off. Lock passed at both
+levels, since the clone lies where the command finds the locked limits.
+
+An earlier clean build, a fresh clone of 8749bfe, had built the release
+layouts and then run ``make signoff`` at ea788da, with the same databases
+and verdicts. It showed lock as not applicable, because that clone lay
+outside the working area.
 
 Review
 ------
@@ -538,9 +568,6 @@ What failed or went unchecked
   rebuilt. Its hand-off was replaced by the fourth run's.
 - lme_top's trunk share keeps its own layout, so release 1.1 is not signed
   off against that requirement.
-- The clean build's sign-off runs show lock as not applicable, because the
-  clone lies outside the working area in which the command finds the locked
-  limits. In build A lock passed at both levels.
 - The three cases that the design review left without a testbench run are
   covered since commit decca55, whose ``make eco-sim`` passes all 11 runs:
   lane 12 of +test=serpentine has an even number of rows over three sweeps,
@@ -552,7 +579,13 @@ What failed or went unchecked
 - cpy_data is a port of lme_quad only, and the top's bench may not reach
   inside lme_top, so lme_quad_tb runs in ``make eco-sim`` alone. The
   sign-off configurations do not run it, and it counts for neither coverage
-  nor mutants.
+  nor mutants. In a trial, lme_quad_eco's configuration with lme_quad_tb
+  (+test=copyout) as an extra bench (``signoff run --only
+  bench,coverage,mutants``, 4 threads, 04:33 to 04:40 in build A, not
+  committed) passed 14 of 14 bench items, and its mutant draw left the same
+  five survivors, so the quad bench catches none of them. The sign-off
+  command counts an extra bench for coverage and mutants, though not at a
+  release.
 - A ``make -n signoff`` started while the ECO was being written ran the
   sign-off command for real, because the target's recipe calls make: it
   signed off the release databases of both levels again (SIGNOFF PASS, same

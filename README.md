@@ -13,7 +13,7 @@ derate, as four hardened lane quads (lme_quad) under a top level (lme_top) with
 
 | Release | Commit | Verdicts | What changed |
 |---|---|---|---|
-| 1.1 | ea788da | sign-off runs of lme_quad_eco and lme_top_eco SIGNOFF PASS, also from a clean build; release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
+| 1.1 | ea788da | sign-off runs of lme_quad_eco and lme_top_eco SIGNOFF PASS, also in one `make signoff` from an empty build of 491c32f; release runs of lme_quad_eco and lme_top_eco SIGNOFF PASS; every own check passes except lme_top's trunk share (94.9%), so not fully signed off | the serpentine raster, as an ECO of the routed lme_quad of 1.0.1; lme_top's own layout unchanged |
 | 1.0.1 | 4b7883e | release runs of lme_quad and lme_top SIGNOFF PASS; lme_top's trunk share 94.9%, so not fully signed off | the flow only: repeatable builds, scan chain ends, lme_top's scan-out lines |
 | 1.0 | 02184a4 | SIGNOFF PASS at both levels and every own check in its build | first release; a clean rebuild gives another layout |
 
@@ -29,11 +29,14 @@ route the trunk nets of the repair's clock twins again on the trunk layers
 (1,393 cells added, 735 removed, 3,004 nets rerouted). rtl/, constraints/
 and the flow's stage scripts are those of release 1.0.1, which still builds
 as before. lme_top's own layout is unchanged, and its quads take the new
-GDS and models. The ECO repeats: two applications, and a third in a clean
-build of the release, gave the same database at every stage (`make
-eco-repeat`). In that clean build `make signoff` gave SIGNOFF PASS for
-lme_quad, lme_top, lme_quad_eco and lme_top_eco, and every own check passed
-except lme_top's trunk share (94.9%, unchanged from 1.0.1, signoff/pending).
+GDS and models. The ECO repeats: every application since commit 5dad9bf
+gave the same database at every stage (`make eco-repeat`). One `make
+signoff` in a fresh clone of commit 491c32f (records only after ea788da),
+from an empty build folder, built both release layouts, applied the ECO
+and gave SIGNOFF PASS for lme_quad, lme_top, lme_quad_eco and lme_top_eco,
+with the same GDS as the hand-off at both levels. Every own check passed
+except lme_top's trunk share (94.9%, unchanged from 1.0.1,
+signoff/pending), so make signoff failed on that check alone.
 The release runs of lme_quad_eco and lme_top_eco give SIGNOFF PASS (30
 and 31 checks), and the hand-off of 1.1 in build/handoff/1.1 is packaged
 from them (MANIFEST from commit 08389bb). Run record: Release 1.1: the
