@@ -447,6 +447,11 @@ stage (eco_1_patch to 6_final) and in all 21 files. The GDS of both levels
 of the ECO are therefore those of the 1.1 hand-off. Lock passed at both
 levels, since the clone lies where the command finds the locked limits.
 
+The release runs of both ECO configurations were then repeated on the
+clean build's databases at 6 threads: lme_quad_eco SIGNOFF PASS (30
+checks, 07:46 to 07:58) and lme_top_eco SIGNOFF PASS (31 checks, 08:11 to
+08:42), as in build A.
+
 An earlier clean build, a fresh clone of 8749bfe, had built the release
 layouts and then run ``make signoff`` at ea788da, with the same databases
 and verdicts. It showed lock as not applicable, because that clone lay

@@ -34,7 +34,8 @@ gave the same database at every stage (`make eco-repeat`). One `make
 signoff` in a fresh clone of commit 491c32f (records only after ea788da),
 from an empty build folder, built both release layouts, applied the ECO
 and gave SIGNOFF PASS for lme_quad, lme_top, lme_quad_eco and lme_top_eco,
-with the same GDS as the hand-off at both levels. Every own check passed
+with the same GDS as the hand-off at both levels. The release runs of
+lme_quad_eco and lme_top_eco on that build's databases passed too. Every own check passed
 except lme_top's trunk share (94.9%, unchanged from 1.0.1,
 signoff/pending), so make signoff failed on that check alone.
 The release runs of lme_quad_eco and lme_top_eco give SIGNOFF PASS (30
