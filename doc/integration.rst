@@ -235,12 +235,13 @@ clock edges, so each clock must run while its reset is low.
        whose point was measured again finishes later.
 
 At power-up both resets must be asserted together, each for at least its
-minimum, and they may then be released in either order. cfg_ready rises at the
-fourth core_clk edge after core_rst_n rises, and a lane accepts START once it
-reads IDLE, about 520 cycles after the reset. mrg_phase and mrg_offset are
-undefined until a lane's first request, so the PHY must look at them only while
-mrg_req is high. The *Alkalurops-LME interface* gives each port's behaviour
-during and after each reset.
+minimum, and they may then be released in either order. cfg_ready rises after
+the third core_clk edge after core_rst_n rises (one edge later if the rise falls
+in the synchroniser's setup window), so the first word can be taken at the
+fourth edge. A lane accepts START once it reads IDLE, about 520 cycles after the
+reset. mrg_phase and mrg_offset are undefined until a lane's first request, so
+the PHY must look at them only while mrg_req is high. The *Alkalurops-LME
+interface* gives each port's behaviour during and after each reset.
 
 
 Port budgets
@@ -302,7 +303,8 @@ timed port is 0.
      - chain's clock
      - 100 ps
      - 2.0 ns
-     - quiet in func
+     - in func, scan_out follows the last flop of its chain and carries no
+       function
    * - scan_en, test_mode in
      - static
      -
@@ -359,7 +361,8 @@ timed port is 0.
      - chain's clock
      - 470 ps
      - 2.0 ns
-     - quiet in func
+     - in func, scan_out follows the last flop of its chain and carries no
+       function
 
 
 Scan

@@ -163,8 +163,10 @@ Top ports
 lme_top has no registers on the smp_*, fwd_* and mrg_* paths, only the port
 buffers that the flow adds. The slices of lane l connect to the quad slice of
 quad lane l mod 4. In the RTL every scan_out bit is tied to 0, and the flow
-stitches the chains. In each quad's slice, chains 10q to 10q+8 run on core_clk
-and chain 10q+9 on phy_clk. The top's own chains run on core_clk.
+stitches the chains. In func mode each scan_out of the stitched netlist follows
+the last flop of its chain and carries no function. In each quad's slice,
+chains 10q to 10q+8 run on core_clk and chain 10q+9 on phy_clk. The top's own
+chains run on core_clk.
 
 Timing at the top ports, in func mode: smp_* have 380 ps of input delay, fwd_*
 470 ps of output delay, cfg_* and rsp_* 500 ps in both directions, all against
@@ -322,7 +324,8 @@ Quad ports
      - scan
      - east
      - chains 0 to 8 on core_clk, chain 9 on phy_clk, scan_out tied to 0 in the
-       RTL
+       RTL. In func mode each scan_out of the netlist follows the last flop of
+       its chain and carries no function.
 
 All quad outputs leave from registers (fwd_*, mrg_*, sts_*, cpy_*), except
 that mrg_req, cpy_req and cpy_valid are also ANDed with their domain's
@@ -439,8 +442,13 @@ Each lane moves the PHY's shadow sampler with a four-phase handshake at mrg_*:
    synchroniser flops and the state register).
 4. The PHY drops mrg_ack after it sees mrg_req low.
 5. The engine completes the point three or four phy_clk edges after mrg_ack
-   falls. It raises mrg_req again only for a new point, or for the same point
-   after a PHY reset, and never while mrg_ack reads high.
+   falls. With settle s, the first word counted for the point is the first
+   valid word sampled at or after the (s + 1)th core_clk edge after that
+   completion (one edge later if the completion reaches its synchroniser
+   inside the setup window). With settle 0 that is the first valid word
+   sampled from the first core_clk edge after the completion on. The engine
+   raises mrg_req again only for a new point, or for the same point after a
+   PHY reset, and never while mrg_ack reads high.
 
 Within a measurement the lane requests the points of its window sweep by sweep.
 The point at row i and step j has the phase code phase_start + j × phase_step
@@ -715,6 +723,11 @@ Status word
    * - 31:16
      - stall cycles of the current or last measurement
 
+READ_STATUS reads the top's registered copy of sts_state four core_clk edges
+after the edge that took the packet's last word, so the state field is the
+lane's state after the second of those edges (later if the packet waited in
+the port slice).
+
 Results
 -------
 
@@ -759,13 +772,15 @@ Notices
 -------
 
 When a lane's results have been written, its done bit is set and a notice for
-the lane is queued. Each lane has one pending notice flag. The notice takes its
-tag from the lane's result summary (the tag that READ_STATUS and RES0 show) at
-the moment the transmitter starts it. So if the lane finishes again before its
-notice has started, one notice is sent, naming the newer measurement. If the lane
-finishes again while its notice is being sent, the flag is set again, and both
-notices are sent, older first. The done bit is cleared when the lane's next copy
-is granted.
+the lane is queued. Each lane has one pending notice flag. A notice starts when
+its header enters the transmitter's two-entry output stage, which feeds the
+port slice, and it takes its tag from the lane's result summary (the tag that
+READ_STATUS and RES0 show) at that moment. So if the lane finishes again before
+its notice has started, one notice is sent, naming the newer measurement. If the
+lane finishes again while its notice is being sent, the flag is set again, and
+both notices are sent, older first. The done bit is cleared when the lane's next
+copy is granted, and by a core reset. CLEAR and STOP leave done and the stored
+results unchanged.
 
 Flow control
 ------------
@@ -784,13 +799,16 @@ top's registered copy of the lane's state shows the command's effect, so the
 busy check of the next packet never misses a command still in flight. The
 controller may leave gaps between the words of a packet.
 
-A response or notice is sent whole. rsp_valid stays high, and rsp_data and
-rsp_last stay stable, until the word is taken, and the controller must accept gaps
-between words. Between packets the transmitter takes a waiting command response
-first. Otherwise it takes one pending notice, searching from the lane after the
-last notice sent, in round robin. While rsp_ready is held low, responses and
-notices wait, and so does the next command, because cfg_ready stays low until the
-waiting response is handed over.
+A response or notice is sent whole. While rsp_ready is high, it leaves at one
+word per cycle. rsp_valid stays high, and rsp_data and rsp_last stay stable,
+until the word is taken, and the controller must accept gaps between words.
+Between packets the transmitter takes a waiting command response first.
+Otherwise it takes one pending notice, searching from the lane after the last
+notice sent (from lane 0 after a core reset), in round robin. Every notice that
+has started is sent before a command response that becomes ready later, so
+while rsp_ready is low up to two notices can start behind the one at the port.
+While rsp_ready is held low, responses and notices wait, and so does the next
+command, because cfg_ready stays low until the waiting response is handed over.
 
 
 Reset behaviour
@@ -816,8 +834,9 @@ own clock.
        so are the up to two words held in the port slice, which can be a whole
        short packet that then gets no response.
      - the strip leaves reset at the second core_clk edge after core_rst_n
-       rises and the port slices one edge later, so cfg_ready is high from the
-       fourth edge, and a packet may start in that cycle
+       rises and the port slices one edge later, so cfg_ready rises after the
+       third edge (one edge later if the rise falls in the synchroniser's setup
+       window), and the first word can be taken at the fourth edge
    * - rsp_*
      - rsp_valid falls at once. A response or notice partly sent is abandoned,
        including the up to two words held in the port slice,
@@ -836,13 +855,17 @@ own clock.
      - an open handshake runs to its end with the PHY (mrg_req stays high until
        mrg_ack, codes held), because the PHY side is not reset
      - no new request until the PHY side is idle and a new START reaches the
-       lane
+       lane. A request that the core side raised just before the reset, and
+       whose crossing a PHY reset held back, can still rise on mrg_req after
+       both resets with its old codes. It runs to its end, nothing is counted
+       from it, and no new codes are loaded until it has ended.
    * - registers and results
      - configuration registers go to 0, done bits and stall counters to 0, and
        the top's copy of every lane's state reads CLEAR
-     - lanes show CLEAR until the quads report and for about 520 cycles while
-       their maps are zeroed, then IDLE. START and CLEAR are refused BUSY until
-       then, and READ_RESULT is refused NOTDONE until new results
+     - lanes show CLEAR until the quads report and while their maps are
+       zeroed. Every lane is IDLE at most 8 + 512 cycles after the reset ends.
+       START and CLEAR are refused BUSY until then, and READ_RESULT is refused
+       NOTDONE until new results
    * - ctl_*, sts_*, cpy_*
      - a copy in flight is abandoned at both ends and gives no result, and the
        lane's map is cleared
@@ -858,9 +881,12 @@ own clock.
    * - mrg_req
      - falls at once, which may withdraw a request that the PHY has not
        acknowledged
-     - if the lane still waits for completion, or if the reset fell between the
-       completion of a point and its push, the request is raised again with the
-       same codes once mrg_ack reads low
+     - if the lane still waits for completion, or if the reset fell after the
+       completion of a point and before the fifth core_clk edge after the edge
+       that sampled the point's last counted word, the request is raised again
+       with the same codes once mrg_ack reads low. A reset that falls later
+       does not repeat the point, and one inside that edge's setup window may
+       go either way.
    * - mrg_phase, mrg_offset
      - unchanged
      - change only with the next request

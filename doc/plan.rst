@@ -338,9 +338,11 @@ For each point the sequencer:
 5. pushes one update {point index, error sum, transition sum} into the lane's
    queue, where the point index is row × 32 + column.
 
-The settle time must cover the PHY's own settling and the two cycles of the
-count pipeline. With settle at 0, the dwell starts with the counts that reach the
-sequencer in the cycle after completion.
+With settle s, the first word counted is the first valid word sampled at or
+after the (s + 1)th core_clk edge after the completion rises on the phy_clk side
+(one edge later if the completion reaches its synchroniser inside the setup
+window). With settle 0 it is therefore the first valid word sampled from the
+first core_clk edge after the completion on.
 
 If the queue is full at step 5, the sequencer stalls. It holds the point with the
 codes unchanged and raises no new request until the push succeeds, and the words
@@ -629,8 +631,9 @@ Automatic clear after reset
 
 After a core reset each lane starts in CLEAR with a clear job pending, because
 the map contents are unknown. All four lanes of a quad clear at once in their
-slots and are IDLE about 520 cycles after the reset ends. Starts are refused BUSY
-until then, so no measurement can accumulate onto unknown SRAM contents.
+slots, and every lane is IDLE at most 8 + 512 cycles after the reset ends.
+Starts are refused BUSY until then, so no measurement can accumulate onto
+unknown SRAM contents.
 
 
 Top level
@@ -739,7 +742,9 @@ Result latency
 --------------
 
 Results must be ready within 1,500 cycles of a lane's last point whenever no
-other copy waits for a grant when the lane requests. Copies already running do
+other copy waits for a grant when the lane requests. The cycles count from the
+edge that samples the last counted word of the lane's last point to the cycle in
+which its done bit is set and its notice is queued. Copies already running do
 not exempt the lane. The time from the last point breaks down as follows:
 
 .. list-table::
@@ -863,10 +868,11 @@ Error cases
      - abandoned without result or response, lanes clear their maps
    * - PHY reset during a handshake
      - the request is issued again with the same codes after the reset
-   * - PHY reset from a point's completion to its push (settle, dwell, tail,
-       push)
+   * - PHY reset that falls after a point's completion and before the fifth
+       core_clk edge after the edge that sampled the point's last counted word
      - the point's sums are discarded, and the point is measured again with
-       the same codes
+       the same codes. A reset that falls later does not repeat the point, and
+       one inside that edge's setup window may go either way.
 
 
 Timing budget at SS
@@ -1244,8 +1250,14 @@ Open points
   waits behind that copy, and then for a buffer if both were just granted. The
   8 x D drain term does not cover the first wait. The latency run builds this
   case (lane 1 behind lanes 11 and 6) and measures 1,405 cycles, 1,403 to
-  1,406 over seeds 1 to 7. We estimate the extreme, with the slowest PHY and
-  the last word at the earliest point, at about 1,450 cycles.
+  1,406 over seeds 1 to 7. Another case of this kind measured 1,476 cycles
+  in simulation, from the last counted word to the notice's first word. There
+  lane 1 runs one point (1 by 1 window, dwell 1, settle 0, a PHY that
+  acknowledges at once) from the moment the grant of its previous copy makes
+  it IDLE, lane 6's copy is granted the other buffer in the same few cycles,
+  and lanes 11 and 12 finish 380 to 570 cycles after lane 1's restart and take
+  both buffers as they free. Two other requests waited when lane 1 requested,
+  so the case is exempt from the bound.
 - Mutants that the testbench cannot catch, with the reason, from the sign-off
   mutant draws: the stall counter and the top bit of the queue count, which
   only a full queue reaches (see above); an entry of the update queue loading
