@@ -41,7 +41,7 @@ for level in lme_top lme_quad; do
     step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
 done
 
-# four-state reset simulation
+# four-state simulation: both resets, then one measurement on lane 5
 step xcheck bash tb/xcheck/run.sh
 
 # flow through global placement of the main partition

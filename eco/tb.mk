@@ -82,22 +82,37 @@ eco-sim-release: $(SERPENTINE_SIM_DIR)/release/lme_tb
 	bash eco/serpentine/bench.sh --expect-fail '$(SERPENTINE_RELEASE_FAILURE)' $< $(SERPENTINE_SIM_DIR)/release \
 		$(SERPENTINE_CORE_PERIOD) serpentine
 
-# Four-state reset check on the patched copy. column_end and
-# phase_increment take no reset, so the check must still see no unknown
-# control output after reset (tb/xcheck). ECO_XCHECK_FLAGS=-DSKIP_RESET
-# must make it fail.
+# Four-state check on the patched copy. column_end and phase_increment
+# take no reset and are unknown until the first START, so the check runs a
+# measurement after both resets and must still see no unknown control output
+# (tb/xcheck). ECO_XCHECK_FLAGS=-DSKIP_RESET or -DFORCE_X_AFTER_START must
+# make it fail.
 ECO_XCHECK_FLAGS ?=
+XCHECK_DIR := $(SERPENTINE_SIM_DIR)/xcheck
+
 .PHONY: eco-xcheck
 eco-xcheck: $(SERPENTINE_TB_ROOT)/rtl.patched
-	@mkdir -p $(SERPENTINE_SIM_DIR)/xcheck
-	@iverilog -g2012 -o $(SERPENTINE_SIM_DIR)/xcheck/lme_xcheck.vvp -s lme_xcheck_tb $(ECO_XCHECK_FLAGS) \
-		$(SERPENTINE_TB_ROOT)/rtl/*.sv tb/models/*.v tb/xcheck/lme_xcheck_tb.sv > $(SERPENTINE_SIM_DIR)/xcheck/compile.log 2>&1 \
-		|| { cat $(SERPENTINE_SIM_DIR)/xcheck/compile.log; echo "XCHECK FAIL: iverilog could not build the check"; exit 1; }
-	@vvp -n $(SERPENTINE_SIM_DIR)/xcheck/lme_xcheck.vvp > $(SERPENTINE_SIM_DIR)/xcheck/run.log 2>&1; status=$$?; \
-		tail -n 3 $(SERPENTINE_SIM_DIR)/xcheck/run.log; \
-		if [ $$status -ne 0 ] || ! tail -n 3 $(SERPENTINE_SIM_DIR)/xcheck/run.log | grep -q "^XCHECK PASS"; then \
-			echo "XCHECK FAIL: see $(SERPENTINE_SIM_DIR)/xcheck/run.log"; exit 1; \
-		fi
+	@bash tb/xcheck/run.sh --rtl $(SERPENTINE_TB_ROOT)/rtl --out $(XCHECK_DIR) $(ECO_XCHECK_FLAGS)
+
+# Both bad inputs on the patched copy. Each run must end in XCHECK FAIL with
+# an unknown control output among its reasons, and the target passes only
+# when both do.
+XCHECK_BAD_INPUTS := SKIP_RESET FORCE_X_AFTER_START
+
+.PHONY: eco-xcheck-fail
+eco-xcheck-fail: $(SERPENTINE_TB_ROOT)/rtl.patched
+	@status=0; \
+	for flag in $(XCHECK_BAD_INPUTS); do \
+		log=$(XCHECK_DIR)_$$flag/output.log; mkdir -p $(XCHECK_DIR)_$$flag; \
+		if bash tb/xcheck/run.sh --rtl $(SERPENTINE_TB_ROOT)/rtl --out $(XCHECK_DIR)_$$flag -D$$flag > $$log 2>&1; then \
+			echo "eco-xcheck-fail: -D$$flag passed, see $$log"; status=1; \
+		elif grep -q "unknown in [0-9]* samples" $$log && grep -q "^XCHECK FAIL" $$log; then \
+			echo "eco-xcheck-fail: -D$$flag fails on unknown control outputs, as it must"; \
+		else \
+			echo "eco-xcheck-fail: -D$$flag failed without an unknown sample, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Stall of one measurement on the patched copy: four lemmas (margin port,
 # sequencer, slot engine, update queue), then each lane with the four

@@ -144,7 +144,7 @@ project's sign-off command, which judges what the flow builds.
     make release                     # signoff's release run at each level, then the hand-off of both from it
     make repeat LEVEL=lme_quad OTHER_BUILD=DIR   # compare this build with another build of the same commit, stage by stage
     make eco-sim                     # the patched testbench and the quad's own bench on the patched RTL (release 1.1), eco-sim-release on the frozen RTL
-    make eco-xcheck                  # the four-state reset check on the patched RTL
+    make eco-xcheck                  # the four-state reset check on the patched RTL, eco-xcheck-fail on two bad inputs
     make eco-stall-proof             # a measurement stalls 374 cycles at most (patched RTL), eco-stall-proof-fail on two bad inputs
     make eco-final eco-top           # the ECO on the routed release quad, and lme_top with the new quads
     make eco-signoff                 # signoff of both ECO configurations and the own checks on the changed hierarchy
