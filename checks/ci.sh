@@ -36,6 +36,9 @@ step workload_case python3 tests/cases/gen_workload.py --check
 # hand-off timing model: the shifter sets and shifts arcs and refuses a max tree arc below the min
 step model_tree python3 tests/cases/model_tree.py
 
+# hand-off timing model: output arcs against the arrivals they stand for
+step model_outputs python3 tests/cases/model_outputs.py
+
 # lock, design and bench at both levels, then mutants
 for level in lme_top lme_quad; do
     step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"
@@ -43,6 +46,11 @@ done
 
 # four-state simulation: both resets, then one measurement on lane 5
 step xcheck bash tb/xcheck/run.sh
+step xcheck_bad_inputs bash -c 'mkdir -p build/tb; for flag in SKIP_RESET FORCE_X_AFTER_START; do
+    log=build/tb/xcheck_$flag.log
+    if bash tb/xcheck/run.sh --out build/tb/xcheck_$flag -D$flag > $log 2>&1; then echo "-D$flag passed"; exit 1; fi
+    grep -q "unknown in [0-9]* samples" $log || { echo "-D$flag failed without an unknown sample"; exit 1; }
+    echo "-D$flag fails on unknown control outputs"; done'
 
 # flow through global placement of the main partition
 step place_quad make ci-place NUM_THREADS=$threads

@@ -23,10 +23,16 @@ HANDOFF_FILES_lme_top := $(BUILD)/lme_top/6_final.gds $(call handoff_chains,lme_
 	$(call handoff_layout,lme_quad) $(QUAD_VIEWS)
 HANDOFF_SESSION_FILES = $(GRADE_TCL) $(sort $(foreach role,$(HANDOFF_ROLES),$(call level_libs,$(LEVEL),$(role))))
 
-# Timing models: the quad's are the views that lme_top was built with, and
-# lme_top's are written here, one corner a session
-HANDOFF_MODELS_lme_quad := $(foreach role,$(HANDOFF_ROLES),$(QUAD_VIEWS_DIR)/lme_quad_$(role).lib)
-HANDOFF_MODELS_lme_top :=
+# Timing models, each written here in a session of its own, as
+# VIEW:CORNER:SIDE. A late model serves setup and an early one hold. The
+# quad's are written again from its database rather than copied from the
+# views that lme_top was built with. lme_top's time the quads by the quad's
+# model of the same corner and side, written first into the work folder.
+HANDOFF_WRITTEN_lme_quad := lme_quad_slow:slow:late lme_quad_slow_hold:slow:early lme_quad_typical:typical:late \
+	lme_quad_fast:fast:early
+HANDOFF_WRITTEN_lme_top := $(subst lme_quad,lme_top,$(HANDOFF_WRITTEN_lme_quad))
+HANDOFF_DERATED_lme_quad := 0
+HANDOFF_DERATED_lme_top := 1
 
 # lme_top goes with the quad's netlist, parasitics and chain listing, which a
 # flat timing, LVS or test run of the whole block reads beside its own
@@ -61,7 +67,6 @@ handoff: $(if $(HANDOFF_CHECKED),,handoff-check)
 	$(if $(HANDOFF_EXTRA_$(LEVEL)),@for role in $(HANDOFF_ROLES); do \
 		cp $(BUILD)/lme_quad/6_final_$$role.spef $(HANDOFF_DIR)/lme_quad_$$role.spef || exit 1; \
 	done)
-	$(if $(HANDOFF_MODELS_$(LEVEL)),cp $(HANDOFF_MODELS_$(LEVEL)) $(HANDOFF_DIR)/)
 
 # Abstract and constraints, a session for each mode
 	@for mode in func shift; do \
@@ -69,13 +74,25 @@ handoff: $(if $(HANDOFF_CHECKED),,handoff-check)
 		$(call pnr_run,$(HANDOFF_WORK)/$$mode.log,$(call handoff_run,flow/handoff.tcl,HANDOFF_MODE=$$mode)) || exit 1; \
 	done
 
-# lme_top's timing models, a session for each corner
-	$(if $(filter lme_top,$(LEVEL)),@for role in $(HANDOFF_ROLES); do \
-		echo "handoff $(LEVEL) model $$role: log in $(HANDOFF_WORK)/model_$$role.log"; \
-		$(call pnr_run,$(HANDOFF_WORK)/model_$$role.log,$(call handoff_run,flow/handoff_model.tcl,HANDOFF_ROLE=$$role)) \
-			|| exit 1; \
-		grep -E '^(handoff|shift_model):' $(HANDOFF_WORK)/model_$$role.log; \
+# Timing models
+	$(if $(filter lme_top,$(LEVEL)),@mkdir -p $(HANDOFF_WORK)/quad; for item in $(HANDOFF_WRITTEN_lme_quad); do \
+		IFS=: read view role side <<< "$$item"; \
+		echo "handoff $(LEVEL) quad model $$view: log in $(HANDOFF_WORK)/quad/$$view.log"; \
+		$(call pnr_run,$(HANDOFF_WORK)/quad/$$view.log,$(call route_env,lme_quad) PYTHON=$(PYTHON) \
+			HANDOFF_DIR=$(HANDOFF_WORK)/quad HANDOFF_WORK=$(HANDOFF_WORK)/quad HANDOFF_VIEW=$$view HANDOFF_ROLE=$$role \
+			HANDOFF_SIDE=$$side HANDOFF_DERATED=0 $(OPENROAD) -no_init -no_splash -exit flow/handoff_model.tcl) || exit 1; \
+		grep -E '^(shift_model: [0-9]|check_model):' $(HANDOFF_WORK)/quad/$$view.log; \
 	done)
+	@for item in $(HANDOFF_WRITTEN_$(LEVEL)); do \
+		IFS=: read view role side <<< "$$item"; \
+		quad_model=""; \
+		if [ $(LEVEL) = lme_top ]; then quad_model=$(HANDOFF_WORK)/quad/lme_quad$${view#lme_top}.lib; fi; \
+		echo "handoff $(LEVEL) model $$view: log in $(HANDOFF_WORK)/$$view.log"; \
+		$(call pnr_run,$(HANDOFF_WORK)/$$view.log,$(call handoff_run,flow/handoff_model.tcl,HANDOFF_VIEW=$$view \
+			HANDOFF_ROLE=$$role HANDOFF_SIDE=$$side HANDOFF_DERATED=$(HANDOFF_DERATED_$(LEVEL)) \
+			HANDOFF_QUAD_MODEL=$$quad_model)) || exit 1; \
+		grep -E '^(handoff|shift_model|check_model):' $(HANDOFF_WORK)/$$view.log; \
+	done
 
 # Sign-off report, project checks and the list of files
 	@$(PYTHON) flow/scripts/handoff.py package $(LEVEL) --report $(HANDOFF_REPORT) \

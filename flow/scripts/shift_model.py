@@ -6,7 +6,8 @@ Usage: shift_model.py PLAIN.lib SHIFTS.txt OUT.lib [--area UM2]
 SHIFTS.txt has one line per pin, arc kind and edge: "pin kind edge ps". The
 kinds are setup, hold, output (clock to output), min_tree and max_tree (clock
 insertion). A figure written "=ps" replaces the table's values instead of
-shifting them. Transition tables stay as they are. An arc without a shift
+shifting them, and one written "@load:ps" shifts a load table so that it
+reads ps at that load (fF), interpolated as STA reads it. Transition tables stay as they are. An arc without a shift
 stops the script, so that no arc leaves unshifted, and so does a clock pin
 whose max_tree figure for an edge comes out below its min_tree figure.
 """
@@ -37,13 +38,34 @@ for number, line in enumerate(open(shifts_path), 1):
         sys.exit(f"shift_model: bad line {number} of {shifts_path}: {line.rstrip()}")
     figure = fields[3]
     try:
-        shifts[tuple(fields[:3])] = ("set", float(figure[1:])) if figure.startswith("=") else ("shift", float(figure))
+        if figure.startswith("="):
+            shifts[tuple(fields[:3])] = ("set", float(figure[1:]))
+        elif figure.startswith("@"):
+            load, value = figure[1:].split(":")
+            shifts[tuple(fields[:3])] = ("at", (float(load), float(value)))
+        else:
+            shifts[tuple(fields[:3])] = ("shift", float(figure))
     except ValueError:
         sys.exit(f"shift_model: bad figure on line {number} of {shifts_path}: {line.rstrip()}")
+
+
+
+def read_at(load_index, values, load, key):
+    """A load table read as STA reads it: linear between indices, and along the end segments beyond them"""
+    if len(values) == 1:
+        return values[0]
+    if not load_index or len(load_index) != len(values):
+        sys.exit(f"shift_model: the {key[1]} {key[2]} table of {key[0]} is not a table of the load alone")
+    for position in range(len(load_index) - 1):
+        if load <= load_index[position + 1] or position == len(load_index) - 2:
+            low, high = load_index[position], load_index[position + 1]
+            return values[position] + (values[position + 1] - values[position]) * (load - low) / (high - low)
+
 
 pin = None
 kind = None
 edge = None
+load_index = None
 shifted = 0
 largest = 0.0
 written = {}
@@ -63,6 +85,10 @@ while index < len(lines):
     match = re.match(r"\s*(\w+)\((\w+)\) \{", line)
     if match:
         edge = TABLES.get(match.group(1))
+        load_index = None
+    match = re.match(r'\s*index_1\("([^"]*)"\)', line)
+    if match and edge:
+        load_index = [float(value) for value in NUMBER.findall(match.group(1))]
     if edge and re.match(r"\s*values\(", line):
         if kind is None:
             sys.exit(f"shift_model: pin {pin} has a delay table outside a timing group of known type")
@@ -76,6 +102,10 @@ while index < len(lines):
             sys.exit(f"shift_model: no shift for the {kind} {edge} arc of {pin}")
         how, amount = shifts[key]
         text = "\n".join(block)
+        if how == "at":
+            load, value = amount
+            values = [float(number) for number in NUMBER.findall(" ".join(re.findall(r'"[^"]*"', text)))]
+            how, amount = "shift", value - read_at(load_index, values, load, key)
         if how == "set":
             text = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
                 lambda number: f"{amount:.5f}", quoted.group(0)), text)
