@@ -43,8 +43,8 @@ the target with the file's name.
      - LEVEL.lef
      - outline, signal and supply pins, and blockages over every layer
    * - timing model
-     - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
-     - one Liberty model a corner, in func mode (see below)
+     - LEVEL_slow.lib, LEVEL_slow_hold.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - one Liberty model for each corner and check, in func mode (see below)
    * - netlist
      - LEVEL.v, and lme_quad.v with lme_top
      - final gate-level netlist with the scan chains stitched
@@ -69,22 +69,73 @@ the target with the file's name.
      - the commit, the sign-off verdict and the sha256 of every file
        (``sha256sum -c MANIFEST``)
 
-The timing models differ by level. lme_top's models are what the chip times
-the block by, so they carry the derates that sign-off applies at each corner:
-5% OCV on cells and nets, 6% more for aging on late cell delays at SS (1.113),
-and 10% in place of the 5% on the typical-only SRAM views (1.166 at SS). The
-chip must not derate lme_top's arcs again. The models are written by OpenROAD,
-which leaves every derate out, and each arc is then shifted by what the
-derates add at its port, measured in the same session. At the fast corner the
-outputs take the early arrival, since that view serves hold. The min and max
-clock tree arcs of lme_top's models give each clock's insertion delay from its
-pin to every sequential clock pin, the quads' own trees included, derated, and
-without the driving cell at the port: OpenROAD's max arc leaves a macro's own
-tree out, so both arcs are set to the figures that the same session measures
-(report_clock_latency with each quad's internal latency), and the model is
-refused if a max arc comes out below its min arc. The quad's models
-carry no derate, because lme_top derates them like every cell it times. The
+Each timing model serves one check at one corner, as the table below gives.
+A Liberty arc from the clock to an output holds one delay table, and a setup
+check needs the latest arrival at the output while a hold check needs the
+earliest, so setup and hold at SS take two models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Model
+     - Corner
+     - Check
+     - Clock-to-output arcs
+   * - LEVEL_slow.lib
+     - SS
+     - setup
+     - late arrival, with the aging term
+   * - LEVEL_slow_hold.lib
+     - SS
+     - hold
+     - early arrival, without aging
+   * - LEVEL_typical.lib
+     - TT
+     - setup
+     - late arrival
+   * - LEVEL_fast.lib
+     - FF
+     - hold
+     - early arrival
+
+lme_top's models are what the chip times the block by, so they carry the
+derates that sign-off applies at each corner: 5% OCV on cells and nets, 6%
+more for aging on late cell delays at SS (1.113), and 10% in place of the 5%
+on the typical-only SRAM views (1.166 at SS). The early side is 0.95 at
+every corner, with no aging term. The chip must not derate lme_top's arcs
+again. The quad's models carry no derate, because lme_top derates them like
+every cell it times.
+
+Each model is written by OpenROAD's write_timing_model in a session of its
+own, with one corner loaded and without the driving cell at the clock port.
+OpenROAD leaves every derate out, and its clock-to-output arcs read close to
+the latest arrival, but at the quad's outputs at SS they read from 9.1 ps
+earlier to 11.4 ps later than the extracted timing. Every arc is therefore shifted afterwards: an input's setup and
+hold arcs by what the derates add to its slack, and each clock-to-output arc
+so that, at the port's load of 4 fF, it reads the arrival that its check
+needs, as measured on the extracted layout in the same session. lme_top's
+sessions time each quad by the quad's model of the same corner and check.
+The hand-off step then reads every output arc at 4 fF and stops if a hold
+model's arc is later than the early arrival or a setup model's earlier than
+the late one. At another load the arc follows OpenROAD's table. The min and
+max clock tree arcs of lme_top's models give each clock's insertion delay
+from its pin to every sequential clock pin, the quads' own trees included,
+derated, and without the driving cell at the port: OpenROAD's max arc leaves
+a macro's own tree out, so both arcs are set to the figures that the same
+session measures (report_clock_latency with each quad's internal latency),
+and the model is refused if a max arc comes out below its min arc. The
 model's area is the outline's.
+
+lme_top's own layout and sign-off time the quads by the views that the flow
+writes after the quad's routing (build/lme_quad/views), one for each corner,
+which are not the hand-off's models. Their output arcs are OpenROAD's tables
+as written. Against the extracted timing of release 1.1's quad at 4 fF, the
+SS view reads 9.1 ps earlier to 11.4 ps later than the late arrival (18 of
+814 arcs early, all of them fwd_data outputs), and as a hold model 8.5 to
+73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF. The project's flat timing check times both levels through
+the quads' netlists and parasitics and stands for setup, hold and skew
+across the hierarchy.
 
 
 Outline and pins
