@@ -152,9 +152,13 @@ project's sign-off command, which judges what the flow builds.
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's
 tests, a case for the hand-off's timing model shifter (which must refuse a
-model whose latest clock insertion is below its earliest),
+model whose latest clock insertion is below its earliest), the cases of the
+hand-off's output arc check (a hold model whose arcs read the late arrival
+and a setup model whose arcs read the early one must fail),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-four-state reset check, lme_quad through placement with its floorplan check,
+four-state reset check and its two bad inputs (no reset, and an unknown
+forced onto the response valid after START, which must fail), lme_quad
+through placement with its floorplan check,
 and `signoff run --early` on the placed lme_quad and the synthesized lme_top.
 The ECO's bench runs (make eco-sim) and sign-off are not part of make ci,
 which must stay within its time. The sign-off of the ECO configurations runs
