@@ -133,7 +133,10 @@ which are not the hand-off's models. Their output arcs are OpenROAD's tables
 as written. Against the extracted timing of release 1.1's quad at 4 fF, the
 SS view reads 9.1 ps earlier to 11.4 ps later than the late arrival (18 of
 814 arcs early, all of them fwd_data outputs), and as a hold model 8.5 to
-73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF. The project's flat timing check times both levels through
+73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF (run
+record Hand-off models of release 1.1). The sign-off configuration takes one
+quad model for each corner, so lme_top's sign-off cannot time the quads by
+a hold model at SS. The project's flat timing check times both levels through
 the quads' netlists and parasitics and stands for setup, hold and skew
 across the hierarchy.
 
@@ -562,9 +565,11 @@ blockages do not change.
    * - lme_top.gds
      - yes
      - the quads' layout inside it
-   * - lme_top_slow.lib, _typical.lib, _fast.lib
+   * - lme_top_slow.lib, _slow_hold.lib, _typical.lib, _fast.lib
      - yes
-     - written again on the new quad models, see below
+     - one model for each corner and check (Hand-off views), timing the
+       new quads; lme_top_slow_hold.lib is new, and the output arcs of
+       lme_top_fast.lib now read the early arrival
    * - lme_quad.v, lme_quad_*.spef
      - yes
      - the quad's netlist and parasitics
@@ -613,7 +618,10 @@ from an empty build of commit 491c32f (records only after ea788da), whose
 release layouts and ECO were the same at every stage. The release runs of lme_quad_eco and
 lme_top_eco give SIGNOFF PASS (30 and 31 checks), and the hand-off of 1.1
 in build/handoff/1.1/LEVEL is packaged from them (lme_quad.gds sha256
-b6cd00ea...d44b, lme_top.gds 4e82dcbb...79ae4). The own checks on the changed hierarchy pass except
+b6cd00ea...d44b, lme_top.gds 4e82dcbb...79ae4, MANIFEST from commit
+a09f31e). Each level's four timing models pass the hand-off's output arc
+check, every arc within 0.05 ps of the arrival it stands for (run record
+Hand-off models of release 1.1). The own checks on the changed hierarchy pass except
 lme_top's trunk share (94.9%, the top's layout being that of release
 1.0.1). To move a chip from release 1.0.1 to 1.1, replace the views
 marked as changed in Release 1.1 above and generate the quads' scan

@@ -441,6 +441,6 @@ ECO round, Clock splits outside the quads, a leaner balance, and the clean
 build, The clean build of c4a2408, and repeater clusters after the clock tree,
 A clock leaf routed as a chain, split by the ECO, and the clean build of
 02184a4, Repeatable builds, chain ends at their ports, and the top's scan-out
-lines, Release 1.0.1: two clean builds of one commit, Release 1.1: the serpentine raster as an ECO of the routed quad). lme_quad_eco.png is made by make eco-final (eco/serpentine/picture.py, converted by ImageMagick) and scaled by convert -resize 1000x -colors 16. lme_top_route_small.png, the picture that README shows, is
+lines, Release 1.0.1: two clean builds of one commit, Release 1.1: the serpentine raster as an ECO of the routed quad, Hand-off models of release 1.1). lme_quad_eco.png is made by make eco-final (eco/serpentine/picture.py, converted by ImageMagick) and scaled by convert -resize 1000x -colors 16. lme_top_route_small.png, the picture that README shows, is
 lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
 -resize 320x runs/lme_top_route_small.png.

@@ -40,8 +40,14 @@ except lme_top's trunk share (94.9%, unchanged from 1.0.1,
 signoff/pending), so make signoff failed on that check alone.
 The release runs of lme_quad_eco and lme_top_eco give SIGNOFF PASS (30
 and 31 checks), and the hand-off of 1.1 in build/handoff/1.1 is packaged
-from them (MANIFEST from commit 08389bb). Run record: Release 1.1: the
-serpentine raster as an ECO of the routed quad.
+from them again with the model writer of commit a09f31e (MANIFEST from
+commit a09f31e): each level has the four timing models that the integration
+notes list (LEVEL_slow.lib, LEVEL_slow_hold.lib, LEVEL_typical.lib,
+LEVEL_fast.lib), and every one of them passes the hand-off's output arc
+check. The earlier 1.1 hand-off (MANIFEST from commit 08389bb) had no SS hold
+model, and its lme_top_fast.lib does not serve hold, so it must not be used.
+Run records: Release 1.1: the serpentine raster as an ECO of the routed quad,
+and Hand-off models of release 1.1.
 
 **Release 1.0.1, from commit 4b7883e: both levels SIGNOFF PASS, not fully
 signed off.** The sign-off command's release run gives SIGNOFF PASS for
