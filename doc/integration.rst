@@ -133,8 +133,9 @@ which are not the hand-off's models. Their output arcs are OpenROAD's tables
 as written. Against the extracted timing of release 1.1's quad at 4 fF, the
 SS view reads 9.1 ps earlier to 11.4 ps later than the late arrival (18 of
 814 arcs early, all of them fwd_data outputs), and as a hold model 8.5 to
-73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF (run
-record Hand-off models of release 1.1). The sign-off configuration takes one
+73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF (measured on the
+ECO quad's database before release 1.1 was packaged again, not repeated in
+the run record Hand-off models of release 1.1). The sign-off configuration takes one
 quad model for each corner, so lme_top's sign-off cannot time the quads by
 a hold model at SS. The project's flat timing check times both levels through
 the quads' netlists and parasitics and stands for setup, hold and skew
