@@ -133,10 +133,11 @@ which are not the hand-off's models. Their output arcs are OpenROAD's tables
 as written. Against the extracted timing of release 1.1's quad at 4 fF, the
 SS view reads 9.1 ps earlier to 11.4 ps later than the late arrival (18 of
 814 arcs early, all of them fwd_data outputs), and as a hold model 8.5 to
-73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF (measured on the
-ECO quad's database before release 1.1 was packaged again, not repeated in
-the run record Hand-off models of release 1.1). The sign-off configuration takes one
-quad model for each corner, so lme_top's sign-off cannot time the quads by
+73.8 ps later than the early arrival at SS and 4.1 to 36.4 ps at FF; release
+1.0.1's views read the same range at setup (14 arcs early), and 8.5 to
+76.3 ps and 4.1 to 37.2 ps as hold models (run record Hand-off of release
+1.0.1 with four models a level). The sign-off configuration takes one quad
+model for each corner, so lme_top's sign-off cannot time the quads by
 a hold model at SS. The project's flat timing check times both levels through
 the quads' netlists and parasitics and stands for setup, hold and skew
 across the hierarchy.
@@ -610,7 +611,17 @@ builds of one commit). Its release runs gave SIGNOFF PASS for lme_quad (29
 checks) and lme_top (30 checks), and two clean builds gave the same GDS.
 Every own check passed except lme_top's trunk share, 94.9% against the
 specification's 95%, so it is not signed off against that requirement. Its
-hand-off is in build/handoff/LEVEL.
+hand-off is in build/handoff/LEVEL, packaged from release runs of the same
+databases (SIGNOFF PASS, 29 and 30 checks) with MANIFEST from commit
+320e63d. Each level's four timing models pass the hand-off's output arc
+check, every arc within 0.05 ps of the arrival it stands for (run record
+Hand-off of release 1.0.1 with four models a level). The hand-off first
+packaged for 1.0.1 (MANIFEST from commit 4b7883e) held three models a level
+from an earlier writer: lme_top_slow.lib with the late arrival, no
+lme_top_slow_hold.lib, an lme_top_fast.lib whose output arcs read near the
+latest arrival, and the quad's flow views. None of them serves a hold check
+at the block's outputs, at SS or at FF, and the output arc check refuses
+each of them as a hold model, so that hand-off must not be used.
 
 Release 1.1 is from commit ea788da (run record Release 1.1: the serpentine
 raster as an ECO of the routed quad). The sign-off runs of lme_quad_eco and

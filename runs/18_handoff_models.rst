@@ -82,7 +82,10 @@ What was not run
   stopped before reading a database and no old model was written. The
   check therefore has not been seen refusing the old lme_top models on this
   layout. It has been seen refusing them in its cases (make ci) and
-  refusing the flow's quad views as hold models.
+  refusing the flow's quad views as hold models. The same writer was run
+  afterwards on release 1.0.1's databases, and the check refused each of its
+  models there (run record Hand-off of release 1.0.1 with four models a
+  level).
 - lme_top's sign-off and layout still time the quads by the flow's views,
   whose output arcs are not shifted (integration notes, Hand-off views).
   The flat timing check stands in for hold across the hierarchy.

@@ -430,6 +430,46 @@ figures are estimates. Hold is given where the run had a clock tree.
      - 0
      - 5,233.68
      - Release 1.1
+   * - release 1.1 rebuilt at a09f31e, hand-off with four models a level
+     - lme_quad_eco
+     - sign-off, release run and hand-off
+     - +15.5
+     - 0
+     - +8.9 worst
+     - n/a
+     - 0
+     - 4,351
+     - Hand-off models of release 1.1
+   * - release 1.1 rebuilt at a09f31e, hand-off with four models a level
+     - lme_top_eco
+     - sign-off, release run and hand-off
+     - +6.0
+     - 0
+     - +8.7 worst
+     - n/a
+     - 0
+     - 5,233.7
+     - Hand-off models of release 1.1
+   * - release 1.0.1's databases, release run and hand-off at 320e63d
+     - lme_quad
+     - release run and hand-off
+     - +15.5
+     - 0
+     - +9.4 worst
+     - n/a
+     - 0
+     - 4,275.9
+     - Hand-off of release 1.0.1
+   * - release 1.0.1's databases, release run and hand-off at 320e63d
+     - lme_top
+     - release run and hand-off
+     - +6.0
+     - 0
+     - +8.7 worst
+     - n/a
+     - 0
+     - 5,233.7
+     - Hand-off of release 1.0.1
 
 The last column names the run record in this folder by the start of its title
 (Queue depth from the first synthesis, First placement of both levels, First full
@@ -441,6 +481,10 @@ ECO round, Clock splits outside the quads, a leaner balance, and the clean
 build, The clean build of c4a2408, and repeater clusters after the clock tree,
 A clock leaf routed as a chain, split by the ECO, and the clean build of
 02184a4, Repeatable builds, chain ends at their ports, and the top's scan-out
-lines, Release 1.0.1: two clean builds of one commit, Release 1.1: the serpentine raster as an ECO of the routed quad, Hand-off models of release 1.1). lme_quad_eco.png is made by make eco-final (eco/serpentine/picture.py, converted by ImageMagick) and scaled by convert -resize 1000x -colors 16. lme_top_route_small.png, the picture that README shows, is
+lines, Release 1.0.1: two clean builds of one commit, Release 1.1: the serpentine raster as an ECO of the routed quad, Hand-off models of release 1.1,
+Hand-off of release 1.0.1 with four models a level). lme_quad_eco.png is made by make eco-final (eco/serpentine/picture.py, converted by ImageMagick) and scaled by convert -resize 1000x -colors 16. lme_top_route_small.png, the picture that README shows, is
 lme_top_route.png scaled by ImageMagick: convert runs/lme_top_route.png
 -resize 320x runs/lme_top_route_small.png.
+excerpts/handoff_1_0_1_models.txt is written by excerpts/model_checks.sh
+(its header gives the use) in a checkout whose build folder holds the
+hand-off of release 1.0.1's databases and that of release 1.1.

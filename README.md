@@ -61,8 +61,16 @@ not signed off against that requirement (signoff/pending). Release 1.0.1
 changes the flow only, with the RTL of release 1.0: builds are now
 repeatable, each scan chain ends next to its port, lme_top's long scan-out
 wires are planned buffer lines on M6 and M7, and lme_top's first global
-route ends with no overflow in 12 extra iterations. Run record: Release
-1.0.1: two clean builds of one commit.
+route ends with no overflow in 12 extra iterations. Its hand-off in
+build/handoff/LEVEL is packaged from release runs of the same databases
+(SIGNOFF PASS, 29 and 30 checks) with the model writer of commit 320e63d
+(MANIFEST from commit 320e63d): each level has the four timing models that
+the integration notes list, and every one of them passes the hand-off's
+output arc check. The hand-off first packaged for 1.0.1 (MANIFEST from
+commit 4b7883e) held three models a level from the earlier writer, and none
+of them serves a hold check at the block's outputs, at SS or at FF, so it
+must not be used. Run records: Release 1.0.1: two clean builds of one
+commit, and Hand-off of release 1.0.1 with four models a level.
 
 Release 1.0 (commit 02184a4) passed sign-off and every own check in its
 build, but a clean rebuild of it gave another layout and failed the trunk
