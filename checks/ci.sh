@@ -39,6 +39,18 @@ step model_tree python3 tests/cases/model_tree.py
 # hand-off timing model: output arcs against the arrivals they stand for
 step model_outputs python3 tests/cases/model_outputs.py
 
+# one-line RTL faults that the top-level bench must catch, and the harmless
+# change that the script must refuse as not caught (both built side by side)
+step rtl_faults bash -c 'mkdir -p build/tests
+    python3 tests/cases/rtl_faults.py build/tests/rtl_faults > build/tests/rtl_faults.log 2>&1 & faults=$!
+    python3 tests/cases/rtl_faults.py --harmless build/tests/rtl_faults_harmless > build/tests/rtl_faults_harmless.log 2>&1 & harmless=$!
+    wait $faults; faults_status=$?; wait $harmless; harmless_status=$?
+    cat build/tests/rtl_faults.log build/tests/rtl_faults_harmless.log
+    [ $faults_status -eq 0 ] || exit 1
+    if [ $harmless_status -eq 0 ]; then echo "the harmless change passed the fault script"; exit 1; fi
+    grep -q "passed on the faulty RTL" build/tests/rtl_faults_harmless.log || { echo "the harmless change failed for another reason"; exit 1; }
+    echo "the harmless change is refused as not caught"'
+
 # lock, design and bench at both levels, then mutants
 for level in lme_top lme_quad; do
     step "function_$level" bash -c "signoff run signoff/$level.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_$level | tee build/ci/signoff_$level.txt; tail -n 1 build/ci/signoff_$level.txt | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'"

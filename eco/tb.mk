@@ -19,8 +19,9 @@ SERPENTINE_BENCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --ti
 $(SERPENTINE_TB_ROOT)/tb.sha256: FORCE
 	@$(STAMP) $@ $(SERPENTINE_TB_PATCH) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.sh))
 
-# tb/ stays as frozen, since the release is still signed off with it. The
-# patch must apply exactly, as for the RTL.
+# tb/ holds the release's bench, which its own sign-off configurations run,
+# so the ECO's bench changes stay in the patch. The patch must apply
+# exactly, as for the RTL.
 $(SERPENTINE_TB_ROOT)/tb.patched: $(SERPENTINE_TB_ROOT)/tb.sha256
 	@rm -rf $(SERPENTINE_TB_ROOT)/tb
 	@cp -R tb $(SERPENTINE_TB_ROOT)/tb

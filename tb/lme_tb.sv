@@ -1429,6 +1429,7 @@ module lme_tb;
     int lane;
     int index;
     int tag;
+    longint released;
 
     power_up(16, 8);
     cfg_gap_percent = 25;
@@ -1608,6 +1609,39 @@ module lme_tb;
     get_reply();
     expect_reply(header(8'h82, 2, 84, 0), 3, "second READ_CFG back to back");
     if (reply.size() == 3 && reply[1] !== cfg_mirror[2][3]) fail($sformatf("READ_CFG lane 2 back to back read %08h", reply[1]));
+
+    // A response waits while the queue is full: six READ_CFG packets back to
+    // back while the stream is held are twelve response words, more than the
+    // output stage and the four-entry queue take, so the fourth response must
+    // wait for room. The sixth packet is then not taken before the stream is
+    // let go, and every response comes back whole and in order.
+    rsp_ready_percent = 0;
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          packet = '{header(2, 2 * i + 1, 90 + i, i % 4)};
+          append_crc(packet);
+          send_packet(packet);
+        end
+      end
+      begin
+        wait_cycles(150);
+        released = cycle;
+        rsp_ready_percent = 70;
+      end
+    join
+    if (accept_cycle <= released) begin
+      fail($sformatf("sixth READ_CFG behind a full queue taken at cycle %0d, before the stream was let go at %0d",
+                     accept_cycle, released));
+    end
+    for (int i = 0; i < 6; i++) begin
+      get_reply();
+      expect_reply(header(8'h82, 2 * i + 1, 90 + i, 0), 3, $sformatf("READ_CFG %0d of 6 behind a full queue", i + 1));
+      if (reply.size() == 3 && reply[1] !== cfg_mirror[2 * i + 1][i % 4]) begin
+        fail($sformatf("READ_CFG %0d of 6 behind a full queue (lane %0d index %0d) read %08h, expected %08h", i + 1,
+                       2 * i + 1, i % 4, reply[1], cfg_mirror[2 * i + 1][i % 4]));
+      end
+    end
 
     // Notice and results under back-pressure
     set_eye(6, 11, 11, 0, 0);

@@ -410,7 +410,7 @@
      finish_run();
    end
  
-@@ -3255,4 +3610,216 @@
+@@ -3289,4 +3644,216 @@
      if (offered_words == 0 || forwarded_words != offered_words) fail("workload: not every offered word was forwarded");
    endtask
  

@@ -168,7 +168,10 @@ The test command is `make ci` (run by `.ci/run`). It runs the reference model's
 tests, a case for the hand-off's timing model shifter (which must refuse a
 model whose latest clock insertion is below its earliest), the cases of the
 hand-off's output arc check (a hold model whose arcs read the late arrival
-and a setup model whose arcs read the early one must fail),
+and a setup model whose arcs read the early one must fail), the one-line
+RTL faults of tests/cases/rtl_faults.py, each built into a copy of rtl/ where
+the top-level bench must fail with the messages listed (and a harmless
+comment, which the script must refuse as not caught),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 four-state reset check and its two bad inputs (no reset, and an unknown
 forced onto the response valid after START, which must fail), lme_quad
